@@ -1,0 +1,913 @@
+==================================
+Header-rule stage: specification
+==================================
+
+1 Design
+========
+
+The header-rule stage classifies IPv4 headers against up to 4,096 rules and
+returns every matching rule ID for each packet, in the order in which the
+headers arrived. Each address field is looked up in its own four-level trie,
+which gives up to four prefix labels. The crossproduct generator pairs the
+source and destination labels into up to 16 probes and issues them on eight
+probe lanes. A crossbar sends each probe to one of eight Bloom-filter banks,
+chosen from its two label numbers. A bank rejects most probes in its counting
+filter and verifies the rest against full rule entries. The hit collector
+gathers the rule IDs of each packet and releases the results in arrival order.
+A 32-bit APB port loads every table.
+
+The design is built in ASAP7 at 1.0625 GHz in two levels, shown in the
+following table.
+
+========= ============== ================================ ================= ===========
+Level     Module         Instances                        Planned cells     SRAM macros
+========= ============== ================================ ================= ===========
+top       ``classifier`` 1                                18,000 of its own 9
+partition ``bloom_bank`` 8 (``u_bank0`` to ``u_bank7``)   22,000 each       6 each
+========= ============== ================================ ================= ===========
+
+The partition is hardened once and placed eight times without parameter
+overrides. Its sizing parameter is the verify-queue depth ``VQ_DEPTH``, a
+default parameter of ``bloom_bank`` taken from ``hrs_pkg::VQ_DEPTH``. It is
+planned at 16 and may be set from 8 to 32 so that the placed cell count comes
+nearest 22,000. The sustained rate of section 6 holds for a depth of 16 and
+above, and one packet every 5 cycles is accepted at a depth of 8.
+
+The shared sizes of the design are listed below. All of them are constants of
+the package ``hrs_pkg``.
+
+=============== ======= ==================================================
+Constant        Value   Use
+=============== ======= ==================================================
+``VQ_DEPTH``    16      verify-queue entries a bank, and the start value
+                        of the crossbar's credit counter for that bank
+``HIT_CREDITS`` 4       hit records a bank may send before a credit returns
+``LANE_DEPTH``  4       entries of each lane FIFO, behind the lane register
+``HOLD_DRAIN``  6       cycles from ``probe_hold`` at the bank's port to
+                        the first control access to a counter SRAM
+``TAGS``        32      packet tags (5 bits), so at most 32 packets in flight
+=============== ======= ==================================================
+
+1.1 Targets
+-----------
+
+The targets come from Header-rule stage: requirements and are summarized in
+the following table. The files ``signoff/bloom_bank.limits.toml`` and
+``signoff/classifier.limits.toml`` hold the specification's limits for the two
+levels, and no target is relaxed.
+
+=================================== ==============================================
+Target                              Value
+=================================== ==============================================
+core clock ``clk``                  0.941 ns (1.0625 GHz)
+APB clock ``pclk``                  10 ns, asynchronous to ``clk``
+scan shift, both clocks             10 ns
+uncertainty                         30 ps setup, 10 ps hold
+corners                             SS 0.63 V 100 C with 5% OCV, hold also at FF
+header I/O delay                    425 ps
+result I/O delay                    375 ps
+APB I/O delay                       5 ns
+probe latency                       8 cycles, equal for every bank
+sustained rate (workload run)       at most 4.0 cycles a packet
+peak rate (peak run)                at most 2.0 cycles a packet
+partition utilization               52%
+SLVT share                          at most 32% of cells at each level
+static IR drop                      0.6% in the partition, 2.4% at the top
+routing layers                      partition M1 to M5, top M1 to M7, M8 and M9
+                                    for power
+synthesis cell ceiling              44,000 a partition, 36,000 at the top
+=================================== ==============================================
+
+2 Units
+=======
+
+The top holds the units in the following table. Wrappers hide every kit cell
+and macro, so no other unit names an SRAM, clock gate or synchronizer cell.
+
+============================= ===================================================
+Unit                          Function
+============================= ===================================================
+``apb_port``                  APB slave in the ``pclk`` domain, request and
+                              acknowledge handshake to the core
+``control_engine``            register file, command decoder, trie SRAM port,
+                              bank control bus, table clear after reset
+``trie_lookup``               ``u_trie_src`` and ``u_trie_dst``, four levels
+                              behind one ``sram_2048x39`` each, one lookup a
+                              cycle, one label per length group
+``crossproduct_generator``    tag allocation, up to 16 label pairs, bank of
+                              each pair, the eight lane FIFOs
+``crossbar``                  per bank a round-robin arbiter over the lanes, an
+                              8:1 multiplexer and a credit counter
+``bank_link``                 ``u_link0`` to ``u_link7``, one register stage
+                              each way between the crossbar and one bank
+``hit_collector``             per-tag match counts, the hit store, in-order
+                              release and the result beat formatter
+============================= ===================================================
+
+The partition holds the units in the following table.
+
+==================== ========================================================
+Unit                 Function
+==================== ========================================================
+``probe_hash``       three 12-bit filter hashes and one 8-bit index hash of
+                     the 26-bit pair key
+``counter_filter``   three counter SRAMs of sixteen 4-bit counters a word,
+                     nibble select, all-nonzero test
+``verify_queue``     ``VQ_DEPTH`` entries holding passed probes
+``verify_engine``    index lookup, then one bucket row a cycle from the two
+                     rule SRAMs, two rules compared a cycle
+``bank_control``     control bus slave, 128-bit staging register, counter
+                     read-modify-write, SRAM writes, reads and clear
+``hit_output``       hit FIFO toward the collector, sent against hit credits
+==================== ========================================================
+
+The wrappers in the following table are the only modules that name kit cells
+or macros.
+
+=================== =================================================================
+Wrapper             Contents
+=================== =================================================================
+``sram_256x64``     ``fakeram_256x64``, chip enable forced low when ``scan_mode`` is 1
+``sram_256x128``    ``fakeram_256x128``, likewise
+``sram_2048x39``    ``fakeram7_2048x39``, likewise
+``regfile_64x64``   ``fakeregfile_64x64``, read and write clocks both ``clk``
+``clock_gate``      ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+``sync_2ff``        two flops with a synchronous reset
+``reset_sync``      first flop cleared asynchronously, two plain flops, scan bypass
+=================== =================================================================
+
+SRAM read data is valid only in the cycle after a read, and the register that
+holds it must capture it in that cycle. The kit's model of
+``fakeregfile_64x64`` has ports that differ from its LEF, so the project keeps
+its own model with ports ``rclk``, ``wclk``, ``ren_in``, ``raddr_in[5:0]``,
+``rdata_out[63:0]``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]`` and
+``wmask_in[63:0]``, with the read registered as in the fakerams.
+
+3 Operation
+===========
+
+A header enters an input register when ``CTRL.ENABLE`` is 1, the table clear
+has ended and there is room downstream. Both tries look up their address in
+the same cycle and stall together, so their results stay aligned. The ports,
+protocol and handle (56 bits) travel alongside the source lookup. A level is
+read only when the entry above it has ``child_valid`` set, and level g gives
+the label of length group g when its entry has ``label_valid`` set.
+
+The crossproduct generator allocates the next tag, in order from 0 to 31 and
+around again, and tells the collector how many probes the packet will issue
+(0 to 16). It forms the pair of source group s and destination group d for
+every pair of valid labels, with pair index p = 4s + d, and writes pair p
+into lane p mod 8. Pairs 0 to 7 are written in one cycle and pairs 8 to 15 in
+the next, and missing pairs are skipped.
+
+Each bank has one round-robin arbiter over the lanes whose head probe targets
+it. A lane head is granted when the bank's credit counter is above zero and
+the bank's ``probe_hold``, as registered in ``bank_link``, is low. A lane head
+that is not granted holds its lane. The credit counter starts at
+``VQ_DEPTH``, falls by one at each grant, and rises by one for each negative
+filter result and each ``credit_return`` pulse. A passed probe therefore
+always finds room in the verify queue, and a bank needs no ready signal.
+
+A bank tests every probe against three counters, one in each counter SRAM,
+and the probe passes when all three are nonzero. A passed probe enters the
+verify queue. The verify engine reads the index entry at the probe's index
+hash and then the rows of the bucket it names, comparing both rules of a row
+in one cycle. It sends one hit record for each row with a match, and the last
+row always sends a record marked done. Records travel to the collector against
+``HIT_CREDITS`` credits.
+
+The collector counts, for each tag, the negative filter results and the done
+records. The oldest tag is complete when that count equals the number of
+probes issued. Its rule IDs are then read from the hit store, formatted into
+one to three result beats, and the tag is released after its last beat has
+been taken. A packet with no probes or no match still returns beat 0.
+
+3.1 Probe pipeline
+------------------
+
+The probe latency is fixed at 8 cycles, from the lane register to the filter
+result register, with the stages in the following table. Every bank has the
+same stages, and ``bank_link`` holds exactly one register each way for every
+signal, so the near banks keep the spine stages that the far banks need.
+
+===== ========================================== ======================= ================
+Cycle Register                                   Unit                    Place
+===== ========================================== ======================= ================
+0     lane register, arbitration in this cycle   generator, crossbar     centre of spine
+1     crossbar output register                   ``crossbar``            centre of spine
+2     outbound register                          ``bank_link``           spine band
+3     input port register, hashes computed       ``bloom_bank``          at the pins
+4     counter SRAM address register              ``bloom_bank``          partition
+5     selected nibbles register                  ``bloom_bank``          partition
+6     output port register (``filter_*``)        ``bloom_bank``          at the pins
+7     inbound register                           ``bank_link``           spine band
+8     filter result register                     ``crossbar``            centre of spine
+===== ========================================== ======================= ================
+
+The counter SRAMs deliver their read data in cycle 5. The filter result
+register feeds the credit counters and the hit collector.
+
+3.2 Control
+-----------
+
+Software writes the APB registers of the interface description, and a write
+to ``CMD`` runs one command. ``apb_port`` passes each access to the core over
+the handshake of section 7.3, and ``control_engine`` executes it. Trie
+commands use the trie table port, which has priority over lookups. Bank
+commands use the bank control bus, with one command outstanding per bank.
+
+A control access to a counter SRAM never meets a probe. The bank raises
+``probe_hold``, which stops new grants, and waits ``HOLD_DRAIN`` = 6 cycles
+from the first cycle in which ``probe_hold`` is high at its port. By then the
+last granted probe has read the counters. The bank drops ``probe_hold`` after
+its last control access. A control access to the index or rule SRAMs waits
+until the current probe has read its last row, and the verify engine starts no
+new probe while one is pending.
+
+After every core reset the control engine clears the eight trie SRAMs (2,048
+words each, in parallel) and sends ``CLEAR`` to every bank (256 cycles).
+``STATUS.CLEAR_BUSY`` is 1 until both have ended.
+
+4 Data formats
+==============
+
+4.1 Header
+----------
+
+A header has the fields in the following table.
+
+========= ==========================
+Bits      Field
+========= ==========================
+119:104   packet handle
+103:72    source IPv4 address
+71:40     destination IPv4 address
+39:24     source port
+23:8      destination port
+7:0       protocol
+========= ==========================
+
+4.2 Labels and tries
+--------------------
+
+A label is 13 bits, ``{group[1:0], number[10:0]}``, and group g is the trie
+level that holds it. The length groups are listed below.
+
+===== ===========================
+Group Prefix lengths
+===== ===========================
+0     0 to 11
+1     12 to 18
+2     19 to 25
+3     26 to 32
+===== ===========================
+
+Each field has four SRAMs of 2048 x 39 bits, one a level, with strides of 11,
+7, 7 and 7 bits. A word holds two trie entries in the format below. Bits 38:36
+of a word are zero.
+
+========= ========================================
+Bits      Field
+========= ========================================
+17        ``child_valid``
+16:12     ``child_node``
+11        ``label_valid``
+10:0      ``label_number``
+========= ========================================
+
+The entry whose index has bit 0 clear is in word bits 17:0, and the entry
+with index bit 0 set is in bits 35:18. For an address a, the walk reads the
+words in the following table, where n1 to n3 are the child nodes of the level
+above.
+
+===== ================= =============== ============
+Level Index             Word            Entry select
+===== ================= =============== ============
+0     a[31:21]          a[31:22]        a[21]
+1     a[20:14]          {n1, a[20:15]}  a[14]
+2     a[13:7]           {n2, a[13:8]}   a[7]
+3     a[6:0]            {n3, a[6:1]}    a[0]
+===== ================= =============== ============
+
+Words 1,024 to 2,047 of level 0 are unused. A lower level has 32 nodes of
+128 entries. Each entry carries the label of the longest prefix of its group
+that covers it, so a shorter prefix of the same group is hidden. The rule
+compiler therefore copies each rule of a hidden prefix, with its own rule ID,
+under every longer label of that group that covers it.
+
+4.3 Probe
+---------
+
+A probe has the fields in the following table.
+
+======= ===============================================
+Bits    Field
+======= ===============================================
+74:62   source label
+61:49   destination label
+48:33   source port
+32:17   destination port
+16:9    protocol
+8:4     tag
+3:0     pair index (source group x 4 + destination group)
+======= ===============================================
+
+The pair key is the 26 bits ``{source label, destination label}``, probe bits
+74:49. The bank of a pair is (source label[2:0] + destination label[2:0]) mod
+8, taken from the low bits of the two label numbers.
+
+4.4 Hashes
+----------
+
+All four hashes are of the H3 class. A hash is the XOR of the constants C[i]
+for every key bit i that is 1, with key bit 0 being destination label bit 0.
+Filter hash k (k = 0, 1, 2) is 12 bits and addresses counter SRAM k only.
+Bits 11:4 select the word and bits 3:0 the nibble, with nibble j in word bits
+4j+3:4j. The index hash is 8 bits and selects the index word. The constants
+are listed below in hexadecimal.
+
+=== ================ ================ ================ ==============
+i   ``FILTER_HASH0`` ``FILTER_HASH1`` ``FILTER_HASH2`` ``INDEX_HASH``
+=== ================ ================ ================ ==============
+0   63a              66e              1aa              cf
+1   4ab              eae              f7a              42
+2   3ac              b2b              f94              05
+3   626              2c8              a8a              19
+4   baf              022              2a0              0c
+5   123              f2f              64d              4b
+6   01a              40c              dc0              b3
+7   a71              de3              f9d              df
+8   f6c              8ed              5fe              e1
+9   191              38c              e49              7c
+10  a5d              168              34c              45
+11  f31              87b              8dc              fb
+12  e18              ba2              a8e              50
+13  23e              589              de0              51
+14  6bc              a99              2b9              67
+15  2d2              bd6              706              70
+16  fef              539              fb2              78
+17  751              7a7              f30              c9
+18  422              f9f              229              04
+19  49d              9f2              64a              f8
+20  972              855              860              43
+21  94f              4fe              41c              0c
+22  4db              991              2df              b4
+23  3d9              015              73c              48
+24  e6f              9b8              9b7              73
+25  239              520              762              cb
+=== ================ ================ ================ ==============
+
+4.5 Bank tables
+---------------
+
+Each bank holds six SRAMs, addressed on the control bus by the target codes
+in the following table.
+
+======= ======================================= ====================================
+Target  SRAM                                    Content
+======= ======================================= ====================================
+0, 1, 2 counter SRAM 0 to 2, ``fakeram_256x64`` sixteen 4-bit counters a word
+3       index SRAM, ``fakeram_256x64``          index entry at word = index hash
+4       rule SRAM 0, ``fakeram_256x128``        first rule entry of row r
+5       rule SRAM 1, ``fakeram_256x128``        second rule entry of row r
+6, 7    none                                    the command completes with no effect
+======= ======================================= ====================================
+
+An index entry is a 64-bit word with ``first_row`` in bits 7:0 and
+``row_count`` (0 to 16) in bits 12:8. The other bits are zero. A bucket is
+the rows ``first_row`` to ``first_row + row_count - 1``, without wrap, so
+``first_row + row_count`` must not exceed 256. A row count of 0 is an empty
+bucket.
+
+A rule entry is 128 bits with the fields in the following table.
+
+======== =============================================
+Bits     Field
+======== =============================================
+12:0     source label
+25:13    destination label
+41:26    source port low
+57:42    source port high
+73:58    destination port low
+89:74    destination port high
+97:90    protocol
+98       protocol wildcard (1 = any protocol)
+110:99   rule ID
+111      valid
+127:112  zero
+======== =============================================
+
+A probe matches a rule entry when the entry is valid, both labels equal the
+probe's, the source port lies from low to high inclusive, the destination
+port likewise, and the wildcard is set or the protocols are equal.
+
+Counters are 4 bits and saturate at 15. ``COUNTER_ADD`` increments the three
+counters of a key and ``COUNTER_REMOVE`` decrements them. A counter at 15 is
+never decremented, and a counter at 0 is not decremented. Hash k always
+addresses SRAM k, so the three counters of a key are always distinct.
+
+4.6 Hit record
+--------------
+
+A hit record has the fields in the following table.
+
+====== ==================================================
+Bits   Field
+====== ==================================================
+31     done (last record of this probe's verify)
+30:29  ``id_count`` (0, 1 or 2)
+28:24  tag
+23:12  second rule ID, valid when ``id_count`` is 2
+11:0   first rule ID, valid when ``id_count`` is 1 or 2
+====== ==================================================
+
+The verify engine sends one record for each bucket row with at least one
+match. The last row, or the index lookup for an empty bucket, always sends a
+record with done set, which carries that row's matches and may have an
+``id_count`` of 0. A passed probe thus sends at least one record and exactly
+one with done set. When only the second rule of a row matches, its ID goes in
+the first ID field.
+
+4.7 Hit store
+-------------
+
+The hit store is one ``fakeregfile_64x64`` with a bit write mask. Tag t owns
+words 2t and 2t+1, and rule ID slot s (0 to 9) lies in word 2t + s/5 at bits
+12(s mod 5)+11 to 12(s mod 5). The collector keeps a match count n (0 to 10)
+and an overflow flag for each tag. A record with k IDs fills slots n to
+n+k-1. An ID beyond slot 9 sets the overflow flag and is dropped, and the
+count stays at 10. A two-ID record that starts at slot 4 crosses the word
+boundary, so it is written in two successive cycles, one word each. Only
+written slots are read back, and the formatter zeroes the unused ones.
+
+4.8 Result beats
+----------------
+
+A packet returns one to three beats with the fields in the following table.
+Beat k of a packet carries k in bits 63:62, so a receiver can find the start
+of a packet after a reset.
+
+==== ======= ======================================================
+Beat Bits    Field
+==== ======= ======================================================
+all  63:62   beat number (0, 1, 2)
+0    61:46   packet handle
+0    45:42   match count (0 to 10)
+0    41      overflow (an eleventh or later ID was dropped)
+0    40:36   zero
+0    35:0    IDs 0 to 2, ID k at bits 12k+11:12k, unused IDs zero
+1    61:48   zero
+1    47:0    IDs 3 to 6, ID 3+k at bits 12k+11:12k, unused IDs zero
+2    61:36   zero
+2    35:0    IDs 7 to 9, ID 7+k at bits 12k+11:12k, unused IDs zero
+==== ======= ======================================================
+
+A packet with a count up to 3 has one beat, up to 7 two beats, and three
+beats otherwise. ``res_last`` is high on the final beat. The order of IDs
+within a packet is free, and packets leave in header arrival order.
+
+5 Capacities
+============
+
+The table limits are given below. The rule compiler rejects a rule set that
+exceeds any of them and reports the load of every bank.
+
+======================================= =============================================
+Table                                   Limit
+======================================= =============================================
+trie level 0, per field                 2,048 entries (1,024 words)
+trie levels 1 to 3, per field           32 nodes of 128 entries, so 32 subtries a level
+labels, per field and group             2,048 label numbers
+rule entries, per bank                  512 (256 rows of two)
+rule entries, in all                    4,096, copies of hidden prefixes included
+crossproducts, per bank                 1,024
+crossproducts, in all                   8,192
+index buckets, per bank                 256
+bucket size, format limit               16 rows (32 rule entries)
+bucket size, for the sustained rate     3 rows (6 rule entries)
+packets in flight                       32
+matches reported a packet               10, an eleventh sets the overflow flag
+======================================= =============================================
+
+All rules of one label pair lie in the bucket of its index hash, together with
+the rules of any pair whose key hashes to the same bucket. The compiler
+assigns label numbers so that rule entries and crossproducts are balanced
+over the banks and the probes of common label sets are spread over them.
+Full capacity in every bank is reached when the numbering can balance the
+pairs, and the compiler reports larger buckets and fuller banks.
+
+6 Throughput
+============
+
+6.1 Sustained rate
+------------------
+
+The sustained rate is one packet every 4 cycles (265 Mpps) for traffic from
+many flows with 16 crossproducts a packet and about 1% of probes passing the
+filter without a match. It holds while every shared resource has at most 4
+cycles of work a packet on average. The following table compares each
+resource with the workload.
+
+============================== ========================== =========================================
+Resource                       Capacity in 4 cycles       Workload demand a packet
+============================== ========================== =========================================
+lanes, one grant a cycle each  32 probes                  16 probes
+one bank's filter              4 probes                   2 on average
+one bank's verify engine       4 cycles                   3 cycles (hot pair) + false positives
+hit store write port           4 store cycles             records, plus one for a split record
+one bank's hit credits         about 2.3 records          at most 2 records
+result port                    4 beats                    1 to 3 beats
+crossproduct generator         2 packets                  1 packet
+============================== ========================== =========================================
+
+A passed probe costs the verify engine one cycle for the index and one cycle
+for each row of its bucket, and the index read of the next probe overlaps the
+last row. Probes back to back therefore cost one cycle a row, and an empty
+bucket costs one cycle. In the workload every packet matches one label pair
+whose bucket has 3 rows, which takes 3 of the 4 cycles of that pair's bank.
+The false positives come to 16 x 1% = 0.16 probes a packet, or 0.02 a packet
+in each bank, at up to 3 cycles each. A bucket of 4 rows would fill the bank's
+4 cycles by itself and leave no room for the false positives, so its queue
+would grow. The largest bucket for the sustained rate is therefore 3 rows.
+
+The hit store takes one record a cycle, and a two-ID record that starts at
+slot 4 takes a second cycle. Every passed probe sends at least one record,
+including the false positives. Two IDs a record give up to 8 matches a packet
+in four two-ID records, but the third of these starts at slot 4 and is split,
+so a packet of 8 matches takes five store cycles. A packet of 6 matches in
+three two-ID records takes four. The rate therefore holds for up to 8 matches
+a packet in four records only as an average with packets of fewer records,
+and packets that each bring 8 matches run at 5 cycles a packet.
+
+A hit credit returns about seven cycles after its record leaves the bank,
+through the bank's port register, ``bank_link`` inbound, the collector's
+input buffer and credit pulse, ``bank_link`` outbound and the bank's credit
+register. Four credits therefore let one bank send about four records in
+seven cycles, or 2.3 records a packet. The bank of the hot pair must send at
+most two records a packet. The last row of a bucket always sends a record, so
+the hot pair's matches lie in its last row and at most one other.
+
+Traffic from many flows spreads its probes over the banks at random. A lane
+whose head waits for a busy bank holds every probe behind it, and the crossbar
+saturates near 4.9 probes a cycle, about 3.3 cycles a packet. This is inside
+the 4-cycle budget. A credit spent at a grant returns with a negative result
+about 9 cycles later, so a bank that receives 2 probes every 4 cycles holds
+about 5 credits in flight, and the rest of ``VQ_DEPTH`` is left for passed
+probes.
+
+6.2 Peak rate
+-------------
+
+The peak rate is one packet every 2 cycles. It holds when the 8 probes of each
+half packet (pairs 0 to 7 and pairs 8 to 15) go to 8 distinct banks, because
+every lane head is then granted in the cycle it arrives and every bank takes
+one probe a cycle. The label numbering arranges this for a full label set.
+With destination label numbers of groups 0 to 3 whose low three bits are four
+consecutive values mod 8 (for example 0, 1, 2 and 3), and source label
+numbers of groups 0 and 1 whose low bits differ by 4, as do those of groups 2
+and 3, each half packet covers all 8 banks.
+
+At one probe a cycle, a bank needs a credit for each of the 9 cycles from a
+grant to the return of its negative result, which ``VQ_DEPTH`` = 16 covers.
+The same budget as in section 6.1 applies with 2 cycles in place of 4. The
+generator writes a packet in 2 cycles, and a peak packet must bring at most
+two hit-store cycles and at most two result beats (7 matches). The lane depth
+of 4 with the lane register covers the peak run's bursts.
+
+6.3 Other label sets
+--------------------
+
+Each bank takes at most one probe a cycle, so a packet with m probes in its
+busiest bank costs at least m cycles. Sixteen hashed probes fall two to a bank
+in only about 0.03% of label sets, and about 31% of sets put five or more
+probes in one bank. A single flow repeated with such a set runs at five cycles
+a packet or more. The sustained rate is stated for many flows, and the peak
+rate for numbered full label sets.
+
+6.4 Filter false-positive rate
+------------------------------
+
+Each counter SRAM holds 4,096 counters, and each hash has its own SRAM, so a
+bank full at n = 1,024 crossproducts loads every SRAM at n/m = 1,024/4,096 =
+0.25, with 12 counters for each crossproduct in all. With k = 3 hashes the
+false-positive rate at full balanced load is::
+
+    p = (1 - exp(-n/m))^k = (1 - exp(-0.25))^3 = 0.2212^3 = 0.0108
+
+This is about 1.1%, and an unbalanced fullest bank reaches 1.2% to 1.3%. The
+1% of the sustained target is a property of the workload's traffic, and
+balanced numbering keeps each bank at or below 1,024 crossproducts. At this
+load a counter reaches its saturation value of 15 with negligible
+probability.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and corners
+----------------------
+
+The design has two clocks, which are asynchronous to each other, as shown in
+the following table.
+
+========= ========== ================= ============= ===============================
+Clock     Port       Functional period Shift period  Domain
+========= ========== ================= ============= ===============================
+``clk``   ``clk``    0.941 ns          10 ns         everything but the APB slave
+``pclk``  ``pclk``   10 ns             10 ns         ``apb_port``
+========= ========== ================= ============= ===============================
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps, with 5% on-chip
+variation, early and late, on cells and nets. Timing closes at SS (0.63 V,
+100 C), and hold also closes at FF. The only data crossing between the
+clocks is the APB handshake, and the core reset also reaches a flop chain in
+the ``pclk`` domain (section 7.3). The fakeram pins are on the left edge on
+M4 and need about 50 ps of hold at every corner. The SRAM Liberty is
+typical-only, so this and every other SRAM timing figure is an estimate.
+
+7.2 Modes
+---------
+
+The two modes are ``func`` (``scan_en`` and ``scan_mode`` at 0) and ``shift``
+(both at 1). In ``shift``, ``scan_mode`` bypasses both reset synchronizers and
+holds every SRAM chip enable low. Full scan uses the kit's scan flops, which
+are swapped in after the floorplan and stitched by location. The clock gates
+are the kit's integrated clock gate with its test enable on ``scan_en``.
+Chains stay inside one level and one clock domain, so no lockup latch is
+needed. The top's nine chains are listed below.
+
+========= ===========================================================
+Chain     Contents
+========= ===========================================================
+0 to 3    bank chains 0 to 3, threaded from ``u_bank0`` to ``u_bank7``
+4 to 7    top chains in the ``clk`` domain
+8         top chain in the ``pclk`` domain
+========= ===========================================================
+
+In the RTL, ``scan_out[3:0]`` is ``u_bank7.scan_out``, the other bits are tied
+to 0, and the partition ties its own ``scan_out`` to 0. The chains are
+stitched in the layout.
+
+7.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes
+through a ``reset_sync``, whose first flop is cleared asynchronously by the
+pin and whose two plain flops follow it. The synchronized core reset
+``core_rst_n`` is therefore both asserted and released on ``clk`` edges, and
+``hdr_ready`` and ``res_valid`` change only on ``clk`` edges. Every other
+register at both levels has a synchronous reset, because ASAP7 scan flops have
+no asynchronous reset. The banks receive ``core_rst_n`` on their ``rst_n``.
+Clock gate enables are forced on while their domain is in reset, so every
+gated register is reset.
+
+Each access crosses to the core by a four-phase handshake of levels through
+``sync_2ff`` synchronizers. ``apb_port`` latches the address, direction and
+data and raises ``req``. The core executes the access, registers its read
+data and error, and raises ``ack``. ``apb_port`` completes the access and
+drops ``req``, and the core drops ``ack`` when it sees ``req`` low. Address
+and data are stable while ``req`` is high, and read data and error are stable
+while ``ack`` is high. ``apb_port`` never raises ``req`` while its
+synchronized ``ack`` is high.
+
+Three rules keep the handshake correct when one side is reset.
+
+* After a core reset, the core ignores ``req`` until it has seen its
+  synchronized ``req`` low. The reset value of the synchronizer does not
+  count, because ``apb_port`` may still hold the old ``req`` high for a
+  ``pclk`` cycle after the core has left a short reset.
+* ``apb_port`` catches even a short core reset with its own chain in the
+  ``pclk`` domain, a flop cleared asynchronously by ``rst_n`` followed by two
+  plain flops. While the chain's output is low, a pending access ends with
+  ``apb_pslverr``, ``req`` drops, and new accesses complete at once with
+  ``apb_pslverr``.
+* If the synchronized ``req`` falls while the core is executing a command,
+  as it does after an APB reset, the core finishes the command without
+  raising ``ack`` and returns to idle.
+
+A core reset discards everything in flight, clears every table, clears
+``CTRL.ENABLE`` and sets ``STATUS.CORE_RESET``. A result packet may end
+without ``res_last``. An APB reset returns the slave to idle, and the core
+finishes any command that it has already taken. The interface description
+gives what each reset alone does at the ports.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an east-west strip of about 4:1 between the flow tracker to
+the north and the content-inspection cluster to the south. Its height is two
+partitions and the spine band, 2 x 95 + 25 = 215 um, and the 4:1 aspect gives
+a width of 860 um. This is the first estimate, which the first placement
+corrects. From west to east the die holds the columns in the following table.
+
+================= =========================== ============
+Column            Contents                    Width
+================= =========================== ============
+bank column 0     ``u_bank0`` and ``u_bank1`` 120 to 130 um
+plain channel     nothing                     at most 12 um
+bank column 1     ``u_bank2`` and ``u_bank3`` 120 to 130 um
+centre block      trie strips, logic column   about 316 um
+bank column 2     ``u_bank4`` and ``u_bank5`` 120 to 130 um
+plain channel     nothing                     at most 12 um
+bank column 3     ``u_bank6`` and ``u_bank7`` 120 to 130 um
+================= =========================== ============
+
+Each column holds a mirrored pair. The north partition is placed R0 with its
+pins on its south edge, and the south partition is placed MX so that its pins
+face north. The columns and channels take 4 x 130 + 2 x 12 = 544 um at most,
+which leaves about 316 um for the centre block. A horizontal spine band of
+about 25 um runs between the two rows for the whole length. It carries the
+``bank_link`` registers, the control bus, scan and the clock trunk.
+
+8.2 Centre block
+----------------
+
+The 2048x39 SRAMs are 20.33 um wide and 166.6 um tall and cannot be turned,
+so they stand in the centre block rather than in the spine. The source trie
+strip is on the west side of the block, the destination trie strip on the
+east side, and a logic column lies between them. Trie SRAMs stand in pairs
+that face a shared pin channel, which also holds that level's logic. The
+eight SRAMs take 8 x 20.33 = 163 um of the block's width.
+
+The header pins sit at the middle of the north edge over the logic column,
+and the header bus drops into it there. The crossproduct generator, the lanes
+and the crossbar sit where the logic column meets the spine band. The hit
+collector, the hit store and the result formatter sit at the south end, under
+the result pins at the middle of the south edge. The request buses, eight of
+76 bits, reach the bank columns over the trie strips on M6 and along the
+spine band. ``apb_port`` sits at the west end of the spine band, near the APB
+and scan pins on the west edge. ``clk`` enters at the middle of the north
+edge, so the tree is symmetric east and west.
+
+8.3 Partition
+-------------
+
+The partition is about 120 um to 130 um by 95 um, because its 256x128 SRAMs
+are 84 um tall. Its pins are on the edge that faces the spine and nowhere
+else. The counter SRAMs sit nearest the probe pins, and the rule SRAMs lie
+farther away with the verify logic between them. The port budgets of the
+partition are derived from the top floorplan, given in its constraints as a
+share of the period, and must hold at every placed instance in both
+orientations.
+
+Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only
+power, and the top reaches the partitions' M5 supply pins through M6 and M7
+straps.
+
+8.4 Utilization and sizing
+--------------------------
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the core area less the macro footprints. It is 52% in the
+routed partition. The partition is therefore sized from its placed area plus
+the growth that scan, hold repair and the clock tree add. The first estimate
+for a 130 um by 95 um partition is derived in the following table.
+
+========================================================= ===========
+Quantity                                                  Area
+========================================================= ===========
+partition core, 130 x 95 um                               12,350 um2
+four ``fakeram_256x64``, 16.72 x 42.0 um each             2,809 um2
+two ``fakeram_256x128``, 16.72 x 84.0 um each             2,809 um2
+core less macro footprints                                6,732 um2
+standard cells at 52%                                     3,501 um2
+hold buffers, 5 x 572 SRAM inputs = 2,860 at 0.058 um2    about 170 um2
+taps, one every 25 um of row                              about 60 um2
+left for the logic, scan flops and clock tree             about 3,270 um2
+========================================================= ===========
+
+The macros cover 45.5% of the partition, so 52% would read 64% to 69% with
+macros counted. The hold buffers add 13% to 16% to the cell count (about five
+an SRAM input, an estimate from the typical-only Liberty). A scan flop
+(``SDFHx1``, 0.365 um2) is a quarter larger than the plain flop it replaces
+(0.292 um2), and the clock tree adds a few percent of the cells. At the
+planned 22,000 cells with their tree, the logic may therefore average about
+0.145 um2 a cell. ``VQ_DEPTH`` is set against the cell count after the first
+placement and its repair, which that run's record reports with the
+utilization by this definition. At 120 um wide the core less macros is 5,782
+um2 and the cell area at 52% is 3,007 um2.
+
+The top has 558 SRAM inputs (eight 2048x39 SRAMs and the hit store), which
+need about 2,790 hold buffers.
+
+8.5 Power and IR drop
+---------------------
+
+The static IR-drop limit of 3% per rail is shared out as 0.6% inside the
+partition and 2.4% at the top, because the drops of the two levels add. The
+stated SRAM powers are the specification's assumptions for the analysis, and
+the densities they give are derived in the following table.
+
+=============================================== ======== ============ ==========
+Area                                            Power    Area         Density
+=============================================== ======== ============ ==========
+die: 24 + 8 x 5 mW, 16 x 8 mW, 8 x 10 mW, 6 mW  374 mW   0.185 mm2    2.0 W/mm2
+partition: 4 x 5 mW, 2 x 8 mW                   36 mW    0.01235 mm2  2.9 W/mm2
+=============================================== ======== ============ ==========
+
+Scaled from measured ASAP7 tops, these densities give 2.4% to 4.9% of drop at
+the top, while the partition needs far less than 1%, which sets the split.
+The top therefore has a dense M8 and M9 mesh fed at bump positions that the
+floorplan note states, with a bump pitch set from the power estimate and
+checked at the first top floorplan. These figures are estimates until the
+first IR-drop run.
+
+9 Verification
+==============
+
+9.1 Reference model
+-------------------
+
+A Python reference model comes before the RTL. It holds the rule compiler,
+which builds the tries, counters, index and rule tables from a rule set,
+numbers the labels, reports bank and bucket loads, and rejects a set that
+does not fit. Its classifier is checked against a brute-force match of the
+rules. The model also measures the filter's false-positive rate on a full
+balanced set. ``make model`` runs the model's own checks. The model writes
+each test case into ``tests/cases/<case>/`` as the files in the following
+table, one hexadecimal word a line.
+
+==================== ===== ==========================================================
+File                 Width Content
+==================== ===== ==========================================================
+``counts.hex``       32    line 0 the number of APB writes, line 1 the number of
+                           packets, line 2 the number of update writes (0 if none),
+                           line 3 the packet index at which the update starts
+``apb.hex``          48    table load as ``{paddr[15:0], pwdata[31:0]}``, writes
+                           only, ending with ``CTRL.ENABLE`` = 1
+``packets.hex``      120   headers in arrival order
+``expected.hex``     192   per packet ``{handle[15:0], count[7:0], overflow[7:0]}``
+                           and ten 16-bit IDs, ID 0 most significant, sorted
+                           ascending, unused slots ``16'hffff``
+``update.hex``       48    optional APB writes applied while traffic runs
+``expected_new.hex`` 192   optional results with the update applied
+==================== ===== ==========================================================
+
+A packet in the update window may match either expected file. Each case keeps
+its ``apb.hex`` under about 3,000 writes, because the APB runs at 10 ns.
+
+9.2 Testbench runs
+------------------
+
+The top testbench ``classifier_tb`` is written from this specification by an
+engineer other than the RTL's author. It loads the tables through APB, checks
+every result, compares the IDs of a packet as a set, and measures throughput.
+Its runs are selected by ``+test=NAME`` and listed below.
+
+=============== =================================================================
+Run             Behaviour covered
+=============== =================================================================
+``basic``       register map, command errors and unmapped addresses, a small rule
+                set with hidden prefixes (/0 under /8 and /24 under /25 in both
+                fields), port ranges, protocol wildcard, packets with no label
+                or no match
+``workload``    sustained traffic from many flows, 16 probes a packet, about 1%
+                false positives, one pair matched by every packet at a 3-row
+                bucket, at least 1,200 packets. It prints ``FIGURE
+                cycles_per_packet`` and gives the activity for power
+``peak``        label numbering that sends each half packet to 8 distinct
+                banks, at least 400 packets, no lane overflow. It prints
+                ``FIGURE peak_cycles_per_packet``
+``matches``     packets with 6 to 10 matches, five two-ID records for one
+                packet, more than 10 matches for the overflow flag, and the
+                rate with many matches
+``update``      counter, index and rule updates on entries in use while
+                traffic runs, checked against both expected files
+``core_reset``  core reset alone in mid-traffic and between result beats with
+                ``res_ready`` low, reset asserted between clock edges and during
+                an APB access, an access and a header in the first cycle after
+                it ends, no header taken before ``CTRL.ENABLE``
+``apb_reset``   APB reset alone during a command and in mid-traffic, an access
+                in the first cycle after it ends
+=============== =================================================================
+
+The partition testbench ``bloom_bank_tb`` drives one bank at its ports. Its
+``workload`` run gives the partition's power activity. Its runs are listed
+below.
+
+=============== =================================================================
+Run             Behaviour covered
+=============== =================================================================
+``filter``      hashes against the constants, nibble select, the all-nonzero
+                test, the 3-cycle filter latency, counter saturation
+``verify``      buckets of 0 to 16 rows, rule compare on labels, port ranges and
+                protocol, hit records and done records, the verify cost,
+                ``credit_return`` and hit credits
+``control``     every control operation, staging, counter read-modify-write
+                with ``probe_hold`` and ``HOLD_DRAIN``, index and rule writes
+                against a running verify, ``CLEAR``
+``workload``    random probes at one a cycle with hit-credit back-pressure
+``reset``       reset in mid-traffic and in mid-command
+=============== =================================================================
+
+9.3 Other checks
+----------------
+
+Project scripts cover the checks that sign-off does not make: a scan shift
+simulation through every chain, a four-state reset simulation in which no
+control output is unknown after reset, flat timing across both levels with
+extracted parasitics, a flat-netlist simulation that shows the equal probe
+latency at all eight banks, the SLVT share, and the utilization and channel
+widths of the placed design.
