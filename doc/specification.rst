@@ -803,7 +803,7 @@ the densities they give are derived in the following table.
 =============================================== ======== ============ ==========
 Area                                            Power    Area         Density
 =============================================== ======== ============ ==========
-die, 32 x 5, 16 x 8, 8 x 10 and 6 mW           374 mW   0.185 mm2    2.0 W/mm2
+die, 32 x 5, 16 x 8, 8 x 10 and 6 mW            374 mW   0.185 mm2    2.0 W/mm2
 partition, 4 x 5 and 2 x 8 mW                   36 mW    0.01235 mm2  2.9 W/mm2
 =============================================== ======== ============ ==========
 

@@ -1,0 +1,175 @@
+==================================
+Header-rule stage: design review
+==================================
+
+1 Review of the plan
+====================
+
+Header-rule stage: architecture plan was reviewed before any design work by
+reviewers who had no part in it and worked from the requirements and the plan
+alone. Each finding of the plan's review is a failing case that was worked
+through the plan. The plan was then fixed, and the following table gives each
+finding with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rule with source 0.0.0.0/0 is hidden by a rule with source
+       10.0.0.0/8 in the same length group. The root entry for 10.1.2.3
+       carries only the /8 label, so the /0 rule is never probed.
+     - high
+     - The rule compiler copies each rule of a hidden prefix under every
+       longer label of its group that covers it. Capacity is counted in rule
+       entries, copies included.
+     - ``make model``, ``classifier_tb +test=basic``
+   * - R2
+     - A hashed bank choice spreads 4,096 rules over eight banks of 512 with
+       a probability of about 1.5e-12, so a full rule set does not fit.
+     - high
+     - The bank is the sum mod 8 of the low three bits of the two label
+       numbers, which the compiler assigns to balance the banks.
+     - ``make model`` (bank loads, a rejected overfull set, a full balanced
+       set), ``classifier_tb +test=workload``
+   * - R3
+     - Twenty rules on one pair that every packet matches cost its bank about
+       11 verify cycles a packet. Its credits run out, blocked lane heads stall
+       every lane, and the stage runs at 11 cycles a packet.
+     - high for such traffic
+     - The verify cost and the largest bucket for the sustained rate (3 rows)
+       are specified, and the compiler reports larger buckets.
+     - ``classifier_tb +test=workload``, ``bloom_bank_tb +test=verify``
+   * - R4
+     - The hit store takes one rule ID a cycle, so packets with 6 to 10
+       matches run at 6 to 10 cycles a packet.
+     - medium
+     - A hit record carries the up to two matches of one row and is written
+       as one masked write. The rate condition is specified.
+     - ``classifier_tb +test=matches``, ``bloom_bank_tb +test=verify``
+   * - R5
+     - Hashed probes fall two to a bank in only 0.03% of label sets, and 31%
+       of sets put five or more in one bank, which holds a repeated flow at
+       five cycles a packet.
+     - medium
+     - The peak rate is specified for label sets that the numbering spreads
+       two to a bank, with a bound of m cycles for m probes in the busiest
+       bank.
+     - ``classifier_tb +test=peak``, ``classifier_tb +test=workload``
+   * - R6
+     - A core reset alone empties every table, and the stage then returns
+       zero-match results without any error to software.
+     - high
+     - The stage stays disabled until software sets ``CTRL.ENABLE``, and the
+       sticky ``STATUS.CORE_RESET`` records the reset.
+     - ``classifier_tb +test=core_reset``
+   * - R7
+     - Beat 0 of a three-beat result is taken, the core resets, and the next
+       packet's beat 0 is read as the old packet's beat 1.
+     - high
+     - Every beat carries its beat number, and a reset may end a packet
+       without ``res_last``.
+     - ``classifier_tb +test=core_reset``
+   * - R8
+     - With one 19-bit entry a word, a level holds 16 subtries, and 17 /24
+       prefixes under 17 different /11 blocks do not fit.
+     - high
+     - Two 18-bit entries a word give 32 nodes of 128 entries a level, and the
+       bank bits come from the label number.
+     - ``make model`` (a set over the limit is rejected, one at the limit is
+       loaded)
+   * - R9
+     - A reset that arrives between edges lets ``hdr_ready`` complete a
+       transfer at the edge that resets the logic behind it, and a register
+       behind a closed clock gate is never reset (a credit counter left at
+       zero deadlocks its bank).
+     - medium
+     - Every register has a synchronous reset and clock gate enables are
+       forced on during reset. The plan's gating of ``hdr_ready`` and
+       ``res_valid`` by the asynchronous reset was replaced as in S2.
+     - four-state reset check, gate-level runs from random starts,
+       ``classifier_tb +test=core_reset``
+   * - R10
+     - Utilization was undefined. The six macros cover 45.5% of the
+       partition, so 52% reads 64% to 69% with macros and 35% to 43%
+       without, and 2,860 hold buffers in the partition and 2,790 at the top
+       add 13% to 16% of cells.
+     - medium
+     - Utilization is cell area over the core less macro footprints, 52% when
+       routed, and the partition is sized with scan, hold and clock tree
+       growth. ``VQ_DEPTH`` is set against the placed count.
+     - first placement run record
+   * - R11
+     - The SRAM powers give about 2 W/mm2 over the die and 3 W/mm2 over the
+       partitions, which means 2.4% to 4.9% of drop at the top against a
+       share of 2.0%.
+     - medium
+     - The 3% is split as 0.6% in the partition and 2.4% at the top, with the
+       bump pitch set from the power estimate.
+     - static IR-drop run at the first top floorplan
+   * - R12
+     - At 1,024 crossproducts a bank the three-hash filter passes 1.08% of
+       probes, and an unbalanced fullest bank 1.2% to 1.3%, above the 1% of
+       the sustained target.
+     - medium
+     - None in the design, because the 1% is a property of the workload's
+       traffic. The filter's rate at full balanced load is specified.
+     - ``make model`` (rate on a full balanced set),
+       ``bloom_bank_tb +test=filter``
+   * - R13
+     - At one packet every 2 cycles with random banks the lanes saturate near
+       4.9 probes a cycle and their backlog grows.
+     - medium
+     - As R5, with the lane depth sized for the peak run's bursts.
+     - ``classifier_tb +test=peak`` (no lane overflow, the stated rate)
+
+2 Second review of the plan
+===========================
+
+A second review of the plan found the cases in the following table. The fixes
+are part of the specification and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Ten IDs that arrive as five two-ID records do not fit the hit store's
+       one write a record, because the third record starts at slot 4 and
+       spans both words of its tag.
+     - high
+     - A record that crosses the word boundary is split into two writes in
+       successive cycles, one word each.
+     - ``classifier_tb +test=matches``
+   * - S2
+     - The asynchronously asserted reset drove ``hdr_ready`` and
+       ``res_valid`` between clock edges, into neighbours that were still
+       running on ``clk``.
+     - medium
+     - The assertion of the core reset is synchronized to ``clk`` as well as
+       its release, so both outputs change only on ``clk`` edges.
+     - ``classifier_tb +test=core_reset``, four-state reset check
+   * - S3
+     - A core reset during an APB access leaves ``req`` high, and the core
+       leaves reset, sees it and executes the old command again.
+     - high
+     - The core ignores ``req`` until it has seen it low. ``apb_port``
+       catches even a short core reset and ends the access with
+       ``apb_pslverr``.
+     - ``classifier_tb +test=core_reset``
+   * - S4
+     - After an APB reset, the core's acknowledge of the abandoned command
+       can complete the next access with the old result.
+     - high
+     - A command whose ``req`` falls is finished without ``ack``.
+     - ``classifier_tb +test=apb_reset``
