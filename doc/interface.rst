@@ -43,7 +43,7 @@ depend on ``hdr_valid``. It is high only while ``CTRL.ENABLE`` is 1, the table
 clear has ended and fewer than 32 packets are in flight. A result beat
 transfers at an edge at which ``res_valid`` and ``res_ready`` are both high.
 Once raised, ``res_valid`` stays high with ``res_data`` and ``res_last``
-unchanged until the beat is taken. Packets leave in header arrival order, and
+unchanged until the beat is taken, unless a core reset intervenes. Packets leave in header arrival order, and
 every accepted header returns at least beat 0.
 
 The APB port follows the AMBA APB protocol with ``apb_pready`` and
@@ -57,9 +57,7 @@ an access to an unmapped address, a command with a bad op or target, and any
 access while the core is in reset. Such an access has no effect.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run
-at 10 ns. Chains 0 to 3 run through the eight banks from ``u_bank0`` to
-``u_bank7``, chains 4 to 7 through the top's ``clk`` domain and chain 8
-through its ``pclk`` domain.
+at 10 ns. The nine chains are given in the specification, section 7.2.
 
 2 Partition ports
 =================
@@ -343,5 +341,3 @@ address or resource, or states that their order is free.
    * - Two commands
      - Commands run one at a time. The APB has one access outstanding, and the
        second waits until the first has completed.
-   * - Table clear and a bank command
-     - The command waits until the clear has ended, as for every command.

@@ -124,24 +124,95 @@ Unit                 Function
 The wrappers in the following table are the only modules that name kit cells
 or macros.
 
-=================== =================================================================
-Wrapper             Contents
-=================== =================================================================
-``sram_256x64``     ``fakeram_256x64``, chip enable forced low when ``scan_mode`` is 1
-``sram_256x128``    ``fakeram_256x128``, likewise
-``sram_2048x39``    ``fakeram7_2048x39``, likewise
-``regfile_64x64``   ``fakeregfile_64x64``, read and write clocks both ``clk``
-``clock_gate``      ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
-``sync_2ff``        two flops with a synchronous reset
-``reset_sync``      first flop cleared asynchronously, two plain flops, scan bypass
-=================== =================================================================
+====================== ============================================= ===========================
+Wrapper                Ports                                         Contents
+====================== ============================================= ===========================
+``sram_256x64``        ``clk``, ``scan_mode``, ``ce``, ``we``,       ``fakeram_256x64``
+                       ``addr[7:0]``, ``wdata[63:0]``,
+                       ``rdata[63:0]``
+``sram_256x128``       as above, 128-bit data                        ``fakeram_256x128``
+``sram_2048x39``       as above, ``addr[10:0]``, 39-bit data         ``fakeram7_2048x39``
+``regfile_64x64``      ``clk``, ``scan_mode``, ``read_enable``,      ``fakeregfile_64x64``
+                       ``read_addr[5:0]``, ``read_data[63:0]``,
+                       ``write_enable``, ``write_addr[5:0]``,
+                       ``write_data[63:0]``, ``write_mask[63:0]``
+``clock_gate``         ``clk``, ``enable``, ``test_enable``,         ``ICGx1_ASAP7_75t_R``
+                       ``gated_clk``
+``sync_2ff``           ``clk``, ``rst_n``, ``d``, ``q``              two flops, synchronous reset
+``reset_sync``         ``clk``, ``rst_in_n``, ``scan_mode``,         one flop cleared
+                       ``rst_out_n``                                 asynchronously, two plain
+                                                                     flops, scan bypass
+====================== ============================================= ===========================
 
-SRAM read data is valid only in the cycle after a read, and the register that
-holds it must capture it in that cycle. The kit's model of
-``fakeregfile_64x64`` has ports that differ from its LEF, so the project keeps
-its own model with ports ``rclk``, ``wclk``, ``ren_in``, ``raddr_in[5:0]``,
-``rdata_out[63:0]``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]`` and
-``wmask_in[63:0]``, with the read registered as in the fakerams.
+The SRAM wrappers force the chip enable low when ``scan_mode`` is 1, and the
+register file's read and write clocks are both ``clk``. SRAM read data is
+valid only in the cycle after a read, and the register that holds it must
+capture it in that cycle, because the kit's model drives X while the chip
+enable is low. The kit's fakeram model ORs write data into the stored word,
+which sign-off corrects, and the project's own models write normally. The
+kit's model of ``fakeregfile_64x64`` has ports that differ from its LEF, so
+the project keeps its own model with ports ``rclk``, ``wclk``, ``ren_in``,
+``raddr_in[5:0]``, ``rdata_out[63:0]``, ``wen_in``, ``waddr_in[5:0]``,
+``wdata_in[63:0]`` and ``wmask_in[63:0]``, with the read registered as in the
+fakerams.
+
+2.1 Internal interfaces
+-----------------------
+
+The units of the top meet at the interfaces in the following table. All are
+in the ``clk`` domain except the APB request, and a pulse is high for one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Interface
+     - Signals and rules
+   * - lookup result, tries to generator
+     - ``lookup_valid``, ``lookup_src_label[4][13]``,
+       ``lookup_src_label_valid[3:0]``, ``lookup_dst_label[4][13]``,
+       ``lookup_dst_label_valid[3:0]``, ``lookup_src_port[15:0]``,
+       ``lookup_dst_port[15:0]``, ``lookup_protocol[7:0]``,
+       ``lookup_handle[15:0]``, answered by ``lookup_ready``. Label g is
+       group g. The tries have a fixed latency and stall together for any
+       number of cycles without losing a lookup.
+   * - trie table port, control to each trie
+     - ``table_read[3:0]`` and ``table_write[3:0]`` (one-hot level),
+       ``table_row[10:0]``, ``table_wdata[38:0]``, ``table_rdata[38:0]`` valid
+       in the cycle after the read. Control has priority over lookups.
+   * - tag allocation, generator and collector
+     - ``alloc_valid`` (pulse), ``alloc_tag[4:0]``, ``alloc_count[4:0]``
+       (0 to 16 probes), ``alloc_handle[15:0]``, and ``release_valid``
+       (pulse) when the oldest tag has sent its last beat.
+   * - lanes, generator to crossbar
+     - per lane ``lane_valid[l]``, ``lane_data[l][74:0]``,
+       ``lane_bank[l][2:0]``, answered by ``lane_grant[l]`` (pulse, pops the
+       lane head).
+   * - crossbar to ``bank_link``
+     - per bank ``xbar_probe_valid[b]``, ``xbar_probe_data[b][74:0]`` from the
+       crossbar output register.
+   * - ``bank_link`` to crossbar
+     - ``link_probe_hold[b]``, ``link_credit_return[b]``,
+       ``link_filter_valid[b]``, ``link_filter_pass[b]``,
+       ``link_filter_tag[b][4:0]``.
+   * - crossbar to collector
+     - ``result_valid[b]``, ``result_pass[b]``, ``result_tag[b][4:0]`` from
+       the filter result register.
+   * - hits, ``bank_link`` and collector
+     - ``link_hit_valid[b]``, ``link_hit_data[b]`` in, and
+       ``collector_hit_credit[b]`` (pulse) out to ``bank_link``.
+   * - APB request, ``apb_port`` and control
+     - ``apb_req`` (level), ``apb_req_write``, ``apb_req_addr[15:0]``,
+       ``apb_req_wdata[31:0]``, and back ``core_ack`` (level),
+       ``core_ack_rdata[31:0]``, ``core_ack_error``. The receiving side
+       synchronizes with ``sync_2ff``. Address and data are stable while
+       ``apb_req`` is high, and read data and error while ``core_ack`` is high.
+   * - bank control, control to ``bank_link``
+     - ``ctl_valid[7:0]`` (one a bank), shared ``ctl_op``, ``ctl_addr`` and
+       ``ctl_wdata``, and back ``ctl_done[7:0]`` and ``ctl_rdata[8][31:0]``.
+   * - admission, control to header input
+     - ``stage_enable``, which is ``CTRL.ENABLE`` with the table clear ended.
 
 3 Operation
 ===========
@@ -210,19 +281,11 @@ register feeds the credit counters and the hit collector.
 3.2 Control
 -----------
 
-Software writes the APB registers of the interface description, and a write
-to ``CMD`` runs one command. ``apb_port`` passes each access to the core over
-the handshake of section 7.3, and ``control_engine`` executes it. Trie
-commands use the trie table port, which has priority over lookups. Bank
-commands use the bank control bus, with one command outstanding per bank.
-
-A control access to a counter SRAM never meets a probe. The bank raises
-``probe_hold``, which stops new grants, and waits ``HOLD_DRAIN`` = 6 cycles
-from the first cycle in which ``probe_hold`` is high at its port. By then the
-last granted probe has read the counters. The bank drops ``probe_hold`` after
-its last control access. A control access to the index or rule SRAMs waits
-until the current probe has read its last row, and the verify engine starts no
-new probe while one is pending.
+Software writes the APB registers given in the interface description, and a
+write to ``CMD`` runs one command. ``apb_port`` passes each access to the core
+over the handshake of section 7.3, and ``control_engine`` executes it. Trie
+commands use the trie table port, and bank commands use the bank control bus,
+whose rules against running probes are given in the interface description.
 
 After every core reset the control engine clears the eight trie SRAMs (2,048
 words each, in parallel) and sends ``CLEAR`` to every bank (256 cycles).
@@ -531,13 +594,14 @@ in each bank, at up to 3 cycles each. A bucket of 4 rows would fill the bank's
 would grow. The largest bucket for the sustained rate is therefore 3 rows.
 
 The hit store takes one record a cycle, and a two-ID record that starts at
-slot 4 takes a second cycle. Every passed probe sends at least one record,
-including the false positives. Two IDs a record give up to 8 matches a packet
-in four two-ID records, but the third of these starts at slot 4 and is split,
-so a packet of 8 matches takes five store cycles. A packet of 6 matches in
-three two-ID records takes four. The rate therefore holds for up to 8 matches
-a packet in four records only as an average with packets of fewer records,
-and packets that each bring 8 matches run at 5 cycles a packet.
+slot 4 takes a second cycle. Every passed probe sends at least one record, so
+the false positives add 0.16 records a packet that carry no ID. Up to 8
+matches a packet fit in four two-ID records, but the third of them starts at
+slot 4 and is split, so a packet of 8 matches takes five store cycles and a
+packet of 6 matches in three records takes four. The sustained rate therefore
+holds for 8 matches a packet only while other packets bring fewer records and
+the average stays at four store cycles. Traffic in which every packet brings
+8 matches runs at 5 cycles a packet.
 
 A hit credit returns about seven cycles after its record leaves the bank,
 through the bank's port register, ``bank_link`` inbound, the collector's
@@ -568,7 +632,8 @@ numbers of groups 0 and 1 whose low bits differ by 4, as do those of groups 2
 and 3, each half packet covers all 8 banks.
 
 At one probe a cycle, a bank needs a credit for each of the 9 cycles from a
-grant to the return of its negative result, which ``VQ_DEPTH`` = 16 covers.
+grant to the return of its negative result, which ``VQ_DEPTH`` = 16 covers
+and a depth below 9 does not.
 The same budget as in section 6.1 applies with 2 cycles in place of 4. The
 generator writes a packet in 2 cycles, and a peak packet must bring at most
 two hit-store cycles and at most two result beats (7 matches). The lane depth
@@ -654,9 +719,9 @@ stitched in the layout.
 through a ``reset_sync``, whose first flop is cleared asynchronously by the
 pin and whose two plain flops follow it. The synchronized core reset
 ``core_rst_n`` is therefore both asserted and released on ``clk`` edges, and
-``hdr_ready`` and ``res_valid`` change only on ``clk`` edges. Every other
-register at both levels has a synchronous reset, because ASAP7 scan flops have
-no asynchronous reset. The banks receive ``core_rst_n`` on their ``rst_n``.
+``hdr_ready`` and ``res_valid`` change only on ``clk`` edges. Apart from the
+first flop of each such chain, every register at both levels has a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. The banks receive ``core_rst_n`` on their ``rst_n``.
 Clock gate enables are forced on while their domain is in reset, so every
 gated register is reset.
 
@@ -714,7 +779,8 @@ plain channel     nothing                     at most 12 um
 bank column 3     ``u_bank6`` and ``u_bank7`` 120 to 130 um
 ================= =========================== ============
 
-Each column holds a mirrored pair. The north partition is placed R0 with its
+Each column holds a mirrored pair, with the even-numbered bank to the north.
+The north partition is placed R0 with its
 pins on its south edge, and the south partition is placed MX so that its pins
 face north. The columns and channels take 4 x 130 + 2 x 12 = 544 um at most,
 which leaves about 316 um for the centre block. A horizontal spine band of
@@ -839,8 +905,9 @@ File                 Width Content
                            only, ending with ``CTRL.ENABLE`` = 1
 ``packets.hex``      120   headers in arrival order
 ``expected.hex``     192   per packet ``{handle[15:0], count[7:0], overflow[7:0]}``
-                           and ten 16-bit IDs, ID 0 most significant, sorted
-                           ascending, unused slots ``16'hffff``
+                           and ten 12-bit IDs zero-extended to 16 bits, ID 0
+                           most significant, sorted ascending, unused slots
+                           ``16'hffff``
 ``update.hex``       48    optional APB writes applied while traffic runs
 ``expected_new.hex`` 192   optional results with the update applied
 ==================== ===== ==========================================================
