@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_2048x39.v -- simulation model of the trie SRAM macro
+// ============================================================================
+module fakeram7_2048x39 (
+  output reg  [38:0] rd_out,
+  input  wire [10:0] addr_in,
+  input  wire        we_in,
+  input  wire [38:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [38:0] mem [0:2047];
+
+  // A write replaces the word. Read data is registered, and the port shows
+  // the old word after a write and X after a cycle without chip enable.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {39{1'bx}};
+    end
+  end
+
+endmodule

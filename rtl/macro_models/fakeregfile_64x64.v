@@ -1,0 +1,35 @@
+// ============================================================================
+// fakeregfile_64x64.v -- simulation model of the hit store macro
+// ============================================================================
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  // masked write, a mask bit of 1 writes its data bit
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read data is registered and X after a cycle without read enable. A read
+  // of the word written at the same edge returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
