@@ -11,14 +11,18 @@ include tools/tools.mk
 -include flow/bloom_bank.mk
 -include flow/classifier.mk
 
-.PHONY: all model test signoff clean
+PYTHON     ?= python3
+
+.PHONY: all model test ci signoff clean
 all: bloom_bank_placed classifier_placed
 
 # reference model and its own checks
 model:
-	python3 -m pytest -q model/tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
-test: model
+# landing checks, as continuous integration runs them
+test ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*

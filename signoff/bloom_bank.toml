@@ -1,0 +1,51 @@
+# ============================================================================
+# bloom_bank.toml -- partition sign-off configuration
+# ============================================================================
+include = "signoff/bloom_bank.limits.toml"
+design  = "designs/bloom_bank.json"
+
+[files]
+synth = "build/bloom_bank/synth.v"
+def   = "build/bloom_bank/7_placed.def"
+gds   = "build/bloom_bank/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bloom_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bloom_bank.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every pin meets a bank_link register in the spine, so the top takes 60% of
+# the period on both sides and the partition keeps 40%.
+[[timing.port]]
+name       = "*"
+input_pct  = [5.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained in the layout; the RTL ties scan_out low"
