@@ -114,12 +114,13 @@ module top_header_port
   // --------------------------------------------------------------------------
   // Pipeline step
   // --------------------------------------------------------------------------
-  // The step depends on registers only: the trie strobes of control and a
-  // full skid register.
+  // Every level steps together, unless control owns a trie SRAM or the
+  // result is held. The step reaches about 1,200 enables, so it is formed
+  // from registers only: the control strobes, the result register and the
+  // generator's registered lookup_ready.
   result_t result;
-  result_t skid;
 
-  assign advance = ~table_busy & ~skid.valid;
+  assign advance = ~table_busy & (~result.valid | lookup_ready);
 
   // --------------------------------------------------------------------------
   // Valid and payload beside the trie levels
@@ -144,10 +145,9 @@ module top_header_port
   end
 
   // --------------------------------------------------------------------------
-  // Result and skid registers
+  // Result register
   // --------------------------------------------------------------------------
   result_t arriving;
-  logic    taken;
 
   assign arriving.valid            = level_valid[TRIE_LEVELS-1];
   assign arriving.src_label_valid  = src_label_valid;
@@ -156,24 +156,13 @@ module top_header_port
   assign arriving.dst_label_number = dst_label_number;
   assign arriving.payload          = level_payload[TRIE_LEVELS-1];
 
-  assign taken = result.valid & lookup_ready;
-
+  // A result taken while control owns the tries leaves the register empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result <= '0;
-      skid   <= '0;
-    end else if (skid.valid) begin
-      if (taken) begin
-        result     <= skid;
-        skid.valid <= 1'b0;
-      end
     end else if (advance) begin
-      if (!result.valid || taken) begin
-        result <= arriving;
-      end else begin
-        skid <= arriving;
-      end
-    end else if (taken) begin
+      result <= arriving;
+    end else if (lookup_ready) begin
       result.valid <= 1'b0;
     end
   end
