@@ -160,12 +160,15 @@ module trie_lookup (
   // Level SRAMs
   // --------------------------------------------------------------------------
   for (genvar level = 0; level < 4; level++) begin : g_level
-    logic   control_access;
-    logic   sram_ce;
-    logic   [10:0] sram_addr;
-    entry_t fresh_entry;
-    entry_t held_entry;
-    logic   held;
+    // the last level keeps only its label
+    localparam int HELD_W = (level == 3) ? 12 : 18;
+
+    logic              control_access;
+    logic              sram_ce;
+    logic [10:0]       sram_addr;
+    entry_t            fresh_entry;
+    logic [HELD_W-1:0] held_entry;
+    logic              held;
 
     assign control_access = table_read[level] | table_write[level];
     assign sram_ce        = control_access | (advance & lookup_read[level]);
@@ -194,7 +197,7 @@ module trie_lookup (
         held       <= 1'b0;
       end else if (level_walk[level] && !held) begin
         held       <= 1'b1;
-        held_entry <= fresh_entry;
+        held_entry <= fresh_entry[HELD_W-1:0];
       end
     end
 
@@ -203,7 +206,7 @@ module trie_lookup (
       if (!level_walk[level]) begin
         level_entry[level] = '0;
       end else if (held) begin
-        level_entry[level] = held_entry;
+        level_entry[level] = entry_t'(18'(held_entry));
       end else begin
         level_entry[level] = fresh_entry;
       end
