@@ -120,7 +120,7 @@ module control_engine
   assign op_trie            = (request_op == CMD_TRIE_WRITE) || (request_op == CMD_TRIE_READ);
   assign op_bank_table      = (request_op == CMD_BANK_WRITE) || (request_op == CMD_BANK_READ);
 
-  // bad op, trie level above 3, bank target 6 or 7
+  // bad op or target
   always_comb begin
     command_bad = 1'b0;
     if ((request_op < CMD_TRIE_WRITE) || (request_op > CMD_COUNTER_REMOVE)) begin
@@ -160,8 +160,10 @@ module control_engine
   // --------------------------------------------------------------------------
   // Bank command steps
   // --------------------------------------------------------------------------
-  // BANK_WRITE: four staging writes, then MEM_WRITE. BANK_READ: MEM_READ, then
-  // four staging reads. COUNTER_*: staging word 0 holds the key.
+  // A bank write stages all four words and then writes the row, also for a
+  // 64-bit target. A bank read reads the row and then all four staging words,
+  // whose upper two the bank zeroes for a 64-bit target. A counter command
+  // stages its key in word 0.
   logic       step_last;
   logic [2:0] step_op;
   logic [1:0] step_word;
