@@ -148,13 +148,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# In functional mode rst_n and presetn only clear the first flop of their
-# reset synchronizers (rst_n also that of the core reset catcher in the APB
-# port). In shift mode the bypass takes them straight to the registers as
-# ordinary inputs, which keep their budgets and hold checks.
+# In functional mode scan_mode holds the reset synchronizer bypass off, so
+# rst_n and presetn act only on the clear pins of the synchronizers' first
+# flops (rst_n also on that of the core reset catcher in the APB port). The
+# bypass still leaves gates from rst_n and presetn to every register, since
+# synthesis merges it into the reset logic where case analysis can't cut it.
+# In shift mode the bypass is on, and they are ordinary inputs with budgets
+# and hold checks.
 if {$mode eq "func"} {
-    # raw resets are asynchronous to both clocks, bounded to one core period
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+    # asynchronous to both clocks, bounded to two core periods
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
     # no hold relation for an asynchronous assertion
     set_false_path -hold -from [get_ports {rst_n presetn}]
 }
