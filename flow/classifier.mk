@@ -1,0 +1,165 @@
+# ============================================================================
+# classifier.mk -- partition views and the top-level flow
+# ============================================================================
+include flow/common/kit.mk
+include flow/common/stage.mk
+
+CL        := $(BUILD)/classifier
+CL_FLOW   := flow/classifier
+CL_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
+             $(CL_FLOW)/settings.tcl flow/classifier.mk tools/tools.mk
+
+# The top reads its RTL from the design description, less the partition,
+# which it takes as a macro through its views.
+CL_RTL    ?= $(filter-out rtl/bloom_bank.sv,$(shell python3 -c \
+               'import json; print(" ".join(json.load(open("designs/classifier.json"))["files"]))' 2>/dev/null))
+CL_SDC    := constraints/classifier.sdc
+CL_MACROS := fakeram7_2048x39 fakeregfile_64x64
+
+# The reset synchronizers' first flops need an asynchronous clear.
+CL_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# Written from the partition's latest checkpoint, which this file only reads:
+# the partition flow builds it.
+VIEWS          := $(BUILD)/bloom_bank/views
+VIEW_STAGE     ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/bloom_bank/[2-9]_*.odb)))))
+VIEW_CORNERS   := SS TT FF
+VIEW_LIBS      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bloom_bank_$(corner).lib)
+VIEW_MACROS    := fakeram_256x64 fakeram_256x128
+
+$(VIEWS)/%: export FLOW_DESIGN     := bloom_bank
+$(VIEWS)/%: export FLOW_BUILD      := $(abspath $(BUILD)/bloom_bank)
+$(VIEWS)/%: export FLOW_PLATFORM   := $(KIT_PLATFORM)
+$(VIEWS)/%: export FLOW_TECH_LEF   := $(KIT_TECH_LEF)
+$(VIEWS)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
+$(VIEWS)/%: export FLOW_MACRO_LEFS := $(call kit_macro_views,lef,$(VIEW_MACROS))
+$(VIEWS)/%: export FLOW_MACRO_LIBS := $(call kit_macro_views,lib,$(VIEW_MACROS))
+$(VIEWS)/%: export FLOW_LIBS       := $(KIT_SLOW_LIBS)
+$(VIEWS)/%: export FLOW_DONT_USE   := $(KIT_DONT_USE)
+$(VIEWS)/%: export VIEW_CHECKPOINT := $(VIEW_STAGE)
+$(VIEWS)/%: export VIEW_SDC        := $(abspath $(VIEWS)/bloom_bank_views.sdc)
+
+$(VIEWS)/views.sum: FORCE
+	@test -n "$(VIEW_STAGE)" || { echo "views: no partition checkpoint in $(BUILD)/bloom_bank"; exit 1; }
+	$(call content_stamp,$(BUILD)/bloom_bank/$(VIEW_STAGE).odb constraints/bloom_bank.sdc \
+	  flow/views/abstract.tcl flow/views/timing.tcl flow/common/setup.tcl flow/classifier.mk)
+
+$(VIEWS)/bloom_bank_views.sdc: $(VIEWS)/views.sum
+	grep -v '^\s*set_driving_cell' constraints/bloom_bank.sdc > $@
+
+$(VIEWS)/bloom_bank.lef: export VIEW_LEF = $(abspath $@)
+$(VIEWS)/bloom_bank.lef: $(VIEWS)/views.sum
+	$(call layout_stage,flow/views/abstract.tcl,$(VIEWS)/logs/abstract.log,$@)
+
+$(VIEWS)/bloom_bank_SS.lib: export FLOW_LIBS := $(call kit_libs,SS)
+$(VIEWS)/bloom_bank_TT.lib: export FLOW_LIBS := $(call kit_libs,TT)
+$(VIEWS)/bloom_bank_FF.lib: export FLOW_LIBS := $(call kit_libs,FF)
+$(VIEWS)/bloom_bank_%.lib: export VIEW_CORNER = $*
+$(VIEWS)/bloom_bank_%.lib: export VIEW_LIB = $(abspath $@)
+$(VIEWS)/bloom_bank_%.lib: $(VIEWS)/views.sum $(VIEWS)/bloom_bank_views.sdc
+	$(call layout_stage,flow/views/timing.tcl,$(VIEWS)/logs/timing_$*.log,$@)
+
+# ----------------------------------------------------------------------------
+# Top settings
+# ----------------------------------------------------------------------------
+CL_MACRO_LEFS := $(call kit_macro_views,lef,$(CL_MACROS)) $(abspath $(VIEWS)/bloom_bank.lef)
+CL_MACRO_LIBS := $(call kit_macro_views,lib,$(CL_MACROS)) $(abspath $(VIEWS)/bloom_bank_SS.lib)
+
+$(CL)/%: DESIGN            := classifier
+$(CL)/%: DESIGN_SOURCES    := $(CL_RTL)
+$(CL)/%: DESIGN_SDC        := $(CL_SDC)
+$(CL)/%: DESIGN_MACRO_LIBS := $(CL_MACRO_LIBS)
+$(CL)/%: KIT_DONT_USE      := $(CL_DONT_USE)
+$(CL)/%: export FLOW_DESIGN     := classifier
+$(CL)/%: export FLOW_BUILD      := $(abspath $(CL))
+$(CL)/%: export FLOW_PLATFORM   := $(KIT_PLATFORM)
+$(CL)/%: export FLOW_TECH_LEF   := $(KIT_TECH_LEF)
+$(CL)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
+$(CL)/%: export FLOW_MACRO_LEFS := $(CL_MACRO_LEFS)
+$(CL)/%: export FLOW_LIBS       := $(KIT_SLOW_LIBS)
+$(CL)/%: export FLOW_MACRO_LIBS := $(CL_MACRO_LIBS)
+$(CL)/%: export FLOW_SDC        := $(abspath $(CL_SDC))
+$(CL)/%: export FLOW_DONT_USE   := $(CL_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(CL)/synth.sum: $(VIEWS)/bloom_bank_SS.lib FORCE
+	$(call content_stamp,$(CL_RTL) $(CL_SDC) $< tools/synth.tcl tools/tools.mk flow/common/kit.mk)
+
+$(CL)/synth.v: $(CL)/synth.sum
+	$(call synthesize,$(CL))
+
+$(CL)/floorplan.sum: $(CL)/synth.v $(VIEWS)/bloom_bank.lef FORCE
+	$(call content_stamp,$(CL)/synth.v $(VIEWS)/bloom_bank.lef $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/floorplan.tcl)
+
+$(CL)/2_floorplan.odb: $(CL)/floorplan.sum
+	$(call layout_stage,$(CL_FLOW)/floorplan.tcl,$(CL)/logs/2_floorplan.log,$@)
+
+$(CL)/power_grid.sum: $(CL)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(CL_COMMON) $(CL_FLOW)/power_grid.tcl)
+
+$(CL)/3_power_grid.odb: $(CL)/power_grid.sum
+	$(call layout_stage,$(CL_FLOW)/power_grid.tcl,$(CL)/logs/3_power_grid.log,$@)
+
+$(CL)/scan_swap.sum: $(CL)/3_power_grid.odb FORCE
+	$(call content_stamp,$< $(CL_COMMON) flow/common/scan.tcl $(CL_FLOW)/scan_swap.tcl)
+
+$(CL)/4_scan_swap.odb: $(CL)/scan_swap.sum
+	$(call layout_stage,$(CL_FLOW)/scan_swap.tcl,$(CL)/logs/4_scan_swap.log,$@)
+
+$(CL)/global_place.sum: $(CL)/4_scan_swap.odb FORCE
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/global_place.tcl)
+
+$(CL)/5_global_place.odb: $(CL)/global_place.sum
+	$(call layout_stage,$(CL_FLOW)/global_place.tcl,$(CL)/logs/5_global_place.log,$@)
+
+$(CL)/scan_stitch.sum: $(CL)/5_global_place.odb FORCE
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) flow/common/scan.tcl $(CL_FLOW)/scan_stitch.tcl)
+
+$(CL)/6_scan_stitch.odb: $(CL)/scan_stitch.sum
+	$(call layout_stage,$(CL_FLOW)/scan_stitch.tcl,$(CL)/logs/6_scan_stitch.log,$@ $(CL)/6_scan_stitch.v)
+
+$(CL)/6_scan_stitch.v: $(CL)/6_scan_stitch.odb
+
+$(CL)/detail_place.sum: $(CL)/6_scan_stitch.odb FORCE
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/detail_place.tcl)
+
+$(CL)/7_placed.odb: $(CL)/detail_place.sum
+	$(call layout_stage,$(CL_FLOW)/detail_place.tcl,$(CL)/logs/7_placed.log,$@)
+
+$(CL)/7_placed.def: $(CL)/7_placed.odb
+
+$(CL)/placed.png: $(CL)/7_placed.def flow/common/picture.tcl
+	$(call picture,$(abspath $<),$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+$(CL)/ir_estimate.sum: $(CL)/7_placed.odb FORCE
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/ir_estimate.tcl)
+
+$(CL)/reports/ir_estimate.txt: $(CL)/ir_estimate.sum
+	$(call layout_stage,$(CL_FLOW)/ir_estimate.tcl,$(CL)/logs/ir_estimate.log,$@)
+
+$(CL)/floorplan_check.pass: $(CL)/7_placed.odb scripts/floorplan_check_top $(CL_FLOW)/settings.tcl
+	scripts/floorplan_check_top --settings $(CL_FLOW)/settings.tcl --def $(CL)/7_placed.def \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: bloom_bank_views classifier_synth classifier_floorplan classifier_global_place \
+        classifier_placed classifier_ir classifier_ci
+
+bloom_bank_views: $(VIEWS)/bloom_bank.lef $(VIEW_LIBS)
+classifier_synth: $(CL)/synth.v
+classifier_floorplan: $(CL)/3_power_grid.odb
+classifier_global_place: $(CL)/6_scan_stitch.odb
+classifier_placed: $(CL)/7_placed.odb $(CL)/placed.png
+classifier_ir: $(CL)/reports/ir_estimate.txt
+classifier_ci: $(CL)/6_scan_stitch.odb $(CL)/floorplan_check.pass

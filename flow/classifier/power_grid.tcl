@@ -1,0 +1,86 @@
+# ============================================================================
+# power_grid.tcl -- classifier taps, rails, strap mesh and macro joins
+# ============================================================================
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/classifier/settings.tcl
+
+load_checkpoint 2_floorplan
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc straps {grid layer values} {
+    lassign $values width spacing pitch offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M1 and M2 rails on the rows, M3 straps down to them in the standard cell
+# areas, M6 and M7 straps over everything, and the M8 and M9 mesh that the
+# bumps feed. The M9 straps are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+straps core M3 $grid_m3
+straps core M6 $grid_m6
+straps core M7 $grid_m7
+straps core M8 $grid_m8
+straps core M9 $grid_m9
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Their supply pins are M4 stripes across the whole width: M5 straps over
+# each SRAM pick them up and reach the M6 straps. The hit store draws 6 mW
+# from 8 by 28 um, so it gets close M5, M6 and M7 straps of its own down
+# from the M8 mesh.
+define_pdn_grid -name trie -voltage_domains CORE -macro \
+    -cells [list $trie_master] -halo [list $macro_halo $macro_halo]
+straps trie M5 $grid_m5_trie
+add_pdn_connect -grid trie -layers {M4 M5}
+add_pdn_connect -grid trie -layers {M5 M6}
+
+define_pdn_grid -name hit_store -voltage_domains CORE -macro \
+    -cells [list $hit_store_master] -halo [list $macro_halo $macro_halo]
+straps hit_store M5 $grid_m5_hit_store
+straps hit_store M6 $grid_m6_hit_store
+straps hit_store M7 $grid_m7_hit_store
+add_pdn_connect -grid hit_store -layers {M4 M5}
+add_pdn_connect -grid hit_store -layers {M5 M6}
+add_pdn_connect -grid hit_store -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid hit_store -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Their supply pins are M5 straps over the whole partition, which the M6
+# straps cross.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] -halo {0 0}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+pdngen
+
+check_supplies floorplan
+save_checkpoint 3_power_grid
+report_figures power_grid

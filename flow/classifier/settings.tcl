@@ -1,0 +1,128 @@
+# ============================================================================
+# settings.tcl -- classifier floorplan and flow settings
+# ============================================================================
+# Read by every layout stage and by scripts/floorplan_check_top. Lengths in um.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site                 asap7sc7p5t
+set site_width           0.054
+set row_height           0.270
+
+# Macro origins sit on a step common to the sites and the M4 and M5 tracks,
+# so that mirrored copies keep their pins on track.
+set macro_step_x         0.432
+set macro_step_y         2.160
+
+# columns and channels, west to east
+set plain_channel       12.000
+set strip_keepout        4.000
+set pin_channel         18.000
+set pair_gap             2.000
+set logic_width         89.400
+
+# rows
+set spine_height        24.840
+set trie_lift            0.000
+set hit_store_lift       8.640
+
+# keep-outs: rows stop short of every macro, and row pieces too short to
+# hold a tap are removed
+set macro_halo           1.000
+set row_min_width       14.000
+
+# ----------------------------------------------------------------------------
+# Macro names and orientations
+# ----------------------------------------------------------------------------
+set bank_master          bloom_bank
+set trie_master          fakeram7_2048x39
+set hit_store_master     fakeregfile_64x64
+set bank_columns         {0 1 2 3 3 2 1 0}
+set bank_rows            {north north north north south south south south}
+set bank_orientations    {north R0 south MX}
+
+# trie slots from west to east in the source strip: orientation and level
+set trie_slots           {MY 2 R0 3 MY 0 R0 1}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set header_pins          {hdr_* rst_n}
+set result_pins          {res_*}
+set west_pins            {apb_* pclk presetn scan_*}
+set pin_margin           2.000
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master           TAPCELL_ASAP7_75t_R
+set tap_distance         25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# layer  width  spacing  pitch  offset
+set rail_width           0.018
+set grid_m3              {0.090  0.090   5.400  1.000}
+set grid_m5_trie         {0.120  0.072   5.400  1.000}
+set grid_m5_hit_store    {0.120  0.072   2.160  0.500}
+set grid_m6_hit_store    {0.288  0.096   2.160  0.500}
+set grid_m7_hit_store    {0.544  0.096   2.160  0.500}
+set grid_m6              {0.288  0.096   5.400  1.500}
+set grid_m7              {0.544  0.096  10.800  3.000}
+set grid_m8              {1.600  1.640   6.480  1.000}
+set grid_m9              {1.600  1.640   6.480  1.000}
+
+# Via cuts above M6 keep the deck's spacing only at these pitches.
+set cut_pitch_m6_m7      0.078
+set cut_pitch_m7_m8      0.078
+set cut_pitch_m8_m9      0.114
+
+# M8 and M9 have no resistance in the platform: the extraction rules' values.
+set resistance_m8        8.4e-3
+set resistance_m9        8.9e-3
+
+# ----------------------------------------------------------------------------
+# Bumps and power estimate
+# ----------------------------------------------------------------------------
+# A checkerboard spread evenly over the die: the nearest bumps are this far
+# apart, and VDD stands where column plus row is even.
+set bump_pitch          43.000
+set bump_size           16.000
+
+# Stated SRAM powers (mW), and an assumed 15 mW of logic in each partition
+# beside its 36 mW of SRAMs. The top's own cells are taken from the timer.
+set macro_power_mw      {fakeram7_2048x39 10.0 fakeregfile_64x64 6.0 bloom_bank 51.0}
+set supply_volts         0.700
+set ir_limit_pct         2.4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set top_routing_layer    M7
+set top_supply_layer     M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set core_chains          {4 5 6 7}
+set apb_chain            8
+set bank_chains          {0 1 2 3}
+
+# the catch flops of the core and APB reset synchronizers and of the core
+# reset catcher in the APB port
+set async_flop_pattern   {^DFFASRHQN}
+set async_flops          3
+
+# chains never start or end on a synchronizer flop
+set chain_end_exclude    {*sync*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density        0.60
