@@ -1,0 +1,136 @@
+# ============================================================================
+# bloom_bank.mk -- bloom_bank partition flow
+# ============================================================================
+include flow/common/kit.mk
+include flow/common/stage.mk
+
+BB        := $(BUILD)/bloom_bank
+BB_FLOW   := flow/bloom_bank
+BB_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
+             $(BB_FLOW)/settings.tcl flow/bloom_bank.mk tools/tools.mk
+
+BB_RTL    ?= $(addprefix rtl/,hrs_pkg.sv bloom_bank.sv counter_filter.sv probe_hash.sv verify_queue.sv \
+               verify_engine.sv hit_output.sv bank_control.sv sram_256x64.sv sram_256x128.sv clock_gate.sv)
+BB_SDC    := constraints/bloom_bank.sdc
+BB_MACROS := fakeram_256x64 fakeram_256x128
+
+# Settings for every target under the partition's folder.
+$(BB)/%: DESIGN            := bloom_bank
+$(BB)/%: DESIGN_SOURCES    := $(BB_RTL)
+$(BB)/%: DESIGN_SDC        := $(BB_SDC)
+$(BB)/%: DESIGN_MACRO_LIBS := $(call kit_macro_views,lib,$(BB_MACROS))
+$(BB)/%: export FLOW_DESIGN     := bloom_bank
+$(BB)/%: export FLOW_BUILD      := $(abspath $(BB))
+$(BB)/%: export FLOW_PLATFORM   := $(KIT_PLATFORM)
+$(BB)/%: export FLOW_TECH_LEF   := $(KIT_TECH_LEF)
+$(BB)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
+$(BB)/%: export FLOW_MACRO_LEFS := $(call kit_macro_views,lef,$(BB_MACROS))
+$(BB)/%: export FLOW_LIBS       := $(KIT_SLOW_LIBS)
+$(BB)/%: export FLOW_MACRO_LIBS := $(call kit_macro_views,lib,$(BB_MACROS))
+$(BB)/%: export FLOW_SDC        := $(abspath $(BB_SDC))
+$(BB)/%: export FLOW_DONT_USE   := $(KIT_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BB)/synth.sum: FORCE
+	$(call content_stamp,$(BB_RTL) $(BB_SDC) tools/synth.tcl tools/tools.mk flow/common/kit.mk)
+
+$(BB)/synth.v: $(BB)/synth.sum
+	$(call synthesize,$(BB))
+
+$(BB)/floorplan.sum: $(BB)/synth.v FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/floorplan.tcl)
+
+$(BB)/2_floorplan.odb: $(BB)/floorplan.sum
+	$(call layout_stage,$(BB_FLOW)/floorplan.tcl,$(BB)/logs/2_floorplan.log,$@)
+
+$(BB)/power_grid.sum: $(BB)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(BB_COMMON) $(BB_FLOW)/power_grid.tcl)
+
+$(BB)/3_power_grid.odb: $(BB)/power_grid.sum
+	$(call layout_stage,$(BB_FLOW)/power_grid.tcl,$(BB)/logs/3_power_grid.log,$@)
+
+$(BB)/scan_swap.sum: $(BB)/3_power_grid.odb FORCE
+	$(call content_stamp,$< $(BB_COMMON) flow/common/scan.tcl $(BB_FLOW)/scan_swap.tcl)
+
+$(BB)/4_scan_swap.odb: $(BB)/scan_swap.sum
+	$(call layout_stage,$(BB_FLOW)/scan_swap.tcl,$(BB)/logs/4_scan_swap.log,$@)
+
+$(BB)/global_place.sum: $(BB)/4_scan_swap.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/global_place.tcl)
+
+$(BB)/5_global_place.odb: $(BB)/global_place.sum
+	$(call layout_stage,$(BB_FLOW)/global_place.tcl,$(BB)/logs/5_global_place.log,$@)
+
+$(BB)/scan_stitch.sum: $(BB)/5_global_place.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/scan.tcl $(BB_FLOW)/scan_stitch.tcl)
+
+$(BB)/6_scan_stitch.odb: $(BB)/scan_stitch.sum
+	$(call layout_stage,$(BB_FLOW)/scan_stitch.tcl,$(BB)/logs/6_scan_stitch.log,$@ $(BB)/6_scan_stitch.v)
+
+$(BB)/6_scan_stitch.v: $(BB)/6_scan_stitch.odb
+
+$(BB)/detail_place.sum: $(BB)/6_scan_stitch.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/detail_place.tcl)
+
+$(BB)/7_placed.odb: $(BB)/detail_place.sum
+	$(call layout_stage,$(BB_FLOW)/detail_place.tcl,$(BB)/logs/7_placed.log,$@ $(BB)/7_placed.v)
+
+$(BB)/7_placed.def $(BB)/7_placed.v: $(BB)/7_placed.odb
+
+$(BB)/placed.png: $(BB)/7_placed.def flow/common/picture.tcl
+	$(call picture,$(abspath $<),$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+BB_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(call kit_macro_views,lef,$(BB_MACROS))
+
+# $(call bb_equivalence,NAME): the netlist NAME.v against the RTL
+define bb_equivalence
+$(BB)/$(1).equivalence.sum: $(BB)/$(1).v FORCE
+	$$(call content_stamp,$$< $(BB_RTL) tools/tools.mk tools/drop_ports.py)
+
+$(BB)/$(1).equivalence.pass: $(BB)/$(1).equivalence.sum
+	rm -f $$@
+	$$(call equivalence,$(BB)/equivalence_$(1),$(BB)/$(1).v,$(BB)/synth_stages)
+	touch $$@
+endef
+$(eval $(call bb_equivalence,6_scan_stitch))
+$(eval $(call bb_equivalence,7_placed))
+
+$(BB)/floorplan_check.pass: $(BB)/7_placed.def scripts/floorplan_check $(BB_FLOW)/settings.tcl
+	rm -f $@
+	scripts/floorplan_check --settings $(BB_FLOW)/settings.tcl --def $< --lef $(BB_LEFS)
+	touch $@
+
+# The check must also be seen to fail, on a layout written to break it.
+$(BB)/floorplan_check_bad.pass: tests/cases/floorplan_check/bad.def scripts/floorplan_check $(BB_FLOW)/settings.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	! scripts/floorplan_check --settings $(BB_FLOW)/settings.tcl --def $< --lef $(BB_LEFS) > $(BB)/floorplan_check_bad.log
+	grep -q "orientation MX" $(BB)/floorplan_check_bad.log
+	grep -q "overlap" $(BB)/floorplan_check_bad.log
+	grep -q "keep-out" $(BB)/floorplan_check_bad.log
+	grep -q "not on the bottom edge" $(BB)/floorplan_check_bad.log
+	grep -q "chain 0" $(BB)/floorplan_check_bad.log
+	grep -q "utilization" $(BB)/floorplan_check_bad.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: bloom_bank_synth bloom_bank_floorplan bloom_bank_global_place bloom_bank_placed \
+        bloom_bank_check_selftest bloom_bank_ci
+
+bloom_bank_synth: $(BB)/synth.v
+bloom_bank_floorplan: $(BB)/3_power_grid.odb
+bloom_bank_global_place: $(BB)/6_scan_stitch.odb
+bloom_bank_placed: $(BB)/7_placed.odb $(BB)/placed.png
+bloom_bank_check_selftest: $(BB)/floorplan_check_bad.pass
+
+# CI: the flow with its checks through placement, both netlists proved
+# against the RTL, and the floorplan check on the placed layout.
+bloom_bank_ci: $(BB)/6_scan_stitch.equivalence.pass $(BB)/7_placed.equivalence.pass \
+               $(BB)/floorplan_check.pass $(BB)/floorplan_check_bad.pass

@@ -1,0 +1,94 @@
+# ============================================================================
+# setup.tcl -- kit, design and checkpoint loading for layout stages
+# ============================================================================
+
+proc flow_setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default ne ""} { return $default }
+  error "flow setting $name is not set"
+}
+
+set flow_design   [flow_setting FLOW_DESIGN]
+set flow_build    [flow_setting FLOW_BUILD]
+set flow_platform [flow_setting FLOW_PLATFORM]
+set flow_reports  $flow_build/reports
+file mkdir $flow_reports
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+proc load_kit {} {
+  read_lef [flow_setting FLOW_TECH_LEF]
+  foreach lef [flow_setting FLOW_CELL_LEFS] { read_lef $lef }
+  foreach lef [flow_setting FLOW_MACRO_LEFS] { read_lef $lef }
+
+  # Cell views first, since the first Liberty file sets the units (ps, fF).
+  foreach lib [flow_setting FLOW_LIBS] { read_liberty $lib }
+  foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty $lib }
+}
+
+proc set_wire_values {} {
+  source $::flow_platform/setRC.tcl
+  set_dont_use [flow_setting FLOW_DONT_USE]
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+proc load_netlist {netlist} {
+  load_kit
+  read_verilog $netlist
+  link_design $::flow_design
+  set_wire_values
+}
+
+proc load_checkpoint {name} {
+  load_kit
+  read_db $::flow_build/$name.odb
+  set_wire_values
+}
+
+proc save_checkpoint {name} {
+  write_db $::flow_build/$name.odb
+  write_def $::flow_build/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# Utilization counts standard cells, taps included, fill and decap left out,
+# over the core less the macro footprints.
+proc standard_cell_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+      continue
+    }
+    if {[string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} continue
+    incr cells
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set free [expr {$core_area - $macro_area}]
+  return [dict create cells $cells area $area core $core_area macros $macro_area \
+            utilization [expr {100.0 * $area / $free}]]
+}
+
+proc report_figures {stage} {
+  set figures [standard_cell_figures]
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set line [format "%-14s cells %6d  area %8.1f um2  utilization %5.1f%%  WNS %s ps  TNS %s ps" \
+              $stage [dict get $figures cells] [dict get $figures area] [dict get $figures utilization] $wns $tns]
+  puts "FIGURES $line"
+  set out [open $::flow_reports/$stage.figures w]
+  puts $out $line
+  close $out
+}
