@@ -26,8 +26,9 @@ SYNTH_EFFORT ?= medium
 
 define synthesize
 	@mkdir -p $(1)/reports $(1)/logs
-	rm -rf $(1)/synth_stages
-	SYNTH_TOP=$(DESIGN) \
+	@rm -rf $(1)/synth_stages
+	@echo "synthesis: $(DESIGN) -> $(1)/synth.v"
+	@SYNTH_TOP=$(DESIGN) \
 	SYNTH_SOURCES="$(abspath $(DESIGN_SOURCES))" \
 	SYNTH_SDC=$(abspath $(DESIGN_SDC)) \
 	SYNTH_LIBS="$(KIT_SLOW_LIBS)" \
@@ -49,7 +50,8 @@ endef
 # session. Outputs are removed when it fails.
 define layout_stage
 	@mkdir -p $(dir $(2))
-	$(LAYOUT) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 \
+	@echo "layout: $(1) -> $(2)"
+	@$(LAYOUT) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { grep -E "FLOW FAILED|ERROR" $(2) | head -20; tail -5 $(2); rm -f $(3); exit 1; }
 	@grep -h "^FIGURES" $(2) || true
 endef
@@ -83,13 +85,14 @@ endef
 EQUIV_BUDGET_S ?= 600
 
 define equivalence
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top $(DESIGN) -I rtl --names flat $(foreach lib,$(KIT_SLOW_LIBS) $(DESIGN_MACRO_LIBS),--lib $(lib)) \
+	@echo "equivalence: $(2) against the RTL"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@$(SYNTH) ref --top $(DESIGN) -I rtl --names flat $(foreach lib,$(KIT_SLOW_LIBS) $(DESIGN_MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(1)/in/reference.v $(DESIGN_SOURCES) > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
-	python3 tools/drop_ports.py $(DESIGN) scan_out < $(2) > $(1)/in/netlist.v
-	cp -r $(3) $(1)/in/stages
-	printf '%s\n' \
+	@python3 tools/drop_ports.py $(DESIGN) scan_out < $(2) > $(1)/in/netlist.v
+	@cp -r $(3) $(1)/in/stages
+	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
 	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
@@ -106,7 +109,7 @@ define equivalence
 	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(1)/job.yaml
-	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	@cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
