@@ -32,7 +32,7 @@ set pin_spacing          0.192
 set probe_pins          {1.5 40.0}
 set clock_pins          {40.5 46.0}
 set control_pins        {46.5 70.0}
-set hit_pins            {70.5 91.5}
+set hit_pins            {70.5 88.5}
 
 # taps
 set tap_master          TAPCELL_ASAP7_75t_R
