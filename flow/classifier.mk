@@ -22,10 +22,10 @@ CL_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# Written from the partition's latest checkpoint, which this file only reads:
-# the partition flow builds it.
+# Written from the partition's latest placed checkpoint, which this file
+# only reads: the partition flow builds it.
 VIEWS          := $(BUILD)/bloom_bank/views
-VIEW_STAGE     ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/bloom_bank/[2-9]_*.odb)))))
+VIEW_STAGE     ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/bloom_bank/[6-9]_*.odb)))))
 VIEW_CORNERS   := SS TT FF
 VIEW_LIBS      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bloom_bank_$(corner).lib)
 VIEW_MACROS    := fakeram_256x64 fakeram_256x128
@@ -43,7 +43,7 @@ $(VIEWS)/%: export VIEW_CHECKPOINT := $(VIEW_STAGE)
 $(VIEWS)/%: export VIEW_SDC        := $(abspath $(VIEWS)/bloom_bank_views.sdc)
 
 $(VIEWS)/views.sum: FORCE
-	@test -n "$(VIEW_STAGE)" || { echo "views: no partition checkpoint in $(BUILD)/bloom_bank"; exit 1; }
+	@test -n "$(VIEW_STAGE)" || { echo "views: no placed partition in $(BUILD)/bloom_bank"; exit 1; }
 	$(call content_stamp,$(BUILD)/bloom_bank/$(VIEW_STAGE).odb constraints/bloom_bank.sdc \
 	  flow/views/abstract.tcl flow/views/timing.tcl flow/common/setup.tcl flow/classifier.mk)
 
@@ -62,11 +62,17 @@ $(VIEWS)/bloom_bank_%.lib: export VIEW_LIB = $(abspath $@)
 $(VIEWS)/bloom_bank_%.lib: $(VIEWS)/views.sum $(VIEWS)/bloom_bank_views.sdc
 	$(call layout_stage,flow/views/timing.tcl,$(VIEWS)/logs/timing_$*.log,$@)
 
+# The top works from copies, so that a new partition run in progress leaves
+# the top's stages alone.
+$(CL)/views/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ----------------------------------------------------------------------------
 # Top settings
 # ----------------------------------------------------------------------------
-CL_MACRO_LEFS := $(call kit_macro_views,lef,$(CL_MACROS)) $(abspath $(VIEWS)/bloom_bank.lef)
-CL_MACRO_LIBS := $(call kit_macro_views,lib,$(CL_MACROS)) $(abspath $(VIEWS)/bloom_bank_SS.lib)
+CL_MACRO_LEFS := $(call kit_macro_views,lef,$(CL_MACROS)) $(abspath $(CL)/views/bloom_bank.lef)
+CL_MACRO_LIBS := $(call kit_macro_views,lib,$(CL_MACROS)) $(abspath $(CL)/views/bloom_bank_SS.lib)
 
 $(CL)/%: DESIGN            := classifier
 $(CL)/%: DESIGN_SOURCES    := $(CL_RTL)
@@ -87,14 +93,14 @@ $(CL)/%: export FLOW_DONT_USE   := $(CL_DONT_USE)
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(CL)/synth.sum: $(VIEWS)/bloom_bank_SS.lib FORCE
+$(CL)/synth.sum: $(CL)/views/bloom_bank_SS.lib FORCE
 	$(call content_stamp,$(CL_RTL) $(CL_SDC) $< tools/synth.tcl tools/tools.mk flow/common/kit.mk)
 
 $(CL)/synth.v: $(CL)/synth.sum
 	$(call synthesize,$(CL))
 
-$(CL)/floorplan.sum: $(CL)/synth.v $(VIEWS)/bloom_bank.lef FORCE
-	$(call content_stamp,$(CL)/synth.v $(VIEWS)/bloom_bank.lef $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/floorplan.tcl)
+$(CL)/floorplan.sum: $(CL)/synth.v $(CL)/views/bloom_bank.lef FORCE
+	$(call content_stamp,$(CL)/synth.v $(CL)/views/bloom_bank.lef $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/floorplan.tcl)
 
 $(CL)/2_floorplan.odb: $(CL)/floorplan.sum
 	$(call layout_stage,$(CL_FLOW)/floorplan.tcl,$(CL)/logs/2_floorplan.log,$@)
@@ -133,8 +139,11 @@ $(CL)/7_placed.odb: $(CL)/detail_place.sum
 
 $(CL)/7_placed.def: $(CL)/7_placed.odb
 
-$(CL)/placed.png: $(CL)/7_placed.def flow/common/picture.tcl
-	$(call picture,$(abspath $<),$(abspath $@))
+$(CL)/placed.png: $(CL)/7_placed.def $(CL_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CL)/logs/picture.log 2>&1 \
+	  || { tail -20 $(CL)/logs/picture.log; exit 1; }
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Checks

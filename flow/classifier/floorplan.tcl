@@ -68,9 +68,7 @@ set strip_width [expr {4 * $trie_width + 2 * $pin_channel + $pair_gap}]
 set column_x [list 0.0]
 lappend column_x [snap [expr {$bank_width + $plain_channel}] $macro_step_x]
 set west_strip [expr {[lindex $column_x 1] + $bank_width + $strip_keepout}]
-set logic_west [expr {$west_strip + $strip_width}]
-set logic_east [expr {$logic_west + $logic_width}]
-set east_strip $logic_east
+set east_strip [expr {$west_strip + $strip_width + $logic_width}]
 lappend column_x [snap [expr {$east_strip + $strip_width + $strip_keepout}] $macro_step_x]
 lappend column_x [snap [expr {[lindex $column_x 2] + $bank_width + $plain_channel}] $macro_step_x]
 
@@ -84,7 +82,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set spine_bottom $bank_height
 set spine_top    [expr {$bank_height + $spine_height}]
-set middle       [expr {($logic_west + $logic_east) / 2}]
 
 # ----------------------------------------------------------------------------
 # Bank columns
@@ -121,6 +118,13 @@ foreach {orientation level} $trie_slots {
         -orientation $mirrored -exact
     incr slot
 }
+
+# the logic column as the trie strips leave it
+set logic_west [tcl::mathfunc::max {*}[lmap level {0 1 2 3} {
+    ord::dbu_to_microns [[[$block findInst [dict get $tries src $level]] getBBox] xMax] }]]
+set logic_east [tcl::mathfunc::min {*}[lmap level {0 1 2 3} {
+    ord::dbu_to_microns [[[$block findInst [dict get $tries dst $level]] getBBox] xMin] }]]
+set middle [expr {($logic_west + $logic_east) / 2}]
 
 # hit store at the south end of the logic column, pins facing west
 set x [snap [expr {$middle - $hit_store_width / 2}] $macro_step_x]

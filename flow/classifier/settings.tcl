@@ -20,7 +20,7 @@ set plain_channel       12.000
 set strip_keepout        4.000
 set pin_channel         18.000
 set pair_gap             2.000
-set logic_width         89.400
+set logic_width         50.000
 
 # rows
 set spine_height        24.840
@@ -126,3 +126,6 @@ set chain_end_exclude    {*sync*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.60
+
+# standard cells and taps over the logic column after placement repair
+set logic_utilization_window {25.0 65.0}
