@@ -45,7 +45,7 @@ set rail_width           0.018
 set strap_layer          M5
 set strap_width          0.120
 set strap_spacing        0.072
-set strap_pitch          5.400
+set strap_pitch          2.700
 set strap_offset         0.300
 
 # ----------------------------------------------------------------------------
