@@ -37,8 +37,9 @@ set_max_fanout     32  [current_design]
 # ----------------------------------------------------------------------------
 set scan_level [expr {$mode eq "shift" ? 1 : 0}]
 
-# Functional mode holds scan off; shift mode holds the enable and the SRAM
-# chip-enable block on, so each mode times one setting of the scan muxes.
+# The functional mode holds scan off and the shift mode holds the enable and
+# the SRAM chip-enable block on, so each mode times one setting of the scan
+# muxes.
 set_case_analysis $scan_level [get_ports scan_en]
 set_case_analysis $scan_level [get_ports scan_mode]
 
@@ -58,7 +59,9 @@ set_load 10 [all_outputs]
 # (565 ps) on both sides, and the partition keeps 40% (376 ps) from a pin to
 # its register, or from a register to its pin, less setup and uncertainty.
 # The early side assumes at least 5% of the period outside for inputs and
-# none for outputs, which the shortest spine connection exceeds.
+# none for outputs, which the shortest spine connection exceeds. rst_n comes
+# from the top's reset synchronizer over a like distance and keeps the same
+# budget.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
