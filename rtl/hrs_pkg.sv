@@ -4,7 +4,7 @@
 package hrs_pkg;
 
   // sizes
-  localparam int VQ_DEPTH    = 16;
+  localparam int VQ_DEPTH    = 32;
   localparam int HIT_CREDITS = 4;
   localparam int LANE_DEPTH  = 4;
   localparam int BANKS       = 8;
