@@ -90,7 +90,7 @@ set resistance_m9        8.9e-3
 # ----------------------------------------------------------------------------
 # A checkerboard spread evenly over the die: the nearest bumps are this far
 # apart, and VDD stands where column plus row is even.
-set bump_pitch          43.000
+set bump_pitch          38.000
 set bump_size           16.000
 
 # Stated SRAM powers (mW), and an assumed 15 mW of logic in each partition
