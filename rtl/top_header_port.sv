@@ -53,12 +53,12 @@ module top_header_port
   } payload_t;
 
   typedef struct packed {
-    logic                  valid;
-    logic [3:0]            src_label_valid;
-    logic [3:0][10:0]      src_label_number;
-    logic [3:0]            dst_label_valid;
-    logic [3:0][10:0]      dst_label_number;
-    payload_t              payload;
+    logic             valid;
+    logic [3:0]       src_label_valid;
+    logic [3:0][10:0] src_label_number;
+    logic [3:0]       dst_label_valid;
+    logic [3:0][10:0] dst_label_number;
+    payload_t         payload;
   } result_t;
 
   // --------------------------------------------------------------------------
@@ -66,14 +66,14 @@ module top_header_port
   // --------------------------------------------------------------------------
   // Two entries, so that hdr_ready can come from a register and still take
   // one header a cycle.
-  logic             head_valid;
-  logic [HDR_W-1:0] head;
-  logic             second_valid;
-  logic [HDR_W-1:0] second;
-  logic             push;
-  logic             pop;
-  logic             head_free;
-  logic             second_valid_next;
+  logic               head_valid;
+  logic [HDR_W-1:0]   head;
+  logic               second_valid;
+  logic [HDR_W-1:0]   second;
+  logic               push;
+  logic               pop;
+  logic               head_free;
+  logic               second_valid_next;
   logic [COUNT_W-1:0] in_flight;
   logic [COUNT_W-1:0] in_flight_next;
 
