@@ -231,8 +231,8 @@ clock tree yet.
 ====== ===== ======== ========== ====== =================================
 Supply Bumps Power    Worst drop Share  Worst point
 ====== ===== ======== ========== ====== =================================
-VDD    54    536 mW   9.68 mV    1.38%  at the corner partitions
-VSS    54    536 mW   11.00 mV   1.57%  at the corner partitions
+VDD    54    536 mW   9.68 mV    1.38%  partition ``u_bank4``
+VSS    54    536 mW   11.00 mV   1.57%  cells beside the hit store
 ====== ===== ======== ========== ====== =================================
 
 The runs that set the pitch, on the design of that time, are compared in the
@@ -283,6 +283,13 @@ The flow stops on an SDC line that warns (a name that matches nothing or an
 empty exception), on an unconstrained endpoint, on a macro that is not fixed,
 off grid, outside the die or overlapping, and on a supply pin that is not
 connected or a grid that is not whole.
+
+The placer puts a third of the ``bank_link`` registers in the spine band and
+the rest in the trie channels next to it. The registers of the far columns
+stand about halfway between the crossbar and their partition, which balances
+cycles 2 and 3 of the probe pipeline. ``apb_port`` is drawn from the west
+pins toward the control engine by the bound on the handshake, since the APB
+ports themselves have 5 ns.
 
 The three first flops of the reset synchronizers (``u_core_reset``,
 ``u_apb_reset`` and ``u_apb.u_core_reset_catch``) have an asynchronous clear
