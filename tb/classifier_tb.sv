@@ -460,6 +460,8 @@ module classifier_tb;
 
   sent_t   in_flight [$];
   bit      header_pending = 1'b0;
+  bit      trace_headers  = 1'b0;
+  int      last_accept_cycle = 0;
   int      pending_packet = 0;
   int      send_next      = 0;
   int      send_total     = 0;
@@ -493,6 +495,10 @@ module classifier_tb;
   // window of the table update
   realtime update_begin = 1.0e18;
   realtime update_end   = 1.0e18;
+  int      checked_old    = 0;
+  int      checked_new    = 0;
+  int      window_old     = 0;
+  int      window_new     = 0;
 
   // core reset bookkeeping
   int  core_falls       = 1;
@@ -573,7 +579,7 @@ module classifier_tb;
       return 1'b1;
     end
     for (int i = 0; i < count; i++)
-      wanted.push_back(expected[159 - 16*i -: 12]);
+      wanted.push_back(expected[155 - 16*i -: 12]);
     for (int i = 0; i < count; i++) begin
       if (seen[i] != wanted[i]) begin
         if (report) begin
@@ -599,11 +605,15 @@ module classifier_tb;
     sent = in_flight[0];
     if (!has_new || $realtime < update_begin) begin
       void'(result_matches(case_expected[sent.packet], "expected", 1'b1));
+      checked_old++;
     end else if (sent.accepted > update_end) begin
       void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
+      checked_new++;
     end else begin
       old_fits = result_matches(case_expected[sent.packet], "expected", 1'b0);
       new_fits = result_matches(case_new[sent.packet], "expected_new", 1'b0);
+      window_old += int'(old_fits);
+      window_new += int'(new_fits && !old_fits);
       if (!old_fits && !new_fits) begin
         void'(result_matches(case_expected[sent.packet], "expected", 1'b1));
         void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
@@ -756,7 +766,10 @@ module classifier_tb;
       if (in_flight.size() + int'(popped_now) >= 32)
         fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
       in_flight.push_back('{pending_packet, $realtime});
-      header_pending = 1'b0;
+      if (trace_headers)
+        $display("accept %0d %0d", accepted_total, cycle);
+      header_pending    = 1'b0;
+      last_accept_cycle = cycle;
       send_next++;
       accepted_total++;
       if (in_flight.size() > max_in_flight)
@@ -856,16 +869,23 @@ module classifier_tb;
     rst_n = 1'b1;
   endtask
 
-  // FIGURE line over results from the 200th to the last
+  // FIGURE line over the results from the 200th on that complete while
+  // headers still arrive; the drain after the last header is not steady state.
   task automatic report_rate(input string name);
     int first;
     int last;
     first = (completion_cycle.size() > 400) ? 199 : completion_cycle.size() / 4;
     last  = completion_cycle.size() - 1;
-    if (last <= first) begin
+    while (last > first && completion_cycle[last] > last_accept_cycle)
+      last--;
+    if (last - first < 20) begin
       fail("too few results for a rate");
       return;
     end
+    if ($test$plusargs("trace_rate"))
+      for (int i = 1; i < completion_cycle.size(); i++)
+        $display("completion %0d %0d", i, completion_cycle[i] - completion_cycle[i - 1]);
+    $display("rate window: results %0d to %0d of %0d", first + 1, last + 1, completion_cycle.size());
     $display("FIGURE %s %0.2f", name,
              real'(completion_cycle[last] - completion_cycle[first]) / real'(last - first));
   endtask
@@ -1029,6 +1049,10 @@ module classifier_tb;
     update_end = $realtime;
     $display("update applied between %0t and %0t, %0d headers sent", update_begin, update_end, send_next);
     wait_done(200000);
+    $display("update: %0d packets checked against expected, %0d against expected_new, %0d in the window (%0d old, %0d new only)",
+             checked_old, checked_new, completed - checked_old - checked_new, window_old, window_new);
+    if (checked_old < update_start / 2 || checked_new < 100)
+      fail("too few packets on either side of the update window");
   endtask
 
   // Result back-pressure until 32 packets are in flight
@@ -1287,6 +1311,7 @@ module classifier_tb;
   // Main
   // ==========================================================================
   initial begin
+    trace_headers = $test$plusargs("trace_headers");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
