@@ -332,68 +332,107 @@ module classifier_tb;
   localparam int APB_ABORTED = 2;
   localparam int APB_TIMEOUT = 3;
 
-  bit apb_abort    = 1'b0;
-  int apb_accesses = 0;
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    bit          checked;
+  } apb_request_t;
+
+  apb_request_t apb_queue [$];
+  bit           apb_abort    = 1'b0;
+  int           apb_accesses = 0;
+  int           apb_finished = 0;
+  event         apb_done;
+  logic [31:0]  apb_rdata    = '0;
+  int           apb_status   = APB_OK;
+
+  // One process drives every access and checks it against the model, so
+  // the callers stay small where the simulator inlines them.
+  initial begin : apb_engine
+    apb_request_t request;
+    int           waited;
+    logic [31:0]  expected;
+    bit           error;
+    forever begin
+      @(negedge pclk);
+      if (apb_queue.size() != 0) begin
+        request     = apb_queue.pop_front();
+        if (request.checked)
+          model_access(request.write, request.address, request.wdata, expected, error);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = request.write;
+        apb_paddr   = request.address;
+        apb_pwdata  = request.write ? request.wdata : $urandom;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        waited      = 0;
+        apb_status  = APB_TIMEOUT;
+        apb_rdata   = '0;
+        while (waited < 4000) begin
+          #(PCLK_PERIOD / 2.0 - 1.0);
+          if (apb_abort) begin
+            apb_status = APB_ABORTED;
+            break;
+          end
+          if (apb_pready === 1'b1) begin
+            apb_rdata  = apb_prdata;
+            apb_status = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OK;
+            if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+              fail("apb_pslverr unknown at completion");
+            break;
+          end else if (apb_pready !== 1'b0) begin
+            fail("apb_pready unknown");
+          end
+          @(negedge pclk);
+          waited++;
+        end
+        if (apb_status == APB_TIMEOUT)
+          fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
+        if (apb_status != APB_ABORTED) begin
+          @(posedge pclk);
+          #1.0;
+        end
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'($urandom);
+        apb_paddr   = 16'($urandom);
+        apb_pwdata  = $urandom;
+        if (request.checked) begin
+          if (apb_status != (error ? APB_ERROR : APB_OK))
+            fail($sformatf("APB %s of %04h (%08h) ended with status %0d, expected %0d",
+                           request.write ? "write" : "read", request.address, request.wdata, apb_status,
+                           error ? APB_ERROR : APB_OK));
+          else if (!request.write && !error && apb_rdata !== expected)
+            fail($sformatf("APB read of %04h gave %08h, expected %08h", request.address, apb_rdata, expected));
+        end
+        apb_finished++;
+        ->apb_done;
+      end
+    end
+  end
+
+  task automatic apb_request(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             input bit checked);
+    int ticket;
+    apb_accesses++;
+    ticket = apb_accesses;
+    apb_queue.push_back('{write, address, wdata, checked});
+    while (apb_finished != ticket)
+      @(apb_done);
+  endtask
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output int status);
-    int waited;
-    @(negedge pclk);
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = write;
-    apb_paddr   = address;
-    apb_pwdata  = write ? wdata : $urandom;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    waited      = 0;
-    status      = APB_TIMEOUT;
-    rdata       = '0;
-    while (waited < 4000) begin
-      #(PCLK_PERIOD / 2.0 - 1.0);
-      if (apb_abort) begin
-        status = APB_ABORTED;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        rdata  = apb_prdata;
-        status = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OK;
-        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
-          fail("apb_pslverr unknown at completion");
-        break;
-      end else if (apb_pready !== 1'b0) begin
-        fail("apb_pready unknown");
-      end
-      @(negedge pclk);
-      waited++;
-    end
-    if (status == APB_TIMEOUT)
-      fail($sformatf("APB %s of %04h did not complete", write ? "write" : "read", address));
-    if (status != APB_ABORTED) begin
-      @(posedge pclk);
-      #1.0;
-    end
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite  = 1'($urandom);
-    apb_paddr   = 16'($urandom);
-    apb_pwdata  = $urandom;
-    apb_accesses++;
+    apb_request(write, address, wdata, 1'b0);
+    rdata  = apb_rdata;
+    status = apb_status;
   endtask
 
   // Access checked against the register model
   task automatic apb_checked(input bit write, input logic [15:0] address, input logic [31:0] wdata);
-    logic [31:0] rdata;
-    logic [31:0] expected;
-    bit          error;
-    int          status;
-    model_access(write, address, wdata, expected, error);
-    apb_access(write, address, wdata, rdata, status);
-    if (status != (error ? APB_ERROR : APB_OK))
-      fail($sformatf("APB %s of %04h (%08h) ended with status %0d, expected %0d",
-                     write ? "write" : "read", address, wdata, status, error ? APB_ERROR : APB_OK));
-    else if (!write && !error && rdata !== expected)
-      fail($sformatf("APB read of %04h gave %08h, expected %08h", address, rdata, expected));
+    apb_request(write, address, wdata, 1'b1);
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata);
@@ -869,11 +908,17 @@ module classifier_tb;
     rst_n = 1'b1;
   endtask
 
-  // FIGURE line over the results from the 200th on that complete while
-  // headers still arrive; the drain after the last header is not steady state.
+  // FIGURE line: least-squares slope of completion cycle against result
+  // number, from the 200th result to the last one that completes while
+  // headers still arrive. The slope is used because results leave in bursts,
+  // which make a two-point measure depend on where the window ends.
   task automatic report_rate(input string name);
-    int first;
-    int last;
+    int  first;
+    int  last;
+    real mean_x;
+    real mean_y;
+    real sum_xy;
+    real sum_xx;
     first = (completion_cycle.size() > 400) ? 199 : completion_cycle.size() / 4;
     last  = completion_cycle.size() - 1;
     while (last > first && completion_cycle[last] > last_accept_cycle)
@@ -885,9 +930,24 @@ module classifier_tb;
     if ($test$plusargs("trace_rate"))
       for (int i = 1; i < completion_cycle.size(); i++)
         $display("completion %0d %0d", i, completion_cycle[i] - completion_cycle[i - 1]);
-    $display("rate window: results %0d to %0d of %0d", first + 1, last + 1, completion_cycle.size());
-    $display("FIGURE %s %0.2f", name,
+    mean_x = 0.0;
+    mean_y = 0.0;
+    for (int i = first; i <= last; i++) begin
+      mean_x += real'(i);
+      mean_y += real'(completion_cycle[i]);
+    end
+    mean_x = mean_x / real'(last - first + 1);
+    mean_y = mean_y / real'(last - first + 1);
+    sum_xy = 0.0;
+    sum_xx = 0.0;
+    for (int i = first; i <= last; i++) begin
+      sum_xy += (real'(i) - mean_x) * (real'(completion_cycle[i]) - mean_y);
+      sum_xx += (real'(i) - mean_x) * (real'(i) - mean_x);
+    end
+    $display("rate window: results %0d to %0d of %0d, %0.3f cycles a packet between the end points",
+             first + 1, last + 1, completion_cycle.size(),
              real'(completion_cycle[last] - completion_cycle[first]) / real'(last - first));
+    $display("FIGURE %s %0.2f", name, sum_xy / sum_xx);
   endtask
 
   // Table read-back through TRIE_READ and BANK_READ
