@@ -34,7 +34,14 @@
   "inc": [],
   "data": [],
   "seconds": 15,
-  "plusargs": []
+  "plusargs": [
+   "+test=filter",
+   "+test=verify",
+   "+test=control",
+   "+test=update_traffic",
+   "+test=workload",
+   "+test=reset"
+  ]
  },
  "spec": "doc/specification.rst",
  "model": "model/hrs/classifier.py",

@@ -64,7 +64,17 @@
    "tests/cases"
   ],
   "seconds": 30,
-  "plusargs": []
+  "plusargs": [
+   "+test=basic",
+   "+test=workload",
+   "+test=peak",
+   "+test=matches",
+   "+test=update",
+   "+test=backpressure",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=reset_edges"
+  ]
  },
  "spec": "doc/specification.rst",
  "model": "model/hrs/classifier.py",
