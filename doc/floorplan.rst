@@ -24,39 +24,58 @@ master. All lengths below are in um and were read off the run of section 8.
 2 Outline
 =========
 
-The outline follows from the partition's outline and the centre block, as the
-following table derives. The partition is 90.072 by 100.440 um, narrower than
-the 120 to 130 um of the first estimate, so the die is 680.6 um long instead
-of 860 um and the strip is 3.0:1 instead of about 4:1.
+The height is fixed by the partitions and the spine band, and the width by the
+aspect ratio of 4:1 that the physical requirements ask for. With a partition
+of width :math:`w_b` and height :math:`h_b`, the die is
 
-=============================== ========== ===================================
-Item                            Width      Content
-=============================== ========== ===================================
-bank column 0                   90.072     ``u_bank0`` north, ``u_bank7`` south
-plain channel                   11.880     routing only
-bank column 1                   90.072     ``u_bank1`` north, ``u_bank6`` south
-keep-out                        3.672      routing only
-source trie strip               119.258    two pairs of 2048x39 SRAMs
-logic column                    50.086     top logic, hit store
-destination trie strip          119.258    two pairs of 2048x39 SRAMs
-keep-out                        4.294      routing only
-bank column 2                   90.072     ``u_bank2`` north, ``u_bank5`` south
-plain channel                   11.880     routing only
-bank column 3                   90.072     ``u_bank3`` north, ``u_bank4`` south
-die                             680.616    by 225.720 um
-=============================== ========== ===================================
+.. math::
 
-The height is two partitions and the spine band, 2 x 100.440 + 24.840 =
-225.720 um. The spine band runs from y = 100.440 to 125.280 um over the whole
-length, and the core is the die. Macro origins are snapped down to a step of
-0.432 um in x (sites and M5 tracks) and 2.160 um in y (rows and M4 tracks),
-which keeps mirrored copies on track and each plain channel at most 12 um.
+   H = 2 h_b + h_s, \qquad W = 4 H
 
-The first estimate was 860 by 215 um. The first placement had a logic column of
-89.4 um (a 719.9 by 225.7 um die), in which the cells filled 26% of the rows
-and crowded into its middle. The column was then cut to 50 um, where the
-placed and repaired cells fill 38%, leaving room for the clock tree and hold
-buffers.
+with a spine band of :math:`h_s` = 24.84 um. The bank columns and their plain
+channels take :math:`4 w_b + 2 c` of the width, with :math:`c` at most 12 um.
+Each trie strip holds four SRAMs of 20.33 um, two pin channels and the gap
+between its pairs, and a keep-out separates it from the bank column beside
+it. The logic column takes what is left:
+
+.. math::
+
+   w_l = W - 4 w_b - 2 c - 2 k - 2 (4 \cdot 20.33 + 2 p + g)
+
+The first placement gave a die of 680.6 by 225.7 um (3.0:1), because the
+partition came out 90 um wide in place of the estimated 125 um and the plain
+channels may not take up the difference. The room therefore goes to the
+centre block, as the following table derives for the partition of that run.
+Wider pin channels give the level logic and the repeaters of the request buses
+rows where the buses cross a trie strip, the keep-outs beside columns 1 and 2
+leave a routing channel where the buses turn into the spine band, and the
+logic column spreads the header bus and the crossbar's request and result
+buses over a wider front.
+
+=============================== ============ ==========================================
+Item                            Width (um)   Content
+=============================== ============ ==========================================
+bank column 0                   90.072       ``u_bank0`` north, ``u_bank7`` south
+plain channel :math:`c`         11.880       routing only
+bank column 1                   90.072       ``u_bank1`` north, ``u_bank6`` south
+keep-out :math:`k`              12.000       routing only
+source trie strip               151.320      two SRAM pairs, pin channels :math:`p` of 30 um, gap :math:`g` of 10 um
+logic column :math:`w_l`        191.782      top logic, hit store
+destination trie strip          151.320      mirror of the source strip
+keep-out :math:`k`              12.000       routing only
+bank column 2                   90.072       ``u_bank2`` north, ``u_bank5`` south
+plain channel :math:`c`         11.880       routing only
+bank column 3                   90.072       ``u_bank3`` north, ``u_bank4`` south
+die                             902.232      by 225.720 um, 4.00:1
+=============================== ============ ==========================================
+
+``flow/classifier/floorplan.tcl`` computes the logic column from the
+partition's LEF, so a resized partition moves the columns and keeps the ratio.
+The spine band runs between the partitions' rows over the whole length, and
+the core is the die. Macro origins are snapped down to a step of 0.432 um in x
+(sites and M5 tracks) and 2.160 um in y (rows and M4 tracks), which keeps
+mirrored copies on track and each plain channel at most 12 um. Snapping takes
+0.648 um off the width of the formula.
 
 3 Macros
 ========

@@ -62,8 +62,16 @@ lassign [size_of $hit_store_master] hit_store_width hit_store_height
 # ----------------------------------------------------------------------------
 # West to east: bank column 0, plain channel, column 1, source trie strip,
 # logic column, destination trie strip, column 2, plain channel, column 3.
-# Each origin is snapped on its own, so the die's width follows column 3.
+# The height is two partitions and the spine band. The logic column takes
+# what the aspect ratio leaves of the width, and each origin is snapped on
+# its own, so the die's width follows column 3.
+set die_height [expr {ceil((2 * $bank_height + $spine_height) / $row_height - 1e-6) * $row_height}]
 set strip_width [expr {4 * $trie_width + 2 * $pin_channel + $pair_gap}]
+set logic_width [expr {$aspect_ratio * $die_height - 4 * $bank_width - 2 * $plain_channel
+                       - 2 * $strip_keepout - 2 * $strip_width}]
+if {$logic_width < $logic_min_width} {
+    flow_fail [format "outline: a logic column of %.3f um, under %.3f um" $logic_width $logic_min_width]
+}
 
 set column_x [list 0.0]
 lappend column_x [snap [expr {$bank_width + $plain_channel}] $macro_step_x]
@@ -73,7 +81,6 @@ lappend column_x [snap [expr {$east_strip + $strip_width + $strip_keepout}] $mac
 lappend column_x [snap [expr {[lindex $column_x 2] + $bank_width + $plain_channel}] $macro_step_x]
 
 set die_width  [expr {ceil(([lindex $column_x 3] + $bank_width) / $site_width - 1e-6) * $site_width}]
-set die_height [expr {ceil((2 * $bank_height + $spine_height) / $row_height - 1e-6) * $row_height}]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]

@@ -15,12 +15,16 @@ set row_height           0.270
 set macro_step_x         0.432
 set macro_step_y         2.160
 
+# The die is this many times as wide as it is high. Columns and channels
+# take their widths from here, and the logic column takes what is left.
+set aspect_ratio         4.000
+set logic_min_width     50.000
+
 # columns and channels, west to east
 set plain_channel       12.000
-set strip_keepout        4.000
-set pin_channel         18.000
-set pair_gap             2.000
-set logic_width         50.000
+set strip_keepout       12.000
+set pin_channel         30.000
+set pair_gap            10.000
 
 # rows
 set spine_height        24.840
@@ -127,5 +131,19 @@ set chain_end_exclude    {*sync*}
 # ----------------------------------------------------------------------------
 set place_density        0.60
 
-# standard cells and taps over the logic column after placement repair
-set logic_utilization_window {25.0 65.0}
+# spine regions: the APB port at the west end of the band, each bank_link
+# in a strip along the band's edge under its partition
+set apb_region_width    24.000
+set link_strip_height    5.400
+set control_region_size 20.000
+set control_patterns     {u_control.*}
+set apb_patterns         {u_apb.* u_apb_reset.*}
+set link_prefix          u_link
+
+# longest wire that repair leaves without a buffer
+set max_wire_length    120
+
+# Standard cells and taps over the logic column after placement repair. The
+# column's width follows from the outline, so the lower bound only catches a
+# placement that left the column.
+set logic_utilization_window {10.0 65.0}
