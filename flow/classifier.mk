@@ -7,7 +7,7 @@ include flow/common/stage.mk
 CL        := $(BUILD)/classifier
 CL_FLOW   := flow/classifier
 CL_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
-             $(CL_FLOW)/settings.tcl flow/classifier.mk tools/tools.mk
+             $(CL_FLOW)/settings.tcl $(CL_FLOW)/regions.tcl flow/classifier.mk tools/tools.mk tools/layout_options.tcl
 
 # The top reads its RTL from the design description, less the partition,
 # which it takes as a macro through its views.

@@ -4,6 +4,7 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/classifier/settings.tcl
+source flow/classifier/regions.tcl
 
 load_checkpoint 6_scan_stitch
 read_checked_constraints [flow_setting FLOW_SDC]
@@ -14,11 +15,13 @@ report_figures before_repair
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_en and scan_mode are held by case analysis in the functional mode, so
-# their nets are buffered only when named: they reach every flop and SRAM.
+# Wires between the spine's ends and the centre run up to 450 um, so long
+# wires are cut before timing repair. scan_en and scan_mode are held by case
+# analysis in the functional mode, and still reach every flop and SRAM.
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design -max_wire_length $max_wire_length {*}[tool_options repair_design]
 repair_timing -setup
+regions_to_registers
 
 # ----------------------------------------------------------------------------
 # Legal placement
