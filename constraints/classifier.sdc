@@ -133,11 +133,14 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # The clocks are asynchronous. Request and acknowledge cross as levels through
 # two-flop synchronizers, and what travels with them is held while they are
-# up, so each crossing is bounded to one core period of data delay, less than
-# a synchronizer takes to pass its level.
+# up. The control engine reads address and write data only in the cycle after
+# its synchronizer passes the request, at least two core edges after the
+# request arrives, so that direction is bounded to two core periods. The APB
+# port stands at the west end of the spine band, half the die away from the
+# control engine. Acknowledge, read data and error keep one core period.
 
 # request, address and write data into the core
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # acknowledge, read data and error into the APB port
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # no hold relation between asynchronous clocks
