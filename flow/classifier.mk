@@ -22,10 +22,13 @@ CL_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# Written from the partition's latest placed checkpoint, which this file
-# only reads: the partition flow builds it.
+# Written from the partition's final database, or else from its latest
+# checkpoint from placement on, which this file only reads: the partition
+# flow builds them.
 VIEWS          := $(BUILD)/bloom_bank/views
-VIEW_STAGE     ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/bloom_bank/[6-9]_*.odb)))))
+VIEW_STAGE     ?= $(or $(if $(wildcard $(BUILD)/bloom_bank/final.odb),final), \
+                    $(basename $(notdir $(lastword $(shell ls $(BUILD)/bloom_bank/[0-9]*_*.odb 2>/dev/null \
+                      | grep -E '/([6-9]|[1-9][0-9])_' | sort -V)))))
 VIEW_CORNERS   := SS TT FF
 VIEW_LIBS      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bloom_bank_$(corner).lib)
 VIEW_MACROS    := fakeram_256x64 fakeram_256x128

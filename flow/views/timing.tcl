@@ -6,11 +6,29 @@
 source flow/common/setup.tcl
 
 load_checkpoint [flow_setting VIEW_CHECKPOINT]
+set block [ord::get_db_block]
 
-# The constraints come without set_driving_cell, which would add the port
-# driver's delay to every arc of the view.
+# A checkpoint behind the clock tree gives the view its latency, which the
+# top's tree allows for. The constraints come without set_driving_cell, which
+# would add the port driver's delay to every arc of the view.
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set ::clock_tree_built 1
+    }
+}
 read_sdc [flow_setting VIEW_SDC]
-estimate_parasitics -placement
+
+# extracted wires once the partition is routed
+if {[$clock_net getWire] ne "NULL"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+    set spef [file rootname [flow_setting VIEW_LIB]].spef
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 set corner [flow_setting VIEW_CORNER]
 write_timing_model -library_name ${flow_design}_$corner -cell_name $flow_design [flow_setting VIEW_LIB]
