@@ -46,6 +46,9 @@ endef
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# The router's own options, which the stage scripts append by command name.
+export FLOW_TOOL_OPTIONS := $(abspath tools/layout_options.tcl)
+
 # $(call layout_stage,SCRIPT,LOG,OUTPUTS): one stage script in a fresh
 # session. Outputs are removed when it fails.
 define layout_stage
