@@ -24,7 +24,8 @@ module verify_queue #(
   input  logic                                            head_release
 );
 
-  localparam int ENTRY_W   = hrs_pkg::PROBE_W - hrs_pkg::PROBE_TAG_LSB + 8;
+  localparam int PROBE_W   = hrs_pkg::PROBE_W - hrs_pkg::PROBE_TAG_LSB;
+  localparam int ENTRY_W   = PROBE_W + 8;
   localparam int POINTER_W = $clog2(VQ_DEPTH);
   localparam int COUNT_W   = $clog2(VQ_DEPTH + 1);
 
@@ -34,11 +35,25 @@ module verify_queue #(
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] index_pointer;
   logic [POINTER_W-1:0] head_pointer;
+  logic [POINTER_W-1:0] head_next;
   logic [COUNT_W-1:0]   waiting;
   logic [COUNT_W-1:0]   occupied;
 
   function automatic logic [POINTER_W-1:0] next(input logic [POINTER_W-1:0] pointer);
     next = (pointer == POINTER_W'(VQ_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // count step with the late push as the last select
+  function automatic logic [COUNT_W-1:0] step(
+    input logic [COUNT_W-1:0] count,
+    input logic               up,
+    input logic               down
+  );
+    logic [COUNT_W-1:0] kept;
+    logic [COUNT_W-1:0] raised;
+    kept   = down ? count - 1'b1 : count;
+    raised = down ? count : count + 1'b1;
+    step   = up ? raised : kept;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -73,6 +88,8 @@ module verify_queue #(
   // Pointers and counts
   // ------------------------------------------------------------------------
   // waiting counts entries not yet indexed, occupied all entries held
+  assign head_next = head_release ? next(head_pointer) : head_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -87,11 +104,9 @@ module verify_queue #(
       if (index_take) begin
         index_pointer <= next(index_pointer);
       end
-      if (head_release) begin
-        head_pointer <= next(head_pointer);
-      end
-      waiting  <= waiting + COUNT_W'(push) - COUNT_W'(index_take);
-      occupied <= occupied + COUNT_W'(push) - COUNT_W'(head_release);
+      head_pointer <= head_next;
+      waiting      <= step(waiting, push, index_take);
+      occupied     <= step(occupied, push, head_release);
     end
   end
 
@@ -100,7 +115,19 @@ module verify_queue #(
   // ------------------------------------------------------------------------
   assign index_ready = waiting != '0;
   assign index_hash  = entry[index_pointer][ENTRY_W-1 -: 8];
-  assign head_probe  = entry[head_pointer][ENTRY_W-9:0];
+
+  // head register
+  // The rule compare starts from this copy of the head entry, reloaded every
+  // cycle from the slot that is the head in the next cycle. A probe is
+  // written at least two cycles before its first compare, so the copy holds
+  // it by then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_probe <= '0;
+    end else begin
+      head_probe <= entry[head_next][PROBE_W-1:0];
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Checks
