@@ -41,10 +41,12 @@ module bank_control
   typedef enum logic [2:0] {
     IDLE,
     READ,
+    WAIT,
     MODIFY,
     WRITE,
     CAPTURE,
-    CLEAR
+    CLEAR,
+    DONE
   } control_state_t;
 
   control_state_t state;
@@ -115,7 +117,7 @@ module bank_control
   assign table_request   = |select[5:3];
   assign granted         = (counter_grant | ~counter_request) & (table_grant | ~table_request);
   assign access          = granted & (state inside {READ, MODIFY, WRITE, CLEAR});
-  assign access_write    = state inside {WRITE, CLEAR};
+  assign access_write    = state inside {MODIFY, WRITE, CLEAR};
   assign access_row      = row;
   assign access_key      = staging[KEY_W-1:0];
   assign access_data     = (state == CLEAR) ? '0 : staging;
@@ -125,8 +127,10 @@ module bank_control
   // ------------------------------------------------------------------------
   // Sequencing
   // ------------------------------------------------------------------------
-  // A counter update reads its words, reads them again while the first
-  // nibbles are captured, then writes the updated words back.
+  // An access is decided here and reaches the SRAM pins a cycle later, from
+  // the SRAM input registers. Read data is out two cycles after the decision,
+  // and a counter update decides its write-back in that cycle (MODIFY). DONE
+  // is the cycle in which the last write is at the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state             <= IDLE;
@@ -153,16 +157,18 @@ module bank_control
         end
         READ : begin
           if (granted) begin
-            state <= counter_hashed ? MODIFY : CAPTURE;
+            state <= WAIT;
           end
         end
+        WAIT : begin
+          state <= counter_hashed ? MODIFY : CAPTURE;
+        end
         MODIFY : begin
-          state <= WRITE;
+          state <= DONE;
         end
         WRITE : begin
           if (granted) begin
-            select <= '0;
-            state  <= IDLE;
+            state <= DONE;
           end
         end
         CAPTURE : begin
@@ -173,10 +179,13 @@ module bank_control
           if (granted) begin
             row <= row + 8'd1;
             if (row == 8'hff) begin
-              select <= '0;
-              state  <= IDLE;
+              state <= DONE;
             end
           end
+        end
+        DONE : begin
+          select <= '0;
+          state  <= IDLE;
         end
         default : begin
           state <= IDLE;
@@ -188,20 +197,23 @@ module bank_control
   // ------------------------------------------------------------------------
   // Done and read data
   // ------------------------------------------------------------------------
+  assign finish = (start & (command_select == '0)) | capture | (state == DONE);
+  assign word   = command_valid ? command_addr[1:0] : row[1:0];
+
   // ctl_rdata follows the addressed staging word, which only a command can
   // change, so it holds until the next command.
-  assign finish = (start & (command_select == '0))
-                | capture
-                | (granted & (state == WRITE))
-                | (granted & (state == CLEAR) & (row == 8'hff));
-  assign word   = command_valid ? command_addr[1:0] : row[1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_done <= 1'b0;
+    end else begin
+      ctl_done <= finish;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctl_done  <= 1'b0;
       ctl_rdata <= '0;
     end else begin
-      ctl_done  <= finish;
       ctl_rdata <= staging_word[word];
     end
   end
@@ -252,5 +264,10 @@ module bank_control
   command_while_busy : assert property (
     @(posedge clk) disable iff (!rst_n) command_valid |-> (state == IDLE)
   ) else $error("bank command arrived before the previous one was done");
+
+  // The counter grant holds while counter_request is high.
+  write_back_granted : assert property (
+    @(posedge clk) disable iff (!rst_n) (state == MODIFY) |-> granted
+  ) else $error("counter write-back without the grant");
 
 endmodule

@@ -38,7 +38,7 @@ module bloom_bank #(
 
   localparam int PROBE_HIGH  = hrs_pkg::PROBE_W - 1;
   localparam int PROBE_LOW   = hrs_pkg::PROBE_TAG_LSB;
-  localparam int HIT_SPACE_W = $clog2(hrs_pkg::HIT_CREDITS + 1);
+  localparam int HIT_SPACE_W = $clog2(hrs_pkg::HIT_CREDITS + 2);
 
   // filter to verify queue
   logic                         queue_write;
@@ -83,6 +83,7 @@ module bloom_bank #(
   counter_filter u_filter (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .probe_valid       (probe_valid),
     .probe_data        (probe_data[PROBE_HIGH:PROBE_LOW]),
@@ -132,6 +133,7 @@ module bloom_bank #(
   verify_engine u_verify (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .index_ready   (index_ready),
     .index_hash    (index_hash),

@@ -12,7 +12,7 @@ module hit_output
   input  logic                             record_write,
   input  logic                             record_push,
   input  logic [HIT_W-1:0]                 record,
-  output logic [$clog2(HIT_CREDITS+1)-1:0] record_space,
+  output logic [$clog2(HIT_CREDITS+2)-1:0] record_space,
 
   // hit port
   output logic                             hit_valid,
@@ -20,8 +20,9 @@ module hit_output
   input  logic                             hit_credit
 );
 
-  // one FIFO entry for every record the collector can hold
-  localparam int DEPTH     = HIT_CREDITS;
+  // One entry for every record the collector can hold, and one more because
+  // the verify engine keeps room for a row at the SRAM input registers too.
+  localparam int DEPTH     = HIT_CREDITS + 1;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W   = $clog2(DEPTH + 1);
 
@@ -88,7 +89,6 @@ module hit_output
       count         <= '0;
       credits       <= COUNT_W'(HIT_CREDITS);
       hit_credit_q  <= 1'b0;
-      hit_valid     <= 1'b0;
       hit_data      <= '0;
     end else begin
       if (record_push) begin
@@ -100,8 +100,15 @@ module hit_output
       count        <= record_push ? count_pushed : count_kept;
       credits      <= credits + COUNT_W'(hit_credit_q) - COUNT_W'(send);
       hit_credit_q <= hit_credit;
-      hit_valid    <= send;
       hit_data     <= entry[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid <= 1'b0;
+    end else begin
+      hit_valid <= send;
     end
   end
 

@@ -6,6 +6,7 @@ module verify_engine
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             scan_mode,
 
   // verify queue
@@ -17,7 +18,7 @@ module verify_engine
   output logic                             credit_return,
 
   // hit records
-  input  logic [$clog2(HIT_CREDITS+1)-1:0] record_space,
+  input  logic [$clog2(HIT_CREDITS+2)-1:0] record_space,
   output logic                             record_write,
   output logic                             record_push,
   output logic [HIT_W-1:0]                 record,
@@ -33,7 +34,7 @@ module verify_engine
   output logic [1:0][127:0]                rule_rdata
 );
 
-  localparam int HIT_SPACE_W = $clog2(HIT_CREDITS + 1);
+  localparam int HIT_SPACE_W = $clog2(HIT_CREDITS + 2);
 
   // rule entry fields
   localparam int RULE_SRC_LABEL = 0;
@@ -47,19 +48,37 @@ module verify_engine
   localparam int RULE_ID        = 99;
   localparam int RULE_VALID     = 111;
 
+  logic                 index_issued;
+  logic                 index_arrived;
   logic [7:0]           bucket_first;
   logic [4:0]           bucket_rows;
-  logic                 index_pending;
-  logic                 row_active;
-  logic [7:0]           row_next;
-  logic [4:0]           rows_left;
-  logic                 row_room;
-  logic                 index_room;
-  logic                 row_issue;
+  logic                 held_valid;
+  logic [7:0]           held_first;
+  logic [4:0]           held_rows;
+  logic                 row_read;
+  logic                 row_direct;
+  logic                 row_empty;
   logic [7:0]           row_address;
-  logic [4:0]           row_count;
-  logic                 row_last;
-  logic                 row_busy;
+  logic [4:0]           rows_left;
+  logic [7:0]           pin_address;
+  logic [4:0]           rows_after;
+  logic                 more_rows;
+  logic                 room;
+  logic                 pending;
+  logic                 row_continue;
+  logic                 start_direct;
+  logic                 start_arrived;
+  logic                 start_held;
+  logic                 row_start;
+  logic                 index_sram_ce;
+  logic                 index_sram_we;
+  logic [7:0]           index_sram_addr;
+  logic [1:0]           rule_sram_ce;
+  logic [1:0]           rule_sram_we;
+  logic [7:0]           rule_sram_addr;
+  logic [127:0]         table_wdata_q;
+  logic                 wdata_enable;
+  logic                 wdata_clock;
   logic                 compare_valid;
   logic                 compare_last;
   logic                 compare_empty;
@@ -93,41 +112,130 @@ module verify_engine
   endfunction
 
   // ------------------------------------------------------------------------
-  // Index and row issue
+  // Row decisions
   // ------------------------------------------------------------------------
-  // One cycle reads the index word, and the cycle after it reads the first
-  // row straight from the index SRAM output. The next index read is issued
-  // with the last row, and an empty bucket counts as one row that reads
-  // nothing, so its done record keeps the same slot in the compare stage.
+  // Every decision here goes through the SRAM input registers and acts in
+  // the next cycle. An index entry is out one cycle after its read, and its
+  // first row reads straight from the index SRAM output if the rule SRAMs are
+  // free in that cycle (row_direct). Otherwise the entry starts a cycle later
+  // or waits in the held register. An empty bucket takes one row slot that
+  // reads nothing, so its done record keeps the same place in the compare
+  // stage.
   assign bucket_first = index_rdata[7:0];
   assign bucket_rows  = index_rdata[12:8];
 
-  // Each row or index read may end in a record two cycles on, so issue only
-  // while the hit FIFO has room for it and for the record already in compare.
-  assign row_room   = record_space > HIT_SPACE_W'(compare_valid);
-  assign index_room = record_space > HIT_SPACE_W'(compare_valid) + HIT_SPACE_W'(1);
+  assign pin_address = row_direct ? bucket_first : row_address;
+  assign rows_after  = row_direct ? ((bucket_rows == 5'd0) ? 5'd0 : bucket_rows - 5'd1) : rows_left;
+  assign more_rows   = row_direct ? (bucket_rows > 5'd1) : (rows_left != 5'd0);
 
-  assign row_issue   = index_pending | (row_active & row_room);
-  assign row_address = index_pending ? bucket_first : row_next;
-  assign row_count   = index_pending ? bucket_rows : rows_left;
-  assign row_last    = row_count <= 5'd1;
-  assign row_busy    = (row_issue & ~row_last) | (row_active & ~row_room);
-  assign index_take  = index_ready & ~table_request & index_room & ~row_busy;
-  assign table_grant = table_request & ~index_pending & ~row_active;
+  // Each row may end in a record two cycles after its decision, so decide
+  // only while the hit FIFO has room for it and for the records of the
+  // compare stage and of the row at the SRAM pins.
+  assign room = record_space > HIT_SPACE_W'(compare_valid) + HIT_SPACE_W'(row_read);
+
+  // At most one probe waits between its index read and its first row.
+  assign pending       = index_issued | (index_arrived & ~row_direct) | held_valid;
+  assign row_continue  = more_rows & room;
+  assign start_direct  = index_issued & ~more_rows & room;
+  assign start_arrived = index_arrived & ~row_direct & ~more_rows & room;
+  assign start_held    = held_valid & ~more_rows & room;
+  assign row_start     = start_direct | start_arrived | start_held;
+
+  assign index_take  = index_ready & ~table_request & (~pending | row_start);
+  assign table_grant = table_request & ~pending & ~row_direct & (rows_left == 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index_pending <= 1'b0;
-      row_active    <= 1'b0;
-      row_next      <= '0;
+      index_issued  <= 1'b0;
+      index_arrived <= 1'b0;
+      held_valid    <= 1'b0;
+      held_first    <= '0;
+      held_rows     <= '0;
+      row_read      <= 1'b0;
+      row_direct    <= 1'b0;
+      row_empty     <= 1'b0;
+      row_address   <= '0;
       rows_left     <= '0;
     end else begin
-      index_pending <= index_take;
-      row_active    <= row_busy;
-      if (row_issue) begin
-        row_next  <= row_address + 8'd1;
-        rows_left <= row_count - 5'd1;
+      index_issued  <= index_take;
+      index_arrived <= index_issued;
+      row_read      <= row_continue | row_start;
+      row_direct    <= start_direct;
+      row_empty     <= 1'b0;
+
+      // entry out of the index SRAM with the rule SRAMs busy
+      if (index_arrived && !row_direct && !start_arrived) begin
+        held_valid <= 1'b1;
+        held_first <= bucket_first;
+        held_rows  <= bucket_rows;
+      end else if (start_held) begin
+        held_valid <= 1'b0;
       end
+
+      // next rule SRAM row, or the control row
+      // Without a decision the last row read and the rows after it are kept,
+      // also those of a first row read straight from the index SRAM.
+      if (table_grant) begin
+        row_address <= table_row;
+        rows_left   <= '0;
+      end else if (row_continue) begin
+        row_address <= pin_address + 8'd1;
+        rows_left   <= rows_after - 5'd1;
+      end else if (start_held) begin
+        row_address <= held_first;
+        rows_left   <= (held_rows == 5'd0) ? 5'd0 : held_rows - 5'd1;
+        row_empty   <= held_rows == 5'd0;
+      end else if (start_arrived) begin
+        row_address <= bucket_first;
+        rows_left   <= (bucket_rows == 5'd0) ? 5'd0 : bucket_rows - 5'd1;
+        row_empty   <= bucket_rows == 5'd0;
+      end else begin
+        row_address <= pin_address;
+        rows_left   <= rows_after;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // SRAM input registers
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_sram_ce   <= 1'b0;
+      index_sram_we   <= 1'b0;
+      index_sram_addr <= '0;
+      rule_sram_ce    <= '0;
+      rule_sram_we    <= '0;
+    end else begin
+      index_sram_ce   <= index_take | table_enable[0];
+      index_sram_we   <= table_write & table_enable[0];
+      index_sram_addr <= table_grant ? table_row : index_hash;
+      for (int r = 0; r < 2; r++) begin
+        rule_sram_ce[r] <= row_continue | row_start | table_enable[1+r];
+        rule_sram_we[r] <= table_write & table_enable[1+r];
+      end
+    end
+  end
+
+  // The first row of a bucket may come straight from the index SRAM output,
+  // through this one multiplexer.
+  assign rule_sram_addr = pin_address;
+
+  // write data register
+  assign wdata_enable = ~rst_n | (table_write & (table_enable != 3'b000));
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (wdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clock)
+  );
+
+  always_ff @(posedge wdata_clock) begin
+    if (!rst_n) begin
+      table_wdata_q <= '0;
+    end else begin
+      table_wdata_q <= table_wdata;
     end
   end
 
@@ -137,10 +245,10 @@ module verify_engine
   sram_256x64 u_index (
     .clk       (clk),
     .scan_mode (scan_mode),
-    .ce        (index_take | table_enable[0]),
-    .we        (table_write & table_enable[0]),
-    .addr      (table_grant ? table_row : index_hash),
-    .wdata     (table_wdata[63:0]),
+    .ce        (index_sram_ce),
+    .we        (index_sram_we),
+    .addr      (index_sram_addr),
+    .wdata     (table_wdata_q[63:0]),
     .rdata     (index_rdata)
   );
 
@@ -148,10 +256,10 @@ module verify_engine
     sram_256x128 u_rule (
       .clk       (clk),
       .scan_mode (scan_mode),
-      .ce        (row_issue | table_enable[1+r]),
-      .we        (table_write & table_enable[1+r]),
-      .addr      (table_grant ? table_row : row_address),
-      .wdata     (table_wdata),
+      .ce        (rule_sram_ce[r]),
+      .we        (rule_sram_we[r]),
+      .addr      (rule_sram_addr),
+      .wdata     (table_wdata_q),
       .rdata     (rule_rdata[r])
     );
   end
@@ -164,11 +272,18 @@ module verify_engine
       compare_valid <= 1'b0;
       compare_last  <= 1'b0;
       compare_empty <= 1'b0;
+    end else begin
+      compare_valid <= row_read;
+      compare_last  <= ~more_rows;
+      compare_empty <= row_direct ? (bucket_rows == 5'd0) : row_empty;
+    end
+  end
+
+  // credit return port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       credit_return <= 1'b0;
     end else begin
-      compare_valid <= row_issue;
-      compare_last  <= row_last;
-      compare_empty <= index_pending & (bucket_rows == 5'd0);
       credit_return <= head_release;
     end
   end
@@ -186,5 +301,13 @@ module verify_engine
   assign record_write = compare_valid;
   assign record_push  = compare_valid & (match[0] | match[1] | compare_last);
   assign head_release = compare_valid & compare_last;
+
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+  one_probe_waiting : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      $onehot0({index_issued, index_arrived & ~row_direct, held_valid})
+  ) else $error("more than one probe between index read and first row");
 
 endmodule
