@@ -6,6 +6,7 @@ module bank_control
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // control bus
@@ -203,7 +204,7 @@ module bank_control
   // ctl_rdata follows the addressed staging word, which only a command can
   // change, so it holds until the next command.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       ctl_done <= 1'b0;
     end else begin
       ctl_done <= finish;
@@ -262,12 +263,12 @@ module bank_control
   // Checks
   // ------------------------------------------------------------------------
   command_while_busy : assert property (
-    @(posedge clk) disable iff (!rst_n) command_valid |-> (state == IDLE)
+    @(posedge clk) disable iff (rst_n !== 1'b1) command_valid |-> (state == IDLE)
   ) else $error("bank command arrived before the previous one was done");
 
   // The counter grant holds while counter_request is high.
   write_back_granted : assert property (
-    @(posedge clk) disable iff (!rst_n) (state == MODIFY) |-> granted
+    @(posedge clk) disable iff (rst_n !== 1'b1) (state == MODIFY) |-> granted
   ) else $error("counter write-back without the grant");
 
 endmodule

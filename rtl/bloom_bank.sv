@@ -40,6 +40,8 @@ module bloom_bank #(
   localparam int PROBE_LOW   = hrs_pkg::PROBE_TAG_LSB;
   localparam int HIT_SPACE_W = $clog2(hrs_pkg::HIT_CREDITS + 2);
 
+  logic                         rst_n_q;
+
   // filter to verify queue
   logic                         queue_write;
   logic                         queue_push;
@@ -77,12 +79,24 @@ module bloom_bank #(
   logic [1:0][127:0]            rule_rdata;
 
   // ------------------------------------------------------------------------
+  // Reset port register
+  // ------------------------------------------------------------------------
+  // rst_n goes straight into this register, whose output resets the
+  // partition one cycle after the pin. The strobes at the ports (probe_hold,
+  // filter_valid, credit_return, hit_valid, ctl_done) also clear from the pin,
+  // so they fall at the edge at which the reset is first sampled.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // ------------------------------------------------------------------------
   // Counting filter
   // ------------------------------------------------------------------------
   // The pair index (probe_data[3:0]) is not used in the bank.
   counter_filter u_filter (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .probe_valid       (probe_valid),
@@ -114,7 +128,7 @@ module bloom_bank #(
     .VQ_DEPTH (VQ_DEPTH)
   ) u_queue (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .scan_en          (scan_en),
     .write            (queue_write),
     .push             (queue_push),
@@ -132,7 +146,8 @@ module bloom_bank #(
   // ------------------------------------------------------------------------
   verify_engine u_verify (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .index_ready   (index_ready),
@@ -160,7 +175,8 @@ module bloom_bank #(
   // ------------------------------------------------------------------------
   hit_output u_hit (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
+    .port_rst_n   (rst_n),
     .scan_en      (scan_en),
     .record_write (record_write),
     .record_push  (record_push),
@@ -176,7 +192,8 @@ module bloom_bank #(
   // ------------------------------------------------------------------------
   bank_control u_control (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_n_q),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .ctl_valid         (ctl_valid),
     .ctl_op            (ctl_op),

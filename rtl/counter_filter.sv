@@ -6,6 +6,7 @@ module counter_filter
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           port_rst_n,
   input  logic                           scan_en,
   input  logic                           scan_mode,
 
@@ -86,7 +87,7 @@ module counter_filter
   // HOLD_DRAIN cycles after it. By then the last probe granted before the
   // crossbar saw probe_hold has read its counters.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       probe_hold <= 1'b0;
     end else begin
       probe_hold <= counter_request;
@@ -252,7 +253,7 @@ module counter_filter
   // Output port register (cycle 6)
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       filter_valid <= 1'b0;
     end else begin
       filter_valid <= stage5_valid;
@@ -273,7 +274,7 @@ module counter_filter
   // Checks
   // ------------------------------------------------------------------------
   probe_during_control : assert property (
-    @(posedge clk) disable iff (!rst_n) !(probe_valid_q && counter_grant)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(probe_valid_q && counter_grant)
   ) else $error("probe reached the bank while control owns the counter SRAMs");
 
 endmodule

@@ -6,6 +6,7 @@ module hit_output
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_rst_n,
   input  logic                             scan_en,
 
   // records from the verify engine
@@ -105,7 +106,7 @@ module hit_output
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       hit_valid <= 1'b0;
     end else begin
       hit_valid <= send;
@@ -116,7 +117,7 @@ module hit_output
   // Checks
   // ------------------------------------------------------------------------
   hit_fifo_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) record_write |-> (count < COUNT_W'(DEPTH))
+    @(posedge clk) disable iff (rst_n !== 1'b1) record_write |-> (count < COUNT_W'(DEPTH))
   ) else $error("hit FIFO overflow");
 
 endmodule

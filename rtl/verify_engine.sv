@@ -6,6 +6,7 @@ module verify_engine
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_rst_n,
   input  logic                             scan_en,
   input  logic                             scan_mode,
 
@@ -281,7 +282,7 @@ module verify_engine
 
   // credit return port register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       credit_return <= 1'b0;
     end else begin
       credit_return <= head_release;
@@ -306,7 +307,7 @@ module verify_engine
   // Checks
   // ------------------------------------------------------------------------
   one_probe_waiting : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({index_issued, index_arrived & ~row_direct, held_valid})
   ) else $error("more than one probe between index read and first row");
 

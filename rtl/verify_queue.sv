@@ -134,7 +134,7 @@ module verify_queue #(
   // ------------------------------------------------------------------------
   // A probe in the filter holds a crossbar credit, so its tail slot is free.
   queue_overflow : assert property (
-    @(posedge clk) disable iff (!rst_n) write |-> (occupied < COUNT_W'(VQ_DEPTH))
+    @(posedge clk) disable iff (rst_n !== 1'b1) write |-> (occupied < COUNT_W'(VQ_DEPTH))
   ) else $error("verify queue overflow");
 
 endmodule
