@@ -7,7 +7,8 @@ include flow/common/stage.mk
 CL        := $(BUILD)/classifier
 CL_FLOW   := flow/classifier
 CL_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
-             $(CL_FLOW)/settings.tcl $(CL_FLOW)/regions.tcl flow/classifier.mk tools/tools.mk tools/layout_options.tcl
+             $(CL_FLOW)/settings.tcl $(CL_FLOW)/regions.tcl flow/classifier.mk tools/tools.mk tools/layout_options.tcl \
+             tools/classifier_layout.tcl
 
 # The top reads its RTL from the design description, less the partition,
 # which it takes as a macro through its views.
@@ -76,6 +77,7 @@ $(CL)/views/%: $(VIEWS)/%
 # ----------------------------------------------------------------------------
 CL_MACRO_LEFS := $(call kit_macro_views,lef,$(CL_MACROS)) $(abspath $(CL)/views/bloom_bank.lef)
 CL_MACRO_LIBS := $(call kit_macro_views,lib,$(CL_MACROS)) $(abspath $(CL)/views/bloom_bank_SS.lib)
+CL_FAST_MACRO_LIBS := $(call kit_macro_views,lib,$(CL_MACROS)) $(abspath $(CL)/views/bloom_bank_FF.lib)
 
 $(CL)/%: DESIGN            := classifier
 $(CL)/%: DESIGN_SOURCES    := $(CL_RTL)
@@ -90,8 +92,11 @@ $(CL)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
 $(CL)/%: export FLOW_MACRO_LEFS := $(CL_MACRO_LEFS)
 $(CL)/%: export FLOW_LIBS       := $(KIT_SLOW_LIBS)
 $(CL)/%: export FLOW_MACRO_LIBS := $(CL_MACRO_LIBS)
+$(CL)/%: export FLOW_FAST_LIBS  := $(KIT_FAST_LIBS)
+$(CL)/%: export FLOW_FAST_MACRO_LIBS := $(CL_FAST_MACRO_LIBS)
 $(CL)/%: export FLOW_SDC        := $(abspath $(CL_SDC))
 $(CL)/%: export FLOW_DONT_USE   := $(CL_DONT_USE)
+$(CL)/%: export FLOW_TOP_SETTINGS := $(abspath tools/classifier_layout.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -142,6 +147,71 @@ $(CL)/7_placed.odb: $(CL)/detail_place.sum
 
 $(CL)/7_placed.def: $(CL)/7_placed.odb
 
+$(CL)/clock_tree.sum: $(CL)/7_placed.odb FORCE
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/clock_tree.tcl)
+
+$(CL)/8_clock_tree.odb: $(CL)/clock_tree.sum
+	$(call layout_stage,$(CL_FLOW)/clock_tree.tcl,$(CL)/logs/8_clock_tree.log,$@)
+
+$(CL)/tree_repair.sum: $(CL)/8_clock_tree.odb $(CL)/views/bloom_bank_FF.lib FORCE
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
+	  $(CL_FLOW)/tree_repair.tcl)
+
+$(CL)/9_tree_repair.odb: $(CL)/tree_repair.sum
+	$(call layout_stage,$(CL_FLOW)/tree_repair.tcl,$(CL)/logs/9_tree_repair.log,$@)
+
+$(CL)/global_route.sum: $(CL)/9_tree_repair.odb FORCE
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
+	  $(CL_FLOW)/global_route.tcl)
+
+$(CL)/10_global_route.odb: $(CL)/global_route.sum
+	$(call layout_stage,$(CL_FLOW)/global_route.tcl,$(CL)/logs/10_global_route.log,$@)
+
+$(CL)/detail_route.sum: $(CL)/10_global_route.odb FORCE
+	$(call content_stamp,$< $(CL_COMMON) $(CL_FLOW)/detail_route.tcl)
+
+$(CL)/11_detail_route.odb: $(CL)/detail_route.sum
+	$(call layout_stage,$(CL_FLOW)/detail_route.tcl,$(CL)/logs/11_detail_route.log,$@)
+	@grep -h "^ROUTE" $(CL)/logs/11_detail_route.log
+
+$(CL)/fill.sum: $(CL)/11_detail_route.odb FORCE
+	$(call content_stamp,$< $(CL_COMMON) $(CL_FLOW)/fill.tcl)
+
+$(CL)/12_fill.odb $(CL)/12_fill.spef &: $(CL)/fill.sum
+	$(call layout_stage,$(CL_FLOW)/fill.tcl,$(CL)/logs/12_fill.log,$(CL)/12_fill.odb $(CL)/12_fill.spef)
+
+# The final files come from the last stage of the layout, the ECO stage once
+# it exists.
+CL_FINAL_FROM ?= 12_fill
+
+$(CL)/final.sum: $(CL)/$(CL_FINAL_FROM).odb FORCE
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
+	  $(CL_FLOW)/final.tcl)
+
+$(CL)/final.odb $(CL)/final.def $(CL)/final.v: export FLOW_FINAL_FROM := $(CL_FINAL_FROM)
+$(CL)/final.odb $(CL)/final.def $(CL)/final.v &: $(CL)/final.sum
+	$(call layout_stage,$(CL_FLOW)/final.tcl,$(CL)/logs/final.log,$(CL)/final.odb $(CL)/final.def $(CL)/final.v)
+	@grep -h "^SLACK" $(CL)/logs/final.log
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+# Standard cells come from the kit's layouts and the partitions from their own
+# GDS. The kit has no layout of the fakeram and fakeregfile SRAMs, which stay
+# empty cells of their names.
+CL_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds) \
+                $(abspath $(BUILD)/bloom_bank/final.gds)
+CL_LEFS      := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
+
+$(CL)/final.gds: $(CL)/final.def $(BUILD)/bloom_bank/final.gds flow/common/merge_gds.py
+	$(call merge_gds,$(abspath $<),$(abspath $@),$(KIT_PLATFORM)/KLayout/asap7.lyt,$(CL_LEFS),$(CL_GDS_FILES),fake*)
+
+$(CL)/routed.png: $(CL)/final.def $(CL_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CL)/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(CL)/logs/routed_picture.log; exit 1; }
+	@test -s $@
+
 $(CL)/placed.png: $(CL)/7_placed.def $(CL_FLOW)/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CL)/logs/picture.log 2>&1 \
@@ -166,12 +236,13 @@ $(CL)/floorplan_check.pass: $(CL)/7_placed.odb scripts/floorplan_check_top $(CL_
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: bloom_bank_views classifier_synth classifier_floorplan classifier_global_place \
-        classifier_placed classifier_ir classifier_ci
+        classifier_placed classifier_routed classifier_ir classifier_ci
 
 bloom_bank_views: $(VIEWS)/bloom_bank.lef $(VIEW_LIBS)
 classifier_synth: $(CL)/synth.v
 classifier_floorplan: $(CL)/3_power_grid.odb
 classifier_global_place: $(CL)/6_scan_stitch.odb
 classifier_placed: $(CL)/7_placed.odb $(CL)/placed.png
+classifier_routed: $(CL)/final.odb $(CL)/final.gds $(CL)/routed.png
 classifier_ir: $(CL)/reports/ir_estimate.txt
 classifier_ci: $(CL)/6_scan_stitch.odb $(CL)/floorplan_check.pass

@@ -7,6 +7,7 @@ source flow/classifier/settings.tcl
 
 load_netlist $flow_build/synth.v
 read_checked_constraints [flow_setting FLOW_SDC]
+source [flow_setting FLOW_TOP_SETTINGS]
 
 set block [ord::get_db_block]
 

@@ -84,6 +84,20 @@ spine_region control [expr {$middle - $half}] $spine_top [expr {$middle + $half}
     [expr {$spine_top + 2 * $half}] $control_patterns
 
 # ----------------------------------------------------------------------------
+# Partition reset
+# ----------------------------------------------------------------------------
+# The synchronized core reset reaches every register and the eight
+# partitions, the farthest 450 um from the synchronizer at the middle. The
+# partitions' pins get a net of their own behind a kept buffer, so that repair
+# buffers it along the spine apart from the register loads.
+set reset_pins [get_pins u_bank*/rst_n]
+if {[llength $reset_pins] != 8} { flow_fail "partition reset: [llength $reset_pins] partition rst_n pins" }
+set buffer [insert_buffer -buffer_cell $partition_reset_buffer -load_pins $reset_pins \
+    -location [list [ord::dbu_to_microns $middle] [ord::dbu_to_microns [expr {($spine_bottom + $spine_top) / 2}]]] \
+    -buffer_name partition_reset -net_name partition_reset]
+set_dont_touch $buffer
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density

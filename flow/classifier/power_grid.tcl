@@ -75,8 +75,11 @@ add_pdn_connect -grid hit_store -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 # Partitions
 # ----------------------------------------------------------------------------
 # Their supply pins are M5 straps over the whole partition, which the M6
-# straps cross.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] -halo {0 0}
+# straps cross. The core grid keeps the halo's distance from their edges: an
+# M3 strap 0.1 um from one put the M5 pads of its via stack closer to the
+# partition's M5 than the spacing rule allows.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells [list $bank_master] \
+    -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid bank -layers {M5 M6}
 
 pdngen

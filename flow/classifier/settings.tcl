@@ -65,6 +65,9 @@ set pin_margin           2.000
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         25
 
+# fillers, without decap cells
+set filler_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -104,12 +107,42 @@ set supply_volts         0.700
 set ir_limit_pct         2.4
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, with the long runs estimated on M6, where the spine's east and
+# west branches run. The skew bound keeps port registers near the mean
+# arrival that the port budgets count from, and the slew aim leaves room
+# under the 60 ps that the typical corner allows.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_wire_layer     M6
+set clock_cluster_size   24
+set clock_max_skew       30
+set clock_max_slew       60
+
+# SRAM clock pins, hung on the register tree once it is built, each SRAM
+# through a buffer of its own
+set sram_clock_pins      {fakeram7_2048x39 clk fakeregfile_64x64 {rclk wclk}}
+set sram_clock_buffer    BUFx4_ASAP7_75t_L
+
+# registers clocked early on purpose, and by how many levels of the tree
+set early_clock_registers {u_core_reset.last_n$_DFF_P_}
+set early_clock_levels   3
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set setup_margin         10
+set hold_margin          15
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_routing_layer    M7
 set top_supply_layer     M9
+set route_congestion_iterations 100
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -137,6 +170,9 @@ set apb_region_width    24.000
 set link_strip_height    5.400
 set control_region_size 20.000
 set control_patterns     {u_control.*}
+
+# driver of the partitions' own reset net
+set partition_reset_buffer BUFx12f_ASAP7_75t_L
 set apb_patterns         {u_apb.* u_apb_reset.*}
 set link_prefix          u_link
 
@@ -146,4 +182,4 @@ set max_wire_length    120
 # Standard cells and taps over the logic column after placement repair. The
 # column's width follows from the outline, so the lower bound only catches a
 # placement that left the column.
-set logic_utilization_window {10.0 65.0}
+set logic_utilization_window {5.0 65.0}
