@@ -35,6 +35,7 @@ module verify_queue #(
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] index_pointer;
   logic [POINTER_W-1:0] head_pointer;
+  logic [POINTER_W-1:0] head_after;
   logic [POINTER_W-1:0] head_next;
   logic [COUNT_W-1:0]   waiting;
   logic [COUNT_W-1:0]   occupied;
@@ -88,13 +89,16 @@ module verify_queue #(
   // Pointers and counts
   // ------------------------------------------------------------------------
   // waiting counts entries not yet indexed, occupied all entries held
-  assign head_next = head_release ? next(head_pointer) : head_pointer;
+  // head_after holds next(head_pointer), which keeps the incrementer off the
+  // select of the head copy.
+  assign head_next = head_release ? head_after : head_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       index_pointer <= '0;
       head_pointer  <= '0;
+      head_after    <= POINTER_W'(1);
       waiting       <= '0;
       occupied      <= '0;
     end else begin
@@ -103,6 +107,9 @@ module verify_queue #(
       end
       if (index_take) begin
         index_pointer <= next(index_pointer);
+      end
+      if (head_release) begin
+        head_after <= next(head_after);
       end
       head_pointer <= head_next;
       waiting      <= step(waiting, push, index_take);
