@@ -85,8 +85,11 @@ module bloom_bank_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30)
-      $display("ERROR cycle %0d: %s", cycle, message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
   endfunction
 
   task automatic finish_run();
@@ -1228,7 +1231,7 @@ module bloom_bank_tb;
 
   // Watchdog
   initial begin
-    #(400_000.0 * period_ns);
+    #(150_000.0 * period_ns);
     fail("watchdog: run did not finish");
     finish_run();
   end

@@ -98,8 +98,11 @@ module classifier_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30)
-      $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
+    $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
   endfunction
 
   task automatic finish_run();
@@ -167,6 +170,10 @@ module classifier_tb;
     string directory;
     directory = {"tests/cases/", name, "/"};
     case_name = name;
+
+    // a header still offered belongs to the old case
+    header_pending = 1'b0;
+    send_total     = 0;
     if (!file_exists({directory, "counts.hex"})) begin
       fail({"missing case files in ", directory});
       finish_run();
@@ -986,6 +993,37 @@ module classifier_tb;
     end
   endtask
 
+  // Every nonzero word of the model, read back after a reload
+  task automatic read_back_all();
+    int words;
+    words = 0;
+    for (int field = 0; field < 2; field++)
+      for (int level = 0; level < 4; level++)
+        for (int row = 0; row < 2048; row++)
+          if (trie_model[field][level][row] != '0) begin
+            apb_write(REG_ADDR, {16'd0, 1'(field), 1'b0, 2'(level), 1'b0, 11'(row)});
+            apb_write(REG_CMD, {28'd0, CMD_TRIE_READ});
+            apb_read_check(REG_DATA0);
+            apb_read_check(REG_DATA0 + 4);
+            words++;
+          end
+    for (int bank = 0; bank < 8; bank++)
+      for (int target = 0; target < 6; target++)
+        for (int row = 0; row < 256; row++) begin
+          logic [127:0] value;
+          value = (target <= 2) ? {64'd0, counter_model[bank][target][row]} :
+                  (target == 3) ? {64'd0, index_model[bank][row]} : rule_model[bank][target - 4][row];
+          if (value != '0) begin
+            apb_write(REG_ADDR, {17'd0, 3'(target), 4'd0, 8'(row)});
+            apb_write(REG_CMD, {25'd0, 3'(bank), CMD_BANK_READ});
+            for (int word = 0; word < ((target >= 4) ? 4 : 2); word++)
+              apb_read_check(REG_DATA0 + 16'(4 * word));
+            words++;
+          end
+        end
+    $display("read back %0d table words", words);
+  endtask
+
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
@@ -1117,12 +1155,12 @@ module classifier_tb;
 
   // Result back-pressure until 32 packets are in flight
   task automatic run_backpressure();
-    load_case("matches");
+    load_case("update");
     power_on();
     load_tables();
     send_hold     = 1'b1;
     ready_percent = 50;
-    send(packet_count * 4, 0);
+    send(600, 0);
     for (int phase = 0; phase < 4; phase++) begin
       wait_cycles($urandom_range(300, 50));
       ready_stop = 1'b1;
@@ -1194,7 +1232,6 @@ module classifier_tb;
       fail("no header was in flight at the reset");
 
     // multi-beat results: reset between beats with res_ready low
-    send(0, 0);
     load_case("matches");
     load_tables();
     send(packet_count, 0);
@@ -1241,8 +1278,10 @@ module classifier_tb;
     end
 
     // reload and run on
+    load_case("update");
     load_tables();
-    send(packet_count, 0);
+    read_back_all();
+    send(600, 0);
     wait_done(200000);
   endtask
 
@@ -1395,9 +1434,20 @@ module classifier_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, about twice the normal length of each run
   initial begin
-    #(2_000_000.0);
+    real limit_us;
+    #1.0;
+    case (test_name)
+      "basic":     limit_us = 600.0;
+      "workload":  limit_us = 250.0;
+      "peak":      limit_us = 300.0;
+      "matches":   limit_us = 150.0;
+      "update":    limit_us = 60.0;
+      "core_reset": limit_us = 250.0;
+      default:     limit_us = 150.0;
+    endcase
+    #(limit_us * 1000.0);
     fail("watchdog: run did not finish");
     finish_run();
   end
