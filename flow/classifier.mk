@@ -180,9 +180,17 @@ $(CL)/fill.sum: $(CL)/11_detail_route.odb FORCE
 $(CL)/12_fill.odb $(CL)/12_fill.spef &: $(CL)/fill.sum
 	$(call layout_stage,$(CL_FLOW)/fill.tcl,$(CL)/logs/12_fill.log,$(CL)/12_fill.odb $(CL)/12_fill.spef)
 
-# The final files come from the last stage of the layout, the ECO stage once
-# it exists.
-CL_FINAL_FROM ?= 12_fill
+$(CL)/eco.sum: $(CL)/12_fill.odb FORCE
+	$(call content_stamp,$< $(CL)/12_fill.spef $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) \
+	  $(CL_FLOW)/corners.tcl $(CL_FLOW)/eco.tcl)
+
+$(CL)/13_eco.odb: $(CL)/eco.sum
+	$(call layout_stage,$(CL_FLOW)/eco.tcl,$(CL)/logs/13_eco.log,$@)
+	@grep -h "^SLACK\|^ROUTE" $(CL)/logs/13_eco.log
+
+# The final files come from the ECO stage, which repairs what the extracted
+# wires of the routed layout show (CL_FINAL_FROM = 12_fill skips it).
+CL_FINAL_FROM ?= 13_eco
 
 $(CL)/final.sum: $(CL)/$(CL_FINAL_FROM).odb FORCE
 	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
@@ -203,7 +211,12 @@ CL_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(cal
                 $(abspath $(BUILD)/bloom_bank/final.gds)
 CL_LEFS      := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
 
-$(CL)/final.gds: $(CL)/final.def $(BUILD)/bloom_bank/final.gds flow/common/merge_gds.py
+# The partition's GDS is read, never built from here, as its views are.
+$(CL)/partition_gds.sum: FORCE
+	@test -s $(BUILD)/bloom_bank/final.gds || { echo "gds: no partition GDS in $(BUILD)/bloom_bank"; exit 1; }
+	$(call content_stamp,$(BUILD)/bloom_bank/final.gds)
+
+$(CL)/final.gds: $(CL)/final.def $(CL)/partition_gds.sum flow/common/merge_gds.py
 	$(call merge_gds,$(abspath $<),$(abspath $@),$(KIT_PLATFORM)/KLayout/asap7.lyt,$(CL_LEFS),$(CL_GDS_FILES),fake*)
 
 $(CL)/routed.png: $(CL)/final.def $(CL_FLOW)/picture.tcl
@@ -227,6 +240,12 @@ $(CL)/ir_estimate.sum: $(CL)/7_placed.odb FORCE
 $(CL)/reports/ir_estimate.txt: $(CL)/ir_estimate.sum
 	$(call layout_stage,$(CL_FLOW)/ir_estimate.tcl,$(CL)/logs/ir_estimate.log,$@)
 
+# The [power] sources of signoff/classifier.toml: the IR estimate's bumps
+# on the final layout's M9 straps.
+classifier_power_sources: $(CL)/final.def $(CL)/reports/ir_estimate.txt
+	@python3 $(CL_FLOW)/power_sources.py --def $< \
+	  --bumps VDD=$(CL)/reports/bumps_VDD.src VSS=$(CL)/reports/bumps_VSS.src
+
 $(CL)/floorplan_check.pass: $(CL)/7_placed.odb scripts/floorplan_check_top $(CL_FLOW)/settings.tcl
 	scripts/floorplan_check_top --settings $(CL_FLOW)/settings.tcl --def $(CL)/7_placed.def \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
@@ -236,7 +255,7 @@ $(CL)/floorplan_check.pass: $(CL)/7_placed.odb scripts/floorplan_check_top $(CL_
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: bloom_bank_views classifier_synth classifier_floorplan classifier_global_place \
-        classifier_placed classifier_routed classifier_ir classifier_ci
+        classifier_placed classifier_routed classifier_ir classifier_power_sources classifier_ci
 
 bloom_bank_views: $(VIEWS)/bloom_bank.lef $(VIEW_LIBS)
 classifier_synth: $(CL)/synth.v

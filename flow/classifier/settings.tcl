@@ -135,6 +135,10 @@ set early_clock_levels   3
 set setup_margin         10
 set hold_margin          15
 
+# on the extracted wires of the routed layout
+set eco_setup_margin      5
+set eco_hold_margin      10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
