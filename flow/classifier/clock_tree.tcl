@@ -119,6 +119,86 @@ foreach name $early_clock_registers {
 }
 
 # ----------------------------------------------------------------------------
+# Scan order by leaf
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed, so that
+# neighbours in a chain often hang on different leaves, and the shift mode's
+# hold took a buffer for nearly every flop. Each chain keeps its flops and its
+# two ends, and visits the others leaf by leaf, the leaves in the order in
+# which the first stitch met them.
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Repair may have put buffers or pairs of inverters between a flop and the
+# next one's SI, so the walk passes both and keeps count of the inversions.
+proc chain_flops {chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+        set next ""
+        set queue [list $net 0]
+        while {[llength $queue] && $next eq ""} {
+            lassign $queue current inverted
+            set queue [lrange $queue 2 end]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI" && !$inverted} {
+                    set next $inst
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lappend queue [[$inst findITerm Y] getNet] $inverted
+                } elseif {[string match INV* $master]} {
+                    lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
+                }
+            }
+        }
+        if {$next eq ""} { return $flops }
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+}
+
+proc release_dead_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [scan_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+foreach chain [concat $core_chains [list $apb_chain]] {
+    set flops [chain_flops $chain]
+    set inner [lrange $flops 1 end-1]
+    set leaves [dict create]
+    foreach inst $inner {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list [lindex $flops 0]]
+    dict for {leaf members} $leaves { lappend order {*}$members }
+    lappend order [lindex $flops end]
+    if {[llength $order] != [llength $flops]} { flow_fail "scan: chain $chain lost flops in ordering" }
+
+    foreach inst [lrange $order 1 end] {
+        set pin [$inst findITerm SI]
+        set old [$pin getNet]
+        $pin disconnect
+        release_dead_buffers $old
+    }
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    }
+    puts "scan: chain $chain of [llength $order] flops over [dict size $leaves] leaves"
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement and reports
 # ----------------------------------------------------------------------------
 regions_to_registers

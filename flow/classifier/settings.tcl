@@ -65,8 +65,13 @@ set pin_margin           2.000
 set tap_master           TAPCELL_ASAP7_75t_R
 set tap_distance         25
 
-# fillers, without decap cells
-set filler_masters       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers, the widest first. The 4:1 outline leaves most rows empty, which
+# plain fillers of one and two sites filled with four million cells, so the
+# kit's decap cells of up to eleven sites take the long gaps. Both
+# thresholds are listed, since a gap takes the implant of its neighbours.
+set fillers_rvt          {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers_lvt          {DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_masters       [concat $fillers_rvt $fillers_lvt]
 
 # ----------------------------------------------------------------------------
 # Power grid
