@@ -1,0 +1,65 @@
+# ============================================================================
+# flat_timing.tcl -- both levels timed flat, one mode and corner
+# ============================================================================
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set mode      [setting SIGNOFF_MODE func]
+set corner    [setting CHECK_CORNER SS]
+set top_spef  [setting CHECK_TOP_SPEF]
+set bank_spef [setting CHECK_BANK_SPEF]
+set instances [setting CHECK_BANK_INSTANCES]
+set reports   [setting CHECK_REPORTS .]
+set name      "check_flat_timing $mode $corner"
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# Cell views first, since the first Liberty file sets the units (ps, fF).
+foreach lib [setting CHECK_LIBS] { read_liberty $lib }
+foreach lib [setting CHECK_MACRO_LIBS] { read_liberty $lib }
+
+read_verilog [setting CHECK_BANK_NETLIST]
+read_verilog [setting CHECK_TOP_NETLIST]
+link_design classifier
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# The SDC sets the port loads, and a load set after read_spef is timed
+# wrongly until the SPEF is read again, so the parasitics are read on both
+# sides of it.
+proc read_parasitics {top bank instances} {
+  read_spef $top
+  foreach instance $instances { read_spef -path $instance $bank }
+}
+
+set extracted [expr {$top_spef ne "" && $bank_spef ne ""}]
+set trees [expr {[setting CHECK_TREES 0] == 1}]
+if {$trees} { set ::clock_tree_built 1 }
+if {$extracted} { read_parasitics $top_spef $bank_spef $instances }
+
+set ::SIGNOFF_MODE $mode
+read_sdc [setting CHECK_SDC]
+
+if {$trees} { set_propagated_clock [all_clocks] }
+if {$extracted} { read_parasitics $top_spef $bank_spef $instances }
+set wires [expr {$extracted ? "extracted parasitics" : "no parasitics, wires not counted"}]
+append wires [expr {$trees ? ", clocks propagated through the trees" : ", ideal clocks"}]
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > $reports/setup_${mode}_${corner}.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $reports/hold_${mode}_${corner}.txt
+
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
+puts [format "%s: %s (worst setup %s ps, worst hold %s ps; %s)" $name $verdict \
+        [sta::format_time $setup 1] [sta::format_time $hold 1] $wires]
+if {$verdict eq "FAIL"} { exit 1 }
