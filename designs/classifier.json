@@ -79,6 +79,7 @@
  "spec": "doc/specification.rst",
  "model": "model/hrs/classifier.py",
  "macros": [
+  "bloom_bank",
   "fakeram7_2048x39",
   "fakeregfile_64x64",
   "fakeram_256x64",
