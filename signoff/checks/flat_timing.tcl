@@ -32,21 +32,31 @@ link_design classifier
 # wrongly until the SPEF is read again, so the parasitics are read on both
 # sides of it.
 proc read_parasitics {top bank instances} {
-  read_spef $top
-  foreach instance $instances { read_spef -path $instance $bank }
+  if {$top ne ""} { read_spef $top }
+  if {$bank ne ""} {
+    foreach instance $instances { read_spef -path $instance $bank }
+  }
 }
 
-set extracted [expr {$top_spef ne "" && $bank_spef ne ""}]
 set trees [expr {[setting CHECK_TREES 0] == 1}]
 if {$trees} { set ::clock_tree_built 1 }
-if {$extracted} { read_parasitics $top_spef $bank_spef $instances }
+read_parasitics $top_spef $bank_spef $instances
 
 set ::SIGNOFF_MODE $mode
 read_sdc [setting CHECK_SDC]
 
 if {$trees} { set_propagated_clock [all_clocks] }
-if {$extracted} { read_parasitics $top_spef $bank_spef $instances }
-set wires [expr {$extracted ? "extracted parasitics" : "no parasitics, wires not counted"}]
+read_parasitics $top_spef $bank_spef $instances
+
+if {$top_spef ne "" && $bank_spef ne ""} {
+  set wires "parasitics of both levels"
+} elseif {$top_spef ne ""} {
+  set wires "the top's parasitics only, the partition's wires not counted"
+} elseif {$bank_spef ne ""} {
+  set wires "the partition's parasitics only, the top's wires not counted"
+} else {
+  set wires "no parasitics, wires not counted"
+}
 append wires [expr {$trees ? ", clocks propagated through the trees" : ", ideal clocks"}]
 
 # ----------------------------------------------------------------------------
