@@ -8,7 +8,7 @@ include tools/checks.mk
 
 CHECKS       := $(BUILD)/checks
 CHECK_PYTHON ?= python3 -B
-CASES        := tests/cases/checks
+CHECK_CASES  := tests/cases/checks
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -41,9 +41,9 @@ CHECK_MACRO_MODELS := $(wildcard rtl/macro_models/*.v)
 # $(call check_inputs,NAME,FILES): a FAIL line for the first missing input
 check_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL (cannot run: $$file is missing)"; exit 1; }; done
 
-# $(call file_list,LIST,FILES...): a simulator file list of absolute paths
+# $(call check_file_list,LIST,FILES...): a simulator file list of absolute paths
 # after the cell models
-define file_list
+define check_file_list
 	@{ cat $(CHECKS)/cells/models.f; printf '%s\n' $(foreach file,$(2),$(if $(filter -I% +%,$(file)),$(file),$(abspath $(file)))); } > $(1)
 endef
 
@@ -90,15 +90,15 @@ endif
 # ============================================================================
 # 1. Scan shift
 # ============================================================================
-# $(call scan_prepare,NAME,TOP,CHAINS,NETLISTS): chains traced in the
+# $(call check_scan_prepare,NAME,TOP,CHAINS,NETLISTS): chains traced in the
 # netlists, then a shift simulation with the SRAM models
-define scan_prepare
+define check_scan_prepare
 	@$(call check_inputs,check_scan $(2),$(4))
 	@rm -rf $(CHECKS)/scan/$(1) && mkdir -p $(CHECKS)/scan/$(1)
 	@$(CHECK_PYTHON) signoff/checks/scan_shift.py prepare --top $(2) --chains $(3) --netlist $(4) \
 	  --out $(CHECKS)/scan/$(1) --clock clk --clock pclk \
 	  --high scan_en --high scan_mode --high rst_n --high presetn
-	$(call file_list,$(CHECKS)/scan/$(1)/files.f,$(4) $(CHECK_MACRO_MODELS) -I$(abspath $(CHECKS)/scan/$(1)) signoff/checks/scan_shift_tb.sv)
+	$(call check_file_list,$(CHECKS)/scan/$(1)/files.f,$(4) $(CHECK_MACRO_MODELS) -I$(abspath $(CHECKS)/scan/$(1)) signoff/checks/scan_shift_tb.sv)
 	@$(call check_simulate,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS)/scan/$(1)/simulation.log) \
 	  || { tail -20 $(CHECKS)/scan/$(1)/simulation.log; echo "check_scan $(2): FAIL (the simulation stopped)"; exit 1; }
 endef
@@ -107,27 +107,27 @@ endef
 check_scan: check_scan_bloom_bank check_scan_classifier
 
 check_scan_bloom_bank: $(CHECKS)/cells/models.f
-	$(call scan_prepare,bloom_bank,bloom_bank,4,$(CHECK_BANK_NETLIST))
+	$(call check_scan_prepare,bloom_bank,bloom_bank,4,$(CHECK_BANK_NETLIST))
 	@$(CHECK_PYTHON) signoff/checks/scan_shift.py judge --out $(CHECKS)/scan/bloom_bank
 
 check_scan_classifier: $(CHECKS)/cells/models.f check_top_netlist
-	$(call scan_prepare,classifier,classifier,9,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_scan_prepare,classifier,classifier,9,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
 	@$(CHECK_PYTHON) signoff/checks/scan_shift.py judge --out $(CHECKS)/scan/classifier
 
 # ============================================================================
 # 2. Control outputs after reset
 # ============================================================================
-# $(call reset_x_files,NAME,RTL)
-define reset_x_files
+# $(call check_reset_x_files,NAME,RTL)
+define check_reset_x_files
 	@mkdir -p $(CHECKS)/reset_x
-	$(call file_list,$(CHECKS)/reset_x/$(1).f,$(2) $(CHECK_MACRO_MODELS) -I$(abspath signoff/checks) signoff/checks/reset_x_$(1)_tb.sv)
+	$(call check_file_list,$(CHECKS)/reset_x/$(1).f,$(2) $(CHECK_MACRO_MODELS) -I$(abspath signoff/checks) signoff/checks/reset_x_$(1)_tb.sv)
 endef
 
 .PHONY: check_reset_x check_reset_x_bloom_bank check_reset_x_classifier
 check_reset_x: check_reset_x_bloom_bank check_reset_x_classifier
 
 check_reset_x_bloom_bank check_reset_x_classifier: check_reset_x_%: $(CHECKS)/cells/models.f
-	$(call reset_x_files,$*,$(if $(filter classifier,$*),$(CHECK_TOP_RTL),$(CHECK_BANK_RTL)))
+	$(call check_reset_x_files,$*,$(if $(filter classifier,$*),$(CHECK_TOP_RTL),$(CHECK_BANK_RTL)))
 	@$(call check_simulate,$(CHECKS)/reset_x/$*.f,reset_x_$*_tb,$(CHECKS)/reset_x/$*.log) \
 	  || { tail -20 $(CHECKS)/reset_x/$*.log; grep -q "^check_reset_x" $(CHECKS)/reset_x/$*.log \
 	       || echo "check_reset_x $*: FAIL (the simulation stopped)"; exit 1; }
@@ -136,14 +136,14 @@ check_reset_x_bloom_bank check_reset_x_classifier: check_reset_x_%: $(CHECKS)/ce
 # ============================================================================
 # 3. Probe latency
 # ============================================================================
-LATENCY_HARNESS := -I$(abspath signoff/checks) signoff/checks/probe_latency_tb.sv
+CHECK_LATENCY_HARNESS := -I$(abspath signoff/checks) signoff/checks/probe_latency_tb.sv
 
-# $(call latency_run,NAME,SOURCE ARGUMENTS,FILES): probe points, then the
+# $(call check_latency_run,NAME,SOURCE ARGUMENTS,FILES): probe points, then the
 # simulation; the log of stages goes to the judge
-define latency_run
+define check_latency_run
 	@rm -rf $(CHECKS)/probe_latency/$(1) && mkdir -p $(CHECKS)/probe_latency/$(1)
 	@$(CHECK_PYTHON) signoff/checks/probe_latency.py points $(2) --out $(CHECKS)/probe_latency/$(1)/probe_points.svh
-	$(call file_list,$(CHECKS)/probe_latency/$(1)/files.f,$(3) $(CHECK_MACRO_MODELS) $(LATENCY_HARNESS) -I$(abspath $(CHECKS)/probe_latency/$(1)) +log=$(abspath $(CHECKS)/probe_latency/$(1)/stages.log))
+	$(call check_file_list,$(CHECKS)/probe_latency/$(1)/files.f,$(3) $(CHECK_MACRO_MODELS) $(CHECK_LATENCY_HARNESS) -I$(abspath $(CHECKS)/probe_latency/$(1)) +log=$(abspath $(CHECKS)/probe_latency/$(1)/stages.log))
 	@$(call check_simulate,$(CHECKS)/probe_latency/$(1)/files.f,probe_latency_tb,$(CHECKS)/probe_latency/$(1)/simulation.log) \
 	  || { tail -20 $(CHECKS)/probe_latency/$(1)/simulation.log; echo "check_probe_latency $(1): FAIL (the simulation stopped)"; exit 1; }
 endef
@@ -151,13 +151,13 @@ endef
 .PHONY: check_probe_latency check_probe_latency_rtl
 check_probe_latency: $(CHECKS)/cells/models.f check_top_netlist
 	@$(call check_inputs,check_probe_latency,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
-	$(call latency_run,netlist,--netlist $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST),$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
+	$(call check_latency_run,netlist,--netlist $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST),$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST))
 	@$(CHECK_PYTHON) signoff/checks/probe_latency.py judge --log $(CHECKS)/probe_latency/netlist/stages.log \
 	  --name "$(CHECK_TOP_NETLIST) with $(CHECK_BANK_NETLIST)"
 
 # the same on the RTL, as a reference for the harness
 check_probe_latency_rtl: $(CHECKS)/cells/models.f
-	$(call latency_run,rtl,--rtl,$(CHECK_TOP_RTL))
+	$(call check_latency_run,rtl,--rtl,$(CHECK_TOP_RTL))
 	@$(CHECK_PYTHON) signoff/checks/probe_latency.py judge --log $(CHECKS)/probe_latency/rtl/stages.log --name RTL
 
 # ============================================================================
@@ -194,9 +194,9 @@ check_libs = $(sort $(call kit_libs,$(1)) $(subst _RVT_,_SLVT_,$(filter %_RVT_$(
 CHECK_MACRO_LIBS := $(call kit_macro_views,lib,fakeram_256x64 fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64)
 CHECK_FLAT_SDC   ?= constraints/classifier.sdc
 
-# $(call flat_run,MODE,CORNER,SDC,DIR): one session; a failure is noted in
+# $(call check_flat_run,MODE,CORNER,SDC,DIR): one session; a failure is noted in
 # DIR/failed and the next session still runs
-define flat_run
+define check_flat_run
 	@SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_REPORTS=$(4) \
 	CHECK_LIBS="$(call check_libs,$(2))" CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
 	CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_BANK_NETLIST=$(CHECK_FLAT_BANK_NETLIST) \
@@ -213,10 +213,10 @@ check_flat_timing: check_top_netlist
 	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
 	@echo "flat timing: $(CHECK_FLAT_TOP_NETLIST) with $(CHECK_FLAT_BANK_NETLIST)"
 	@echo "parasitics: $(or $(strip $(CHECK_TOP_SPEF_SS) $(CHECK_TOP_SPEF_FF) $(CHECK_BANK_SPEF_SS) $(CHECK_BANK_SPEF_FF)),none yet)"
-	$(call flat_run,func,SS,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
-	$(call flat_run,func,FF,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
-	$(call flat_run,shift,SS,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
-	$(call flat_run,shift,FF,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
+	$(call check_flat_run,func,SS,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
+	$(call check_flat_run,func,FF,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
+	$(call check_flat_run,shift,SS,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
+	$(call check_flat_run,shift,FF,$(CHECK_FLAT_SDC),$(CHECKS)/flat_timing)
 	@if [ -e $(CHECKS)/flat_timing/failed ]; then \
 	  echo "check_flat_timing: FAIL ($$(tr '\n' ' ' < $(CHECKS)/flat_timing/failed)failed)"; exit 1; fi
 	@echo "check_flat_timing: PASS (func and shift at SS and FF)"
@@ -254,47 +254,47 @@ check_all:
 # ============================================================================
 # Each step passes only if its check fails on the bad input in
 # tests/cases/checks and prints its FAIL line.
-SELFTEST     := $(CHECKS)/selftest
-BAD_BANK_RTL := $(filter-out rtl/bloom_bank.sv,$(CHECK_BANK_RTL)) $(CASES)/reset_x_bad_bank.sv
-BAD_LINK_RTL := $(filter-out rtl/bank_link.sv,$(CHECK_TOP_RTL)) $(CASES)/probe_latency_bad_link.sv
+CHECK_SELFTEST     := $(CHECKS)/selftest
+CHECK_BAD_BANK_RTL := $(filter-out rtl/bloom_bank.sv,$(CHECK_BANK_RTL)) $(CHECK_CASES)/reset_x_bad_bank.sv
+CHECK_BAD_LINK_RTL := $(filter-out rtl/bank_link.sv,$(CHECK_TOP_RTL)) $(CHECK_CASES)/probe_latency_bad_link.sv
 
 .PHONY: check_selftest
 check_selftest: $(CHECKS)/cells/models.f check_top_netlist
-	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@rm -rf $(CHECK_SELFTEST) && mkdir -p $(CHECK_SELFTEST)
 
 	@echo "== scan: a chain with one flop out of shift"
-	$(call scan_prepare,bad_scan,bloom_bank,4,$(CASES)/scan_bad_bank.v)
-	@! $(CHECK_PYTHON) signoff/checks/scan_shift.py judge --out $(CHECKS)/scan/bad_scan > $(SELFTEST)/scan.log
-	@cat $(SELFTEST)/scan.log
-	@grep -q "^check_scan bloom_bank: FAIL" $(SELFTEST)/scan.log
+	$(call check_scan_prepare,bad_scan,bloom_bank,4,$(CHECK_CASES)/scan_bad_bank.v)
+	@! $(CHECK_PYTHON) signoff/checks/scan_shift.py judge --out $(CHECKS)/scan/bad_scan > $(CHECK_SELFTEST)/scan.log
+	@cat $(CHECK_SELFTEST)/scan.log
+	@grep -q "^check_scan bloom_bank: FAIL" $(CHECK_SELFTEST)/scan.log
 
 	@echo "== reset: a partition with a register left out of reset"
-	$(call file_list,$(SELFTEST)/reset_x.f,$(BAD_BANK_RTL) $(CHECK_MACRO_MODELS) signoff/checks/reset_x_bloom_bank_tb.sv)
-	@! $(call check_simulate,$(SELFTEST)/reset_x.f,reset_x_bloom_bank_tb,$(SELFTEST)/reset_x.log)
-	@grep "^check_reset_x bloom_bank: FAIL" $(SELFTEST)/reset_x.log
+	$(call check_file_list,$(CHECK_SELFTEST)/reset_x.f,$(CHECK_BAD_BANK_RTL) $(CHECK_MACRO_MODELS) signoff/checks/reset_x_bloom_bank_tb.sv)
+	@! $(call check_simulate,$(CHECK_SELFTEST)/reset_x.f,reset_x_bloom_bank_tb,$(CHECK_SELFTEST)/reset_x.log)
+	@grep "^check_reset_x bloom_bank: FAIL" $(CHECK_SELFTEST)/reset_x.log
 
 	@echo "== probe latency: a bank_link with a second inbound register"
-	$(call latency_run,bad_link,--rtl,$(BAD_LINK_RTL))
+	$(call check_latency_run,bad_link,--rtl,$(CHECK_BAD_LINK_RTL))
 	@! $(CHECK_PYTHON) signoff/checks/probe_latency.py judge --log $(CHECKS)/probe_latency/bad_link/stages.log \
-	  --name "RTL with the bad bank_link" > $(SELFTEST)/probe_latency.log
-	@tail -3 $(SELFTEST)/probe_latency.log
-	@grep -q "^check_probe_latency .*: FAIL" $(SELFTEST)/probe_latency.log
+	  --name "RTL with the bad bank_link" > $(CHECK_SELFTEST)/probe_latency.log
+	@tail -3 $(CHECK_SELFTEST)/probe_latency.log
+	@grep -q "^check_probe_latency .*: FAIL" $(CHECK_SELFTEST)/probe_latency.log
 
 	@echo "== SLVT: a netlist with two SLVT cells of three"
-	@! $(CHECK_PYTHON) signoff/checks/slvt_share.py --top bloom_bank --netlist $(CASES)/slvt_bad.v > $(SELFTEST)/slvt.log
-	@grep "^check_slvt bloom_bank: FAIL" $(SELFTEST)/slvt.log
+	@! $(CHECK_PYTHON) signoff/checks/slvt_share.py --top bloom_bank --netlist $(CHECK_CASES)/slvt_bad.v > $(CHECK_SELFTEST)/slvt.log
+	@grep "^check_slvt bloom_bank: FAIL" $(CHECK_SELFTEST)/slvt.log
 
 	@echo "== flat timing: 1 ns of setup uncertainty on clk"
 	@$(call check_inputs,check_flat_timing,$(CHECK_FLAT_TOP_NETLIST) $(CHECK_FLAT_BANK_NETLIST))
-	$(call flat_run,func,SS,$(CASES)/flat_timing_bad.sdc,$(SELFTEST))
-	@grep -q "^check_flat_timing func SS: FAIL" $(SELFTEST)/func_SS.log
+	$(call check_flat_run,func,SS,$(CHECK_CASES)/flat_timing_bad.sdc,$(CHECK_SELFTEST))
+	@grep -q "^check_flat_timing func SS: FAIL" $(CHECK_SELFTEST)/func_SS.log
 
 	@echo "== channels: a partition over 52% and a 20 um channel"
 	@! $(CHECK_PYTHON) signoff/checks/channels.py \
-	  --bank-def $(CASES)/channels_bad_bank.def --bank-settings flow/bloom_bank/settings.tcl --bank-lef $(CHECK_BANK_LEFS) \
-	  --top-def $(CASES)/channels_bad_top.def --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS) \
-	  > $(SELFTEST)/channels.log
-	@grep "^check_channels: FAIL" $(SELFTEST)/channels.log
+	  --bank-def $(CHECK_CASES)/channels_bad_bank.def --bank-settings flow/bloom_bank/settings.tcl --bank-lef $(CHECK_BANK_LEFS) \
+	  --top-def $(CHECK_CASES)/channels_bad_top.def --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS) \
+	  > $(CHECK_SELFTEST)/channels.log
+	@grep "^check_channels: FAIL" $(CHECK_SELFTEST)/channels.log
 
 	@echo "check_selftest: PASS (every check failed on its bad input)"
 
