@@ -11,6 +11,9 @@ include tools/tools.mk
 -include flow/bloom_bank.mk
 -include flow/classifier.mk
 
+# project's own sign-off checks
+include signoff/checks.mk
+
 PYTHON     ?= python3
 
 .PHONY: all model test ci signoff clean
