@@ -87,6 +87,11 @@ endef
 # with its inputs one level down. Only a proof passes.
 EQUIV_BUDGET_S ?= 600
 
+# Both designs start from a reset held for three ticks: rst_n passes an input
+# register before the synchronous resets act. Without it the search for a
+# relation between free registers ran out of budget (exit 2).
+EQUIV_RESET_CYCLES ?= 3
+
 define equivalence
 	@echo "equivalence: $(2) against the RTL"
 	@rm -rf $(1) && mkdir -p $(1)/in
@@ -107,6 +112,8 @@ define equivalence
 	  "coarse_cells: true" \
 	  "clock: [clk]" \
 	  "constants: {scan_en: 0, scan_mode: 0}" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: $(EQUIV_RESET_CYCLES)" \
 	  "hints: [in/stages]" \
 	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
