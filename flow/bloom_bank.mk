@@ -7,7 +7,7 @@ include flow/common/stage.mk
 BB        := $(BUILD)/bloom_bank
 BB_FLOW   := flow/bloom_bank
 BB_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
-             $(BB_FLOW)/settings.tcl flow/bloom_bank.mk tools/tools.mk
+             $(BB_FLOW)/settings.tcl flow/bloom_bank.mk tools/tools.mk tools/layout_options.tcl
 
 BB_RTL    ?= $(addprefix rtl/,hrs_pkg.sv bloom_bank.sv counter_filter.sv probe_hash.sv verify_queue.sv \
                verify_engine.sv hit_output.sv bank_control.sv sram_256x64.sv sram_256x128.sv clock_gate.sv)
@@ -26,6 +26,7 @@ $(BB)/%: export FLOW_TECH_LEF   := $(KIT_TECH_LEF)
 $(BB)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
 $(BB)/%: export FLOW_MACRO_LEFS := $(call kit_macro_views,lef,$(BB_MACROS))
 $(BB)/%: export FLOW_LIBS       := $(KIT_SLOW_LIBS)
+$(BB)/%: export FLOW_FAST_LIBS  := $(KIT_FAST_LIBS)
 $(BB)/%: export FLOW_MACRO_LIBS := $(call kit_macro_views,lib,$(BB_MACROS))
 $(BB)/%: export FLOW_SDC        := $(abspath $(BB_SDC))
 $(BB)/%: export FLOW_DONT_USE   := $(KIT_DONT_USE)
@@ -66,21 +67,80 @@ $(BB)/5_global_place.odb: $(BB)/global_place.sum
 $(BB)/scan_stitch.sum: $(BB)/5_global_place.odb FORCE
 	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/scan.tcl $(BB_FLOW)/scan_stitch.tcl)
 
-$(BB)/6_scan_stitch.odb: $(BB)/scan_stitch.sum
-	$(call layout_stage,$(BB_FLOW)/scan_stitch.tcl,$(BB)/logs/6_scan_stitch.log,$@ $(BB)/6_scan_stitch.v)
-
-$(BB)/6_scan_stitch.v: $(BB)/6_scan_stitch.odb
+$(BB)/6_scan_stitch.odb $(BB)/6_scan_stitch.def $(BB)/6_scan_stitch.v &: $(BB)/scan_stitch.sum
+	$(call layout_stage,$(BB_FLOW)/scan_stitch.tcl,$(BB)/logs/6_scan_stitch.log,$(BB)/6_scan_stitch.odb $(BB)/6_scan_stitch.v)
 
 $(BB)/detail_place.sum: $(BB)/6_scan_stitch.odb FORCE
 	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/detail_place.tcl)
 
-$(BB)/7_placed.odb: $(BB)/detail_place.sum
-	$(call layout_stage,$(BB_FLOW)/detail_place.tcl,$(BB)/logs/7_placed.log,$@ $(BB)/7_placed.v)
-
-$(BB)/7_placed.def $(BB)/7_placed.v: $(BB)/7_placed.odb
+$(BB)/7_placed.odb $(BB)/7_placed.def $(BB)/7_placed.v &: $(BB)/detail_place.sum
+	$(call layout_stage,$(BB_FLOW)/detail_place.tcl,$(BB)/logs/7_placed.log,$(BB)/7_placed.odb $(BB)/7_placed.v)
 
 $(BB)/placed.png: $(BB)/7_placed.def flow/common/picture.tcl
 	$(call picture,$(abspath $<),$(abspath $@))
+
+$(BB)/clock_tree.sum: $(BB)/7_placed.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/scan.tcl $(BB_FLOW)/clock_tree.tcl)
+
+$(BB)/8_clock_tree.odb: $(BB)/clock_tree.sum
+	$(call layout_stage,$(BB_FLOW)/clock_tree.tcl,$(BB)/logs/8_clock_tree.log,$@)
+
+$(BB)/tree_repair.sum: $(BB)/8_clock_tree.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/tree_repair.tcl)
+
+$(BB)/9_tree_repair.odb: $(BB)/tree_repair.sum
+	$(call layout_stage,$(BB_FLOW)/tree_repair.tcl,$(BB)/logs/9_tree_repair.log,$@)
+
+$(BB)/global_route.sum: $(BB)/9_tree_repair.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/global_route.tcl)
+
+$(BB)/10_global_route.odb: $(BB)/global_route.sum
+	$(call layout_stage,$(BB_FLOW)/global_route.tcl,$(BB)/logs/10_global_route.log,$@)
+
+$(BB)/detail_route.sum: $(BB)/10_global_route.odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/detail_route.tcl)
+
+$(BB)/11_detail_route.odb: $(BB)/detail_route.sum
+	$(call layout_stage,$(BB_FLOW)/detail_route.tcl,$(BB)/logs/11_detail_route.log,$@)
+
+$(BB)/fill.sum: $(BB)/11_detail_route.odb FORCE
+	$(call content_stamp,$< $(BB_COMMON) $(BB_FLOW)/fill.tcl)
+
+$(BB)/12_fill.odb $(BB)/12_fill.spef &: $(BB)/fill.sum
+	$(call layout_stage,$(BB_FLOW)/fill.tcl,$(BB)/logs/12_fill.log,$(BB)/12_fill.odb $(BB)/12_fill.spef)
+
+$(BB)/eco.sum: $(BB)/12_fill.odb FORCE
+	$(call content_stamp,$< $(BB)/12_fill.spef $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/eco.tcl)
+
+$(BB)/13_eco.odb: $(BB)/eco.sum
+	$(call layout_stage,$(BB_FLOW)/eco.tcl,$(BB)/logs/13_eco.log,$@)
+	@grep -h "^SLACK\|^ROUTE" $(BB)/logs/13_eco.log
+
+# The final files come from the ECO stage, which repairs what the extracted
+# wires of the routed layout show (BB_FINAL_FROM = 12_fill skips it).
+BB_FINAL_FROM ?= 13_eco
+
+$(BB)/final.sum: $(BB)/$(BB_FINAL_FROM).odb FORCE
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/final.tcl)
+
+$(BB)/final.odb $(BB)/final.def $(BB)/final.v: export FLOW_FINAL_FROM := $(BB_FINAL_FROM)
+$(BB)/final.odb $(BB)/final.def $(BB)/final.v &: $(BB)/final.sum
+	$(call layout_stage,$(BB_FLOW)/final.tcl,$(BB)/logs/final.log,$(BB)/final.odb $(BB)/final.def $(BB)/final.v)
+	@grep -h "^SLACK" $(BB)/logs/final.log
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+# Standard cells come from the kit's layouts. The kit has none for the fakeram
+# SRAMs, which stay empty cells of their names (black boxes at sign-off).
+BB_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds)
+
+$(BB)/final.gds: $(BB)/final.def flow/common/merge_gds.py
+	$(call merge_gds,$(abspath $<),$(abspath $@),$(KIT_PLATFORM)/KLayout/asap7.lyt,$(BB_LEFS),$(BB_GDS_FILES),fakeram_*)
+
+$(BB)/routed.png: $(BB)/final.def flow/common/picture.tcl
+	$(call picture,$(abspath $<),$(abspath $@))
+
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -121,16 +181,25 @@ $(BB)/floorplan_check_bad.pass: tests/cases/floorplan_check/bad.def scripts/floo
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: bloom_bank_synth bloom_bank_floorplan bloom_bank_global_place bloom_bank_placed \
+.PHONY: bloom_bank_synth bloom_bank_floorplan bloom_bank_global_place bloom_bank_placed bloom_bank_final \
+        bloom_bank_views_final \
         bloom_bank_check_selftest bloom_bank_ci
 
 bloom_bank_synth: $(BB)/synth.v
 bloom_bank_floorplan: $(BB)/3_power_grid.odb
 bloom_bank_global_place: $(BB)/6_scan_stitch.odb
 bloom_bank_placed: $(BB)/7_placed.odb $(BB)/placed.png
+bloom_bank_final: $(BB)/final.gds $(BB)/routed.png
+
+# The views for the top are written by the top level's rules, which take the
+# final database once it exists: a fresh make call sees it.
+bloom_bank_views_final: bloom_bank_final
+	$(MAKE) bloom_bank_views
 bloom_bank_check_selftest: $(BB)/floorplan_check_bad.pass
 
 # CI: the flow with its checks through placement, both netlists proved
-# against the RTL, and the floorplan check on the placed layout.
-bloom_bank_ci: $(BB)/6_scan_stitch.equivalence.pass $(BB)/7_placed.equivalence.pass \
-               $(BB)/floorplan_check.pass $(BB)/floorplan_check_bad.pass
+# against the RTL, and the floorplan check on the placed layout. The two
+# proofs run side by side, each on half of the threads.
+bloom_bank_ci: $(BB)/floorplan_check.pass $(BB)/floorplan_check_bad.pass
+	$(MAKE) -j2 THREADS=$$(( $(TOOL_THREADS) / 2 > 0 ? $(TOOL_THREADS) / 2 : 1 )) \
+	  $(BB)/6_scan_stitch.equivalence.pass $(BB)/7_placed.equivalence.pass

@@ -14,10 +14,10 @@ report_figures before_repair
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_en is held by case analysis in the functional mode, so its net is
-# buffered only when named: it reaches every flop.
+# scan_en is held by case analysis in the functional mode, yet reaches every
+# flop, so its net must be buffered too (a router option, by tool_options).
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_design {*}[tool_options repair_design]
 repair_timing -setup
 
 # ----------------------------------------------------------------------------

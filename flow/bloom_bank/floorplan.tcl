@@ -24,9 +24,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Counters 0 and 1 stand on the south band, nearest the probe pins, and face
 # each other across the counter channel, with counter 2 and the index SRAM
 # stacked above them. The rule SRAMs face each other across the verify
-# channel. All stand flush with the north edge of the core, which leaves one
-# band along the south for the port registers and for wires between the
-# channels. Only R0 and MY are used, which keep the M4 pins on their tracks.
+# channel. All tops stand on one line below the north edge of the core. The
+# south band holds the port registers and most wires between the channels,
+# and the narrow north band joins the channels' upper ends, so that a net
+# from the top of one channel to the other need not run down and up again.
+# Only R0 and MY are used, which keep the M4 pins on their tracks.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -68,14 +70,15 @@ set column3 [expr {$core_x1 - $narrow}]
 set verify_channel [expr {$column3 - $column2 - $narrow}]
 puts "verify channel [format %.2f $verify_channel] um"
 
-set upper [expr {$core_y1 - $short}]
+set top   [expr {$core_y1 - $north_band}]
+set upper [expr {$top - $short}]
 set lower [expr {$upper - $stack_gap - $short}]
 put [lindex $counters 0] $column0 $lower MY
 put [lindex $counters 2] $column0 $upper MY
 put [lindex $counters 1] $column1 $lower R0
 put [lindex $indexes 0]  $column1 $upper R0
-put [lindex $rules 0]    $column2 [expr {$core_y1 - $tall}] MY
-put [lindex $rules 1]    $column3 [expr {$core_y1 - $tall}] R0
+put [lindex $rules 0]    $column2 [expr {$top - $tall}] MY
+put [lindex $rules 1]    $column3 [expr {$top - $tall}] R0
 check_macros
 
 # ----------------------------------------------------------------------------

@@ -6,18 +6,19 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is set by the six SRAMs (5,618 um2) and by routing, not by the
-# logic: about 1,200 um2 of cells placed, 1,330 um2 routed. Between the two
-# channels every wire runs through the south band, which a trial route
-# crowds below 12 um, so the core is 13 um taller than the 84 um rule SRAMs.
-set die_width           90.072
-set die_height         100.440
+# The outline holds the six SRAMs (5,618 um2) and routes what crosses between
+# the channels: a south band of 20.2 um, a north band of 2.97 um and a verify
+# channel of 15.1 um. The derivation is in the floorplan note (README.rst).
+set die_width           93.852
+set die_height         110.430
 set core_margin          1.080
 set site                asap7sc7p5t
 
 # Four macro columns of 16.72 um: counter 0 under counter 2, the counter
 # channel, counter 1 under the index SRAM, then rule 0, the verify channel
-# and rule 1. The verify channel takes the width that is left.
+# and rule 1. The verify channel takes the width that is left, the south
+# band the height below the SRAMs.
+set north_band           2.970
 set counter_channel      8.640
 set column_gap           1.080
 set stack_gap            1.080
@@ -34,9 +35,10 @@ set clock_pins          {40.5 46.0}
 set control_pins        {46.5 70.0}
 set hit_pins            {70.5 88.5}
 
-# taps
+# taps and fill
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
+set filler_masters      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -54,6 +56,8 @@ set strap_offset         0.300
 set signal_layers       M2-M5
 set clock_layers        M4-M5
 set top_routing_layer   M5
+set route_adjustments   {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+set route_congestion_iterations 100
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -64,8 +68,40 @@ set scan_chain_spread    0.02
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density        0.62
+set place_density        0.75
 set utilization_window  {35.0 52.0}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, estimated on M5, where the tree's upper levels run. The skew
+# bound keeps port registers near the mean arrival that the port budgets
+# count from.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_cluster_size   24
+set clock_max_skew       30
+set clock_max_slew       70
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set setup_margin         10
+set hold_margin          15
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# percent of the slew and load limits, and ps of setup
+set route_slew_margin    30
+set route_setup_margin   40
+
+# ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+set eco_setup_margin      5
+set eco_hold_margin       5
 
 # ----------------------------------------------------------------------------
 # Macro names

@@ -17,20 +17,43 @@ file mkdir $flow_reports
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
-proc load_kit {} {
+proc load_lefs {} {
   read_lef [flow_setting FLOW_TECH_LEF]
   foreach lef [flow_setting FLOW_CELL_LEFS] { read_lef $lef }
   foreach lef [flow_setting FLOW_MACRO_LEFS] { read_lef $lef }
+}
+
+proc load_kit {} {
+  load_lefs
 
   # Cell views first, since the first Liberty file sets the units (ps, fF).
   foreach lib [flow_setting FLOW_LIBS] { read_liberty $lib }
   foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty $lib }
 }
 
+# Slow and fast corners in one session, for repair after the clock tree. The
+# SRAM views are typical only and serve both corners.
+proc load_kit_corners {} {
+  load_lefs
+  define_corners slow fast
+  foreach lib [flow_setting FLOW_LIBS] { read_liberty -corner slow $lib }
+  foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty -corner slow $lib }
+  foreach lib [flow_setting FLOW_FAST_LIBS] { read_liberty -corner fast $lib }
+  foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty -corner fast $lib }
+}
+
 proc set_wire_values {} {
   source $::flow_platform/setRC.tcl
   set_dont_use [flow_setting FLOW_DONT_USE]
 }
+
+# ----------------------------------------------------------------------------
+# Router options
+# ----------------------------------------------------------------------------
+# Options that only the router in use has are kept in the tool layer and
+# appended by command name, so that the stage scripts read as plain OpenROAD.
+proc tool_options {command} { return {} }
+if {[flow_setting FLOW_TOOL_OPTIONS none] ne "none"} { source [flow_setting FLOW_TOOL_OPTIONS] }
 
 # ----------------------------------------------------------------------------
 # Design
@@ -44,6 +67,12 @@ proc load_netlist {netlist} {
 
 proc load_checkpoint {name} {
   load_kit
+  read_db $::flow_build/$name.odb
+  set_wire_values
+}
+
+proc load_checkpoint_corners {name} {
+  load_kit_corners
   read_db $::flow_build/$name.odb
   set_wire_values
 }

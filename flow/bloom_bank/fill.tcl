@@ -1,0 +1,25 @@
+# ============================================================================
+# fill.tcl -- bloom_bank filler cells in every row
+# ============================================================================
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/bloom_bank/settings.tcl
+
+load_checkpoint 11_detail_route
+
+# Fillers carry no metal but the rails, so they go in after routing and
+# leave the wires as they are.
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+check_macros
+check_supplies
+report_figures fill
+save_checkpoint 12_fill
+
+# Wires of the filled layout for the ECO stage, extracted once the checkpoint
+# is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+write_spef $flow_build/12_fill.spef
