@@ -6,7 +6,7 @@ design  = "designs/bloom_bank.json"
 
 [files]
 synth = "build/bloom_bank/synth.v"
-def   = "build/bloom_bank/7_placed.def"
+def   = "build/bloom_bank/final.def"
 gds   = "build/bloom_bank/final.gds"
 
 # ----------------------------------------------------------------------------
