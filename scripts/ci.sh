@@ -45,6 +45,7 @@ step bank_flow make bloom_bank_ci
 # constraints and taps before routing
 step bank_early signoff run signoff/bloom_bank.toml --early build/bloom_bank/6_scan_stitch.def \
   --out build/signoff/early_bloom_bank
+step bank_views make bloom_bank_views
 step top_synth make classifier_synth
 step top_early signoff run signoff/classifier.toml --early build/classifier/synth.v \
   --out build/signoff/early_classifier
