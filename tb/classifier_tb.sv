@@ -506,7 +506,6 @@ module classifier_tb;
 
   sent_t   in_flight [$];
   bit      header_pending = 1'b0;
-  bit      trace_headers  = 1'b0;
   int      last_accept_cycle = 0;
   int      pending_packet = 0;
   int      send_next      = 0;
@@ -528,7 +527,6 @@ module classifier_tb;
   int          beat_number   = 0;
   int          beat_count    = 0;
   logic [11:0] beat_ids [10];
-  int          id_number     = 0;
   logic [191:0] beat_expected;
   bit          beat_ids_overflow = 1'b0;
   bit          popped_now = 1'b0;
@@ -545,6 +543,19 @@ module classifier_tb;
   int      checked_new    = 0;
   int      window_old     = 0;
   int      window_new     = 0;
+
+  // Replay after a reset: every register is reset and every table reloaded
+  // the same way, so the same stimulus from the first cycle of hdr_ready must
+  // give the same outputs in every cycle. A pseudo-random res_ready pattern
+  // is used that does not depend on the simulator's seed.
+  localparam int TRACE_CYCLES = 1200;
+
+  logic [67:0] trace [TRACE_CYCLES];
+  int          trace_mode  = 0;
+  int          trace_index = 0;
+  bit          trace_armed = 1'b0;
+  logic [15:0] trace_lfsr  = 16'hace1;
+  int          trace_errors = 0;
 
   // core reset bookkeeping
   int  core_falls       = 1;
@@ -776,6 +787,15 @@ module classifier_tb;
                        res_data, res_last, res_saved, last_saved));
     end
     ready = !ready_stop && chance(ready_percent);
+    if (trace_armed && trace_index == 0 && hdr_ready === 1'b1) begin
+      trace_armed = 1'b0;
+      trace_lfsr  = 16'hace1;
+    end
+    if (!trace_armed && trace_mode != 0) begin
+      ready      = (trace_lfsr[2:0] != 3'd0);
+      trace_lfsr = {trace_lfsr[14:0], trace_lfsr[15] ^ trace_lfsr[13] ^ trace_lfsr[12] ^ trace_lfsr[10]};
+      compare_trace();
+    end
     if (stop_mid_packet && res_valid === 1'b1 && res_data[63:62] == 2'd0 && res_last === 1'b0) begin
       ready              = 1'b1;
       stop_mid_packet    = 1'b0;
@@ -795,6 +815,22 @@ module classifier_tb;
     end
   endfunction
 
+  function automatic void compare_trace();
+    logic [67:0] seen;
+    seen = {hdr_ready, res_valid, res_last, 1'b0, res_valid === 1'b1 ? res_data : 64'd0};
+    if (trace_mode == 1) begin
+      trace[trace_index] = seen;
+    end else if (seen !== trace[trace_index] && trace_errors < 3) begin
+      trace_errors++;
+      fail($sformatf("replay cycle %0d: hdr_ready %b res_valid %b res_last %b res_data %016h, first run %b %b %b %016h",
+                     trace_index, seen[67], seen[66], seen[65], seen[63:0], trace[trace_index][67],
+                     trace[trace_index][66], trace[trace_index][65], trace[trace_index][63:0]));
+    end
+    trace_index++;
+    if (trace_index == TRACE_CYCLES)
+      trace_mode = 0;
+  endfunction
+
   function automatic void handle_headers();
     if (headers_blocked && hdr_ready !== 1'b0)
       fail("hdr_ready high before CTRL.ENABLE was set or after it was cleared");
@@ -812,8 +848,6 @@ module classifier_tb;
       if (in_flight.size() + int'(popped_now) >= 32)
         fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
       in_flight.push_back('{pending_packet, $realtime});
-      if (trace_headers)
-        $display("accept %0d %0d", accepted_total, cycle);
       header_pending    = 1'b0;
       last_accept_cycle = cycle;
       send_next++;
@@ -934,9 +968,6 @@ module classifier_tb;
       fail("too few results for a rate");
       return;
     end
-    if ($test$plusargs("trace_rate"))
-      for (int i = 1; i < completion_cycle.size(); i++)
-        $display("completion %0d %0d", i, completion_cycle[i] - completion_cycle[i - 1]);
     mean_x = 0.0;
     mean_y = 0.0;
     for (int i = first; i <= last; i++) begin
@@ -1382,16 +1413,26 @@ module classifier_tb;
     apb_read_check(REG_DATA0);
   endtask
 
-  // rst_n asserted between clk edges with hdr_valid held high
+  task automatic arm_trace(input int mode);
+    trace_mode  = mode;
+    trace_index = 0;
+    trace_armed = 1'b1;
+  endtask
+
+  // rst_n asserted between clk edges with hdr_valid held high; after each
+  // reset the first run's traffic is replayed and compared cycle by cycle
   task automatic run_reset_edges();
     load_case("update");
     power_on();
-    load_tables();
     send_hold     = 1'b1;
     ready_percent = 75;
     for (int round = 0; round < 3; round++) begin
-      send(packet_count, round * 300);
-      wait_cycles(700 + round * 37);
+      send(packet_count, 0);
+      arm_trace(round == 0 ? 1 : 2);
+      load_tables();
+      while (trace_mode != 0)
+        @(negedge clk);
+      wait_cycles(200 + round * 37);
       reset_while_taking((round == 0 ? 0.3 : round == 1 ? 0.77 : 0.52) * period_ns, 4.0 + round * 3.3);
       wait_cycles(30);
       if ($isunknown({hdr_ready, res_valid, res_data, res_last, apb_prdata, apb_pready, apb_pslverr}))
@@ -1400,9 +1441,10 @@ module classifier_tb;
       expect_registers_after_reset();
       wait_clear(1'b1);
       apb_write(REG_STATUS, CORE_RESET);
-      load_tables();
-      wait_cycles(2000);
     end
+    send(packet_count, 0);
+    arm_trace(2);
+    load_tables();
     wait_done(200000);
   endtask
 
@@ -1410,7 +1452,6 @@ module classifier_tb;
   // Main
   // ==========================================================================
   initial begin
-    trace_headers = $test$plusargs("trace_headers");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
