@@ -211,9 +211,12 @@ CL_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(cal
                 $(abspath $(BUILD)/bloom_bank/final.gds)
 CL_LEFS      := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
 
-# The partition's GDS is read, never built from here, as its views are.
+# The partition's GDS is read, never built from here, as its views are, and
+# it must come from the database that the views were written from.
 $(CL)/partition_gds.sum: FORCE
 	@test -s $(BUILD)/bloom_bank/final.gds || { echo "gds: no partition GDS in $(BUILD)/bloom_bank"; exit 1; }
+	@grep -q "$$(sha256sum $(BUILD)/bloom_bank/final.odb | cut -d' ' -f1)" $(VIEWS)/views.sum \
+	  || { echo "gds: the partition changed since its views were written, run make bloom_bank_views"; exit 1; }
 	$(call content_stamp,$(BUILD)/bloom_bank/final.gds)
 
 $(CL)/final.gds: $(CL)/final.def $(CL)/partition_gds.sum flow/common/merge_gds.py

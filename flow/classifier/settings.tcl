@@ -140,6 +140,11 @@ set early_clock_levels   3
 set setup_margin         10
 set hold_margin          15
 
+# clear pins of synchronizers that the shift mode's removal check needs
+# delayed, and the cell that does it (12 ps to spare at FF)
+set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN}
+set removal_delay_cell   HB3xp67_ASAP7_75t_R
+
 # on the extracted wires of the routed layout
 set eco_setup_margin      5
 set eco_hold_margin      10
