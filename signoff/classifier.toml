@@ -53,6 +53,44 @@ stage  = "layout"
 reason = "scan flops are swapped in and chained in the layout; the RTL ties the top's own scan outputs low"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.apb_req", "u_control.core_ack"]
+reason = "APB request and acknowledge cross as levels through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.catch_n", "u_apb.u_core_reset_catch.catch_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously into the core reset synchronizer and the APB port's catcher"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.catch_n"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.apb_req_addr", "u_apb.apb_req_wdata", "u_apb.apb_req_write"]
+reason = "held while the request is up; the control engine reads them only behind its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.core_ack_rdata", "u_control.core_ack_error"]
+reason = "held while the acknowledge is up; the APB port takes them only behind its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "synthesis maps each synchronizer's scan bypass into an AO222 with the consensus term rst_in_n & last_n; with scan_mode at 0 the output equals last_n, which equivalence proves, so the raw reset reaches the other registers only through a term that cannot change them"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The bump checkerboard of the floorplan note, each bump feeding the M9
