@@ -19,7 +19,7 @@ The flow is driven by ``flow/classifier.mk``, with one script a stage in
 also reads in ``flow/classifier/settings.tcl``. Every object is found by
 query: the partitions by their names ``u_bank0`` to ``u_bank7``, the trie
 SRAMs by master and by the field and level in their names, the hit store by
-master. All lengths below are in um and were read off the run of section 8.
+master. All lengths below are in um and were read off the run of section 9.
 
 2 Outline
 =========
@@ -45,28 +45,28 @@ it. The logic column takes what is left:
 The first placement gave a die of 680.6 by 225.7 um (3.0:1), because the
 partition came out 90 um wide in place of the estimated 125 um and the plain
 channels may not take up the difference. The room therefore goes to the
-centre block, as the following table derives for the partition of that run.
-Wider pin channels give the level logic and the repeaters of the request buses
-rows where the buses cross a trie strip, the keep-outs beside columns 1 and 2
-leave a routing channel where the buses turn into the spine band, and the
-logic column spreads the header bus and the crossbar's request and result
-buses over a wider front.
+centre block, as the following table derives for the partition of the run of
+section 9, 93.852 by 110.430 um. Wider pin channels give the level logic and
+the repeaters of the request buses rows where the buses cross a trie strip,
+the keep-outs beside columns 1 and 2 leave a routing channel where the buses
+turn into the spine band, and the logic column spreads the header bus and the
+crossbar's request and result buses over a wider front.
 
 =============================== ============ ==========================================
 Item                            Width (um)   Content
 =============================== ============ ==========================================
-bank column 0                   90.072       ``u_bank0`` north, ``u_bank7`` south
-plain channel :math:`c`         11.880       routing only
-bank column 1                   90.072       ``u_bank1`` north, ``u_bank6`` south
+bank column 0                   93.852       ``u_bank0`` north, ``u_bank7`` south
+plain channel :math:`c`         11.988       routing only
+bank column 1                   93.852       ``u_bank1`` north, ``u_bank6`` south
 keep-out :math:`k`              12.000       routing only
 source trie strip               151.320      two SRAM pairs, pin channels :math:`p` of 30 um, gap :math:`g` of 10 um
-logic column :math:`w_l`        191.782      top logic, hit store
+logic column :math:`w_l`        256.582      top logic, hit store
 destination trie strip          151.320      mirror of the source strip
 keep-out :math:`k`              12.000       routing only
-bank column 2                   90.072       ``u_bank2`` north, ``u_bank5`` south
-plain channel :math:`c`         11.880       routing only
-bank column 3                   90.072       ``u_bank3`` north, ``u_bank4`` south
-die                             902.232      by 225.720 um, 4.00:1
+bank column 2                   93.852       ``u_bank2`` north, ``u_bank5`` south
+plain channel :math:`c`         11.988       routing only
+bank column 3                   93.852       ``u_bank3`` north, ``u_bank4`` south
+die                             982.476      by 245.700 um, 4.00:1
 =============================== ============ ==========================================
 
 ``flow/classifier/floorplan.tcl`` computes the logic column from the
@@ -75,7 +75,7 @@ The spine band runs between the partitions' rows over the whole length, and
 the core is the die. Macro origins are snapped down to a step of 0.432 um in x
 (sites and M5 tracks) and 2.160 um in y (rows and M4 tracks), which keeps
 mirrored copies on track and each plain channel at most 12 um. Snapping takes
-0.648 um off the width of the formula.
+0.324 um off the width of the formula.
 
 3 Macros
 ========
@@ -88,18 +88,18 @@ north partition is R0 with its pins on its south edge, and the south partition
 is MX so that its pins face north. The partition LEF has every signal pin on
 its south edge, so all of them face the spine band.
 
-=========== ====== ===== ================ ===========
-Instance    Column Row   Lower left       Orientation
-=========== ====== ===== ================ ===========
-``u_bank0`` 0      north 0.000, 125.280   R0
-``u_bank1`` 1      north 101.952, 125.280 R0
-``u_bank2`` 2      north 488.592, 125.280 R0
-``u_bank3`` 3      north 590.544, 125.280 R0
-``u_bank4`` 3      south 590.544, 0.000   MX
-``u_bank5`` 2      south 488.592, 0.000   MX
-``u_bank6`` 1      south 101.952, 0.000   MX
-``u_bank7`` 0      south 0.000, 0.000     MX
-=========== ====== ===== ================ ===========
+=========== ====== ===== ================== ===========
+Instance    Column Row   Lower left         Orientation
+=========== ====== ===== ================== ===========
+``u_bank0`` 0      north 0.000, 135.270     R0
+``u_bank1`` 1      north 105.840, 135.270   R0
+``u_bank2`` 2      north 782.784, 135.270   R0
+``u_bank3`` 3      north 888.624, 135.270   R0
+``u_bank4`` 3      south 888.624, 0.000     MX
+``u_bank5`` 2      south 782.784, 0.000     MX
+``u_bank6`` 1      south 105.840, 0.000     MX
+``u_bank7`` 0      south 0.000, 0.000       MX
+=========== ====== ===== ================== ===========
 
 The RTL threads bank scan chains 0 to 3 from ``u_bank0`` to ``u_bank7``. The
 banks run east along the north row and back west along the south row, so that
@@ -109,25 +109,26 @@ the chains start and end in column 0, beside the scan pins.
 -----------------------------
 
 The 2048x39 SRAMs are 20.33 by 166.6 um with all pins on their west edge and
-cannot be turned. They stand in pairs that face a shared pin channel of 18 um,
-the west SRAM MY and the east one R0, with 2 um between the pairs. The pin
-channel holds the level's logic, and 18 um leaves rows of 16 um inside the
-1 um keep-outs, enough for taps. Levels 0 and 1 stand next to the logic
-column, and the destination strip mirrors the source strip. The SRAMs are
-centred on the die's height at y = 28.080 um, as the following table gives.
+cannot be turned. They stand in pairs that face a shared pin channel of 30 um,
+the west SRAM MY and the east one R0, with 10 um between the pairs. The pin
+channel holds the level's logic and the repeaters of the buses that cross the
+strip, in rows of 28 um inside the 1 um keep-outs. Levels 0 and 1 stand next
+to the logic column, and the destination strip mirrors the source strip. The
+SRAMs are centred on the die's height at y = 38.880 um, as the following
+table gives.
 
 ================================== ========== ===========
 Instance                           Lower left Orientation
 ================================== ========== ===========
-``u_trie_src.g_level[2]`` SRAM     195.696    MY
-``u_trie_src.g_level[3]`` SRAM     234.144    R0
-``u_trie_src.g_level[0]`` SRAM     256.608    MY
-``u_trie_src.g_level[1]`` SRAM     294.624    R0
-``u_trie_dst.g_level[1]`` SRAM     365.040    MY
-``u_trie_dst.g_level[0]`` SRAM     403.488    R0
-``u_trie_dst.g_level[3]`` SRAM     425.952    MY
-``u_trie_dst.g_level[2]`` SRAM     463.968    R0
-``u_collector.u_store`` hit store  335.664    R0
+``u_trie_src.g_level[2]`` SRAM     211.680    MY
+``u_trie_src.g_level[3]`` SRAM     261.792    R0
+``u_trie_src.g_level[0]`` SRAM     292.032    MY
+``u_trie_src.g_level[1]`` SRAM     342.576    R0
+``u_trie_dst.g_level[1]`` SRAM     619.488    MY
+``u_trie_dst.g_level[0]`` SRAM     670.032    R0
+``u_trie_dst.g_level[3]`` SRAM     700.272    MY
+``u_trie_dst.g_level[2]`` SRAM     750.384    R0
+``u_collector.u_store`` hit store  486.864    R0
 ================================== ========== ===========
 
 The hit store (8.36 by 28 um) stands at the south end of the logic column,
@@ -140,7 +141,9 @@ west into the column.
 Rows stop 1 um short of every macro, and row pieces under 14 um are removed,
 because taps can't serve them. This empties the plain channels, the keep-outs
 beside the trie strips and the gaps between trie pairs, except where they
-cross the spine band. Taps stand every 25 um of row.
+cross the spine band. Taps stand every 25 um of row. The core grid keeps the
+same 1 um from the partitions' edges, since an M3 strap 0.1 um from one put
+the M5 pads of its via stack too close to the partition's M5.
 
 4 Pins
 ======
@@ -151,15 +154,16 @@ pin placer orders them for wire length.
 ========= ===== ============ ===== ======================== =========================================
 Group     Pins  Edge         Layer Range                    Ports
 ========= ===== ============ ===== ======================== =========================================
-clock     1     north        M5    x = 340.0                ``clk``
-header    123   north        M5    x = 316.95 to 363.04     ``hdr_*``, ``rst_n``
-result    67    south        M5    x = 316.95 to 363.04     ``res_*``
-west      107   west         M4    y = 102.44 to 123.28     ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+clock     1     north        M5    x = 491.20               ``clk``
+header    123   north        M5    x = 364.91 to 617.49     ``hdr_*``, ``rst_n``
+result    67    south        M5    x = 364.91 to 617.49     ``res_*``
+west      107   west         M4    y = 112.43 to 133.27     ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
 ========= ===== ============ ===== ======================== =========================================
 
-``clk`` enters at the middle of the logic column, so the tree is even east and
-west. The header and result ranges are the logic column less 2 um at each
-side, and the west range is the spine band less 2 um.
+``clk`` enters at the middle of the logic column, which is the middle of the
+die, so the tree is even east and west. The header and result ranges are the
+logic column less 2 um at each side, and the west range is the spine band less
+2 um.
 
 5 Power grid
 ============
@@ -222,18 +226,23 @@ activity of the top's cells, so the estimate aims at 1.6%. A first run with a
 43 um pitch read 1.94%, so the pitch is 43 x (1.6 / 1.94)^0.5 = 39 um, taken
 down to 38 um so that six rows fit the die's height evenly.
 
-The bumps form a checkerboard of 18 columns by 6 rows, spread evenly over the
-die, with the positions of the following table. VDD stands where column plus
-row is even, and VSS where it is odd, so each supply has 54 bumps and the
-nearest bumps of one supply are 53 um apart on the diagonal. Each bump is
-16 um wide and feeds the M9 straps under it.
+The bumps form a checkerboard spread evenly over the die, with as many columns
+and rows as the 38 um pitch fits into its width and height (26 by 6 on the die
+of section 2). VDD stands where column plus row is even, and VSS where it is
+odd, so each supply has 78 bumps. The positions are those of the following
+table. Each bump is 16 um wide and feeds the M9 straps of its supply under it.
 
-====== ========================================================== ===============
-Axis   Positions                                                  Step
-====== ========================================================== ===============
-x      18.906 + 37.812 i, i = 0 to 17 (18.906 to 661.710)         37.812
-y      18.810 + 37.620 j, j = 0 to 5 (18.810 to 206.910)          37.620
-====== ========================================================== ===============
+====== ============================================================ ===============
+Axis   Positions                                                    Step
+====== ============================================================ ===============
+x      18.894 + 37.788 i, i = 0 to 25 (18.894 to 963.582)           37.788
+y      20.475 + 40.950 j, j = 0 to 5 (20.475 to 225.225)            40.950
+====== ============================================================ ===============
+
+The sign-off configuration takes these bumps as its power sources, three
+points along each M9 strap under a bump's pad.
+``make classifier_power_sources`` writes them from the final DEF and the bump
+files of the IR estimate.
 
 5.3 Static drop estimate
 ------------------------
@@ -243,19 +252,19 @@ design. Each SRAM and partition draws the power of section 5.2 as a current
 source (``set_pdnsim_inst_power``), the standard cells draw the timer's power,
 M8 and M9 take the extraction rules' 8.4 and 8.9 ohm/um at minimum width, and
 each supply is fed only at its bumps at 0.70 V. The results of the run of
-section 8 are in the following table. They are estimates: the SRAM powers are
+section 9 are in the following table. They are estimates: the SRAM powers are
 assumptions, the partition logic power is assumed, and the placement has no
 clock tree yet.
 
 ====== ===== ======== ========== ====== =================================
 Supply Bumps Power    Worst drop Share  Worst point
 ====== ===== ======== ========== ====== =================================
-VDD    54    536 mW   9.68 mV    1.38%  partition ``u_bank4``
-VSS    54    536 mW   11.00 mV   1.57%  cells beside the hit store
+VDD    78    542 mW   8.98 mV    1.28%  cells beside the hit store
+VSS    78    542 mW   9.05 mV    1.29%  cells beside the hit store
 ====== ===== ======== ========== ====== =================================
 
-The runs that set the pitch, on the design of that time, are compared in the
-following table. M7 straps at 5.4 um in place of 10.8 um take a further 0.3%
+The runs that set the pitch, on the 680 um die of the first placement, are
+compared in the following table. M7 straps at 5.4 um in place of 10.8 um take a further 0.3%
 off, at the cost of a fifth of the M7 tracks, and are held in reserve.
 
 ====================================== =========== ===========
@@ -278,37 +287,158 @@ and M7.
 
 The stages of the following table each read the previous checkpoint and write
 their own ``.odb`` and ``.def`` under ``build/classifier/``. A stage reruns
-when the contents of its inputs change.
+when the contents of its inputs change. ``make classifier_routed`` runs them
+all in two and a half minutes, and the times are those of the run of section 9
+on six threads.
 
-===================== ===================== ====================================================
-Stage                 Script                Work
-===================== ===================== ====================================================
-views                 ``flow/views/*.tcl``  partition abstract LEF, and Liberty at SS, TT and FF,
-                                            each corner in a session of its own, from the
-                                            partition SDC without ``set_driving_cell``
-synthesis             ``tools/``            top with the partition as a macro by its views
-``2_floorplan``       ``floorplan.tcl``     outline, macros, keep-outs, pins
-``3_power_grid``      ``power_grid.tcl``    taps, rails, straps, mesh, macro joins
-``4_scan_swap``       ``scan_swap.tcl``     scan flops in place of plain flops
-``5_global_place``    ``global_place.tcl``  timing-driven global placement
-``6_scan_stitch``     ``scan_stitch.tcl``   chains 4 to 8 by location and clock domain
-``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement
-picture               ``picture.tcl``       ``build/classifier/placed.png``
-IR estimate           ``ir_estimate.tcl``   section 5.3
-floorplan check       ``scripts/``          outline, macros, keep-outs, pins, layers, chains
-===================== ===================== ====================================================
+===================== ===================== ====================================================== ======
+Stage                 Script                Work                                                   Time
+===================== ===================== ====================================================== ======
+views                 ``flow/views/*.tcl``  partition abstract LEF, and Liberty at SS, TT and FF,  5 s
+                                            each corner in a session of its own
+synthesis             ``tools/``            top with the partition as a macro by its views         6 s
+``2_floorplan``       ``floorplan.tcl``     outline, macros, keep-outs, pins                       2 s
+``3_power_grid``      ``power_grid.tcl``    taps, rails, straps, mesh, macro joins                 2 s
+``4_scan_swap``       ``scan_swap.tcl``     scan flops in place of plain flops                     1 s
+``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   10 s
+``6_scan_stitch``     ``scan_stitch.tcl``   chains 4 to 8 by location and clock domain             2 s
+``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement                  11 s
+``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     7 s
+                                            chains by leaf
+``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  17 s
+``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         26 s
+``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            13 s
+``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    5 s
+``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   14 s
+final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
+                                            extracted timing at both corners
+GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          26 s
+                      ``picture.tcl``       layouts, ``routed.png``
+IR estimate           ``ir_estimate.tcl``   section 5.3                                            4 s
+floorplan check       ``scripts/``          outline, macros, regions, keep-outs, pins, layers,     3 s
+                                            chains
+===================== ===================== ====================================================== ======
 
 The flow stops on an SDC line that warns (a name that matches nothing or an
 empty exception), on an unconstrained endpoint, on a macro that is not fixed,
-off grid, outside the die or overlapping, and on a supply pin that is not
-connected or a grid that is not whole.
+off grid, outside the die or overlapping, on a supply pin that is not
+connected or a grid that is not whole, on overflow left by the global route
+and on any violation left by the detailed route. The views come from the
+partition's final database once it exists, with its clock tree's latency and
+its extracted wires, and from an SDC without ``set_driving_cell``. The top
+reads copies of them and the partition's GDS, and never builds the partition.
 
-The placer puts a third of the ``bank_link`` registers in the spine band and
-the rest in the trie channels next to it. The registers of the far columns
-stand about halfway between the crossbar and their partition, which balances
-cycles 2 and 3 of the probe pipeline. ``apb_port`` is drawn from the west
-pins toward the control engine by the bound on the handshake, since the APB
-ports themselves have 5 ns.
+8 Placement, clocks and resets
+==============================
+
+8.1 Spine regions
+-----------------
+
+Cells are constrained by the regions of the following table, set just before
+global placement on the scan-swapped netlist. Each ``bank_link`` stands in a
+strip along the edge of the spine band under its partition's pins, so that the
+middle of the band stays free for the request buses' repeaters, scan and the
+clock trunk. The placer keeps every other cell out of a region, so the regions
+hold registers only. Repair puts each new buffer into the region of its
+driver, and the legalizer then pulled such buffers into the region from up to
+400 um away, so every member other than a register leaves its group before
+each legalization.
+
+============ ============================= ================================ ===========
+Region       Members                       Box                              Registers
+============ ============================= ================================ ===========
+apb_port     ``u_apb.*``, ``u_apb_reset.*`` band, x = 0 to 24                92
+u_link0..3   ``u_link<N>.*`` (north banks)  band's top 5.4 um, over column   199 each
+u_link4..7   ``u_link<N>.*`` (south banks)  band's bottom 5.4 um, over column 199 each
+control      ``u_control.*``                20 by 20 um north of the band,   288
+                                            at the middle of the die
+============ ============================= ================================ ===========
+
+Without the control region the control engine settled 200 um west of the
+middle, drawn by the APB port, and the returns of ``ctl_rdata`` from the
+eastern links missed by 1.6 ns. The floorplan check holds every ``bank_link``
+and APB register to its region on the placed DEF.
+
+8.2 Clock tree
+--------------
+
+The tree builder's top levels form the trunk, as the following table lists
+from the final database. The root buffer stands under ``clk`` at the middle of
+the north edge, the second level at the middle of the spine band, and the
+branches run east and west along the band, the only rows over the bank
+columns. The levels lie within 40 um of mirror positions about the middle.
+
+===== ================================================ ===============================
+Level West                                             East
+===== ================================================ ===============================
+1     root at x = 486, y = 245                         \-
+2     spine middle at x = 493, y = 122                 \-
+3     x = 340                                          x = 644
+4     x = 239                                          x = 742
+5     x = 130                                          x = 830
+6     x = 96                                           x = 850
+7     x = 40                                           x = 927
+===== ================================================ ===============================
+
+The partitions' pins are sinks of the tree, and the builder takes their
+latency from the views (258 to 290 ps at SS), so they are clocked that much
+before the top's registers. The builder would put the SRAMs on a tree of their
+own with the partitions, so their clock pins leave the net while the tree is
+built. Each SRAM then gets a BUFx4 beside its pins, fed from the net that
+feeds the nearest leaf buffer. Hung on a leaf directly, up to 115 um from its
+buffer, they were clocked 50 to 175 ps after the registers. The last flop of
+the core reset synchronizer is clocked three levels up the tree, about 100 ps
+early, because its output reaches every register and partition. The arrivals
+on the final database at SS are in the following table.
+
+================================== ===================
+Sinks                              Arrival at SS
+================================== ===================
+registers, middle 90%              533 to 557 ps
+partition clock pins               287 to 293 ps
+trie SRAMs and hit store           575 to 607 ps
+clock gates                        417 ps and later
+``pclk`` registers                 72 to 76 ps
+================================== ===================
+
+The tree is built with LVT buffers and estimated on M6, with a skew bound of
+30 ps and a slew aim of 60 ps.
+
+8.3 Resets and the APB crossing
+-------------------------------
+
+The eight partitions' ``rst_n`` pins have a net of their own behind a kept
+BUFx12f at the middle of the spine, which repair buffers along the band apart
+from the 9,000 register loads of the core reset. On the shared net the reset
+missed the farthest partitions by 160 ps.
+
+Synthesis maps the core reset synchronizer's scan bypass
+(``rst_out_n = scan_mode ? rst_in_n : last_n``) into an AO222 with the
+consensus term ``rst_in_n & last_n``, which case analysis can't cut. The timer
+therefore sees paths from ``rst_n`` to every register in the functional mode,
+and the constraints bound the raw resets to two core periods. In the netlist
+of the run of section 9 the gate is ``_27508_`` (AO222x2_ASAP7_75t_L, A1
+``scan_mode``, A2 and C1 ``rst_n``, B1 the inverted ``scan_mode``, B2 and C2
+``last_n`` through an inverter), while the APB one came out as a plain AO32.
+Keeping the hierarchy of ``reset_sync``, a don't-touch on its instances, on its
+output net or on ``last_n``, both settings of the rule on unknown values and
+an AND-OR form of the bypass all gave the same cell. The bypass needs a kit
+cell in the ``reset_sync`` wrapper, kept through synthesis, before the bound
+can go.
+
+In shift mode ``presetn`` is an ordinary input, and its removal check at the
+APB reset synchronizer's first flop missed by 16 ps at FF. The functional
+constraints hide that check behind the asynchronous reset's false path, so the
+flow's shift-mode hold repair can't see it, and the clear pin gets a kept
+HB3xp67 by name (13 ps to spare at FF).
+
+The control engine reads the APB request's address and data only in the cycle
+after its synchronizer passes the request, two core edges after it arrives.
+That direction is therefore bounded to two core periods, and the APB port can
+stand at the west end of the spine, 480 um from the control engine.
+
+8.4 Scan
+--------
 
 The three first flops of the reset synchronizers (``u_core_reset``,
 ``u_apb_reset`` and ``u_apb.u_core_reset_catch``) have an asynchronous clear
@@ -318,72 +448,67 @@ and chain 8 takes the ``pclk`` flops. In the functional mode the paths from
 ``scan_in`` and to ``scan_out`` keep the port budgets, so every chain starts
 and ends on the west-most flops of its domain that belong to no synchronizer,
 runs east through the upper half of its band and back west through the lower
-half.
+half. The shift mode differs from the functional one for hold only in its case
+analysis, so every hold repair runs a second time with ``scan_en`` and
+``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
+ends and visits the others leaf by leaf. That took the shift-mode hold buffers
+from 9,700 to 3,500.
 
-8 Results
+9 Results
 =========
 
-The figures of the following table are those of a run of the flow of commit
-``b9ab6f3``, on the RTL and the partition of that moment. Timing is at SS
-with ideal clocks and placement parasitics in the functional mode.
+The figures of the following table come from a run of ``make
+classifier_routed`` on the views of the partition's final database, 93.852 by
+110.430 um. Timing is that of the final stage, on wires extracted by the flow,
+at SS with setup and hold and at FF with hold, in the functional mode. Section
+10 gives what sign-off found on the same layout.
 
 ============================================ ==============================
 Figure                                       Value
 ============================================ ==============================
-synthesis                                    26,317 cells, 9,249 registers
-placed cells                                 47,329 (9,280 taps)
-scan flops, clock gates                      9,246, 131
-buffers and inverters                        11,677 and 4,202
-threshold mix                                90% RVT, 10% LVT, no SLVT
-utilization, core less macros                12.2%
-utilization, logic column                    38%
-WNS and TNS after global placement           -291 ps, -2,135 ps
-WNS and TNS placed                           +34 ps, 0 ps
-hold WNS placed, ideal clocks                +42 ps
-scan chains 4 to 7, chain 8                  2,287 flops each, 90 flops
-early sign-off on the placed DEF             PARTIAL, all judged checks pass
+die                                          982.476 by 245.700 um, 4.00:1
+synthesis                                    26,179 cells, 9,249 registers
+standard cells, final                        42,252 and 15,735 taps
+flops, clock gates                           9,249, 131
+buffers and inverters                        9,378 and 10,569
+hold buffers                                 3,816
+threshold mix                                63% RVT, 37% LVT, no SLVT
+utilization, core less macros                5.5%
+fill and decap cells                         394,394
+setup WNS and TNS at SS                      +12.4 ps, 0 ps
+hold WNS at SS and at FF                     +48.2 ps, +16.2 ps
+setup WNS at FF                              +237.2 ps
+global route overflow                        0
+detailed route violations                    0
+static drop estimate, VDD and VSS            1.28%, 1.29%
 ============================================ ==============================
 
-The run times on four threads are listed in the following table.
+The following table follows the worst setup slack at SS through the stages.
+The first three come from placement estimates, the global route from its own
+wires, and the last two from extraction.
 
-=================== ========
-Stage               Time
-=================== ========
-synthesis           6 s
-floorplan           2 s
-power grid          2 s
-scan swap           1 s
-global placement    11 s
-scan stitch         2 s
-detailed placement  9 s
-picture             2 s
-IR estimate         4 s
-=================== ========
+======================== ============ ===========
+Stage                    WNS at SS    TNS at SS
+======================== ============ ===========
+legal placement          -61.9 ps     -300 ps
+clock tree, unrepaired   -485.2 ps    -875,709 ps
+tree repair              -132.0 ps    -2,050 ps
+global route, repaired   -24.3 ps     -59 ps
+fill, extracted          +1.3 ps      0 ps
+ECO and final            +12.4 ps     0 ps
+======================== ============ ===========
 
-The first placements of the real RTL had a WNS of -392 ps, all of it on paths
-from ``rst_n`` to the partitions' ``rst_n`` pins and to every register. In the
-functional mode these paths run through the reset synchronizers' scan bypass,
-which ``scan_mode`` holds off. Synthesis maps each bypass into an OA222 with a
-consensus term ``rst_n | last_n``, which case analysis can't cut, so the
-timer still sees them. The constraints therefore bound ``rst_n`` and
-``presetn`` to two core periods in the functional mode, which meets with over
-1 ns to spare and leaves every other path timed as before. The table below
-shows the effect.
+The pictures of the run are ``build/classifier/placed.png`` and
+``build/classifier/routed.png``. The trie SRAMs and the hit store have no
+layout in the kit and stay empty cells in ``build/classifier/final.gds``,
+which takes the partitions from ``build/bloom_bank/final.gds``.
 
-================================== ============ ===========
-Run                                WNS placed   TNS placed
-================================== ============ ===========
-bound of one core period           -392 ps      -139,845 ps
-bound of two core periods          +5 ps        0 ps
-================================== ============ ===========
+10 Sign-off
+===========
 
-9 Open items
-============
+SIGNOFF
 
-Clock tree, hold repair, routing and extraction are not run, so the timing
-above is an estimate with ideal clocks. The partition views come from the
-partition's placed checkpoint without a clock tree, and its outline may still
-change. The IR estimate rests on assumed powers and on the platform's
-resistances, not on sign-off's. The reset bypass that synthesis merges is
-covered by the wider bound on the raw resets; a bypass kept as its own cell
-would let case analysis cut those paths instead.
+11 Open items
+=============
+
+OPEN

@@ -86,9 +86,9 @@ reason = "held while the acknowledge is up; the APB port takes them only behind 
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "presetn"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "synthesis maps each synchronizer's scan bypass into an AO222 with the consensus term rst_in_n & last_n; with scan_mode at 0 the output equals last_n, which equivalence proves, so the raw reset reaches the other registers only through a term that cannot change them"
+reason = "synthesis maps the core reset synchronizer's scan bypass into an AO222 with the consensus term rst_in_n & last_n; with scan_mode at 0 its output equals last_n, which equivalence proves, so the raw reset reaches the other registers only through a term that cannot change them"
 
 # ----------------------------------------------------------------------------
 # Power
