@@ -292,6 +292,7 @@ module bloom_bank_tb;
   typedef struct {
     logic [PROBE_W-1:0] probe;
     int                 low_version;
+    int                 pass_cycle;
   } passed_probe_t;
 
   typedef struct {
@@ -335,6 +336,13 @@ module bloom_bank_tb;
   bit           rdata_hold        = 1'b0;
   logic [31:0]  rdata_expected    = '0;
   bit           timeout_reported  = 1'b0;
+
+  // verify cost: a probe waiting in the queue finishes one cycle a bucket row
+  // (one for an empty bucket) after the probe before it
+  bit     cost_check       = 1'b0;
+  int     credit_full_from = 0;
+  int     last_done_cycle  = -1000;
+  longint cost_checked     = 0;
 
   // stimulus knobs, set by the run
   bit     probe_enable  = 1'b0;
@@ -493,7 +501,7 @@ module bloom_bank_tb;
                        filter_pass, filter_tag, expect_pass[slot], probe_tag(expect_probe[slot]),
                        probe_key(expect_probe[slot])));
       if (expect_pass[slot]) begin
-        verify_fifo.push_back('{expect_probe[slot], expect_low[slot]});
+        verify_fifo.push_back('{expect_probe[slot], expect_low[slot], int'(cycle)});
         filter_positive++;
       end else begin
         filter_negative++;
@@ -562,8 +570,10 @@ module bloom_bank_tb;
         foreach (record_buffer[i])
           if (!record_equal(record_buffer[i], expected_list[i]))
             found = 1'b0;
-        if (found)
+        if (found) begin
           last_version = version;
+          check_cost(head, version);
+        end
       end
     end
     if (!found) begin
@@ -580,6 +590,21 @@ module bloom_bank_tb;
       fail(text);
     end
     record_buffer.delete();
+  endfunction
+
+  function automatic void check_cost(input passed_probe_t head, input int version);
+    logic [127:0] index_entry;
+    int           cost;
+    index_entry = table_at(3, int'(index_hash(probe_key(head.probe))), version);
+    cost        = (index_entry[12:8] == 5'd0) ? 1 : int'(index_entry[12:8]);
+    if (cost_check && !ctl_busy && head.pass_cycle + 8 <= last_done_cycle
+        && credit_full_from + 24 <= last_done_cycle) begin
+      cost_checked++;
+      if (int'(cycle) - last_done_cycle != cost)
+        fail($sformatf("probe of key %07h finished %0d cycles after the one before, its bucket costs %0d",
+                       probe_key(head.probe), int'(cycle) - last_done_cycle, cost));
+    end
+    last_done_cycle = cycle;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -714,7 +739,15 @@ module bloom_bank_tb;
     end
   endfunction
 
+  int credit_percent_seen = 100;
+
   function automatic void drive_hit_credit();
+    if (credit_percent != credit_percent_seen) begin
+      credit_percent_seen = credit_percent;
+      credit_full_from    = cycle;
+    end
+    if (credit_percent != 100)
+      credit_full_from = cycle;
     if (reset_sampled && rst_n && records_received > credits_driven && chance(credit_percent)) begin
       hit_credit = 1'b1;
       credits_driven++;
@@ -1000,14 +1033,18 @@ module bloom_bank_tb;
   task automatic run_verify();
     start();
     build_tables(40, 16, 3, 12);
+    cost_check = 1'b1;
     for (int phase = 0; phase < 6; phase++) begin
       rule_percent   = 70;
       known_percent  = 20;
       probe_percent  = (phase % 2 == 0) ? 100 : $urandom_range(80, 20);
-      credit_percent = (phase == 3) ? 10 : $urandom_range(100, 30);
+      credit_percent = (phase == 3) ? 10 : (phase % 3 == 0) ? 100 : $urandom_range(99, 30);
       run_probes(700);
     end
     drain();
+    $display("verify cost checked on %0d probes", cost_checked);
+    if (cost_checked < 200)
+      fail("too few probes waited in the queue to check the verify cost");
   endtask
 
   // Every control operation, saturation, targets 6 and 7, CLEAR
@@ -1155,7 +1192,8 @@ module bloom_bank_tb;
     rule_percent   = 8;
     known_percent  = 4;
     probe_percent  = 100;
-    credit_percent = 70;
+    credit_percent = 100;
+    cost_check     = 1'b1;
     run_probes(500);
     start_cycle   = cycle;
     window_probes = 0;

@@ -953,7 +953,7 @@ module classifier_tb;
   // number, from the 200th result to the last one that completes while
   // headers still arrive. The slope is used because results leave in bursts,
   // which make a two-point measure depend on where the window ends.
-  task automatic report_rate(input string name);
+  task automatic report_rate(input string name, input real limit);
     int  first;
     int  last;
     real mean_x;
@@ -986,6 +986,10 @@ module classifier_tb;
              first + 1, last + 1, completion_cycle.size(),
              real'(completion_cycle[last] - completion_cycle[first]) / real'(last - first));
     $display("FIGURE %s %0.2f", name, sum_xy / sum_xx);
+
+    // the limit applies to the figure as printed
+    if (limit > 0.0 && $floor(sum_xy / sum_xx * 100.0 + 0.5) > limit * 100.0 + 0.001)
+      fail($sformatf("%s %0.2f above the limit of %0.1f", name, sum_xy / sum_xx, limit));
   endtask
 
   // Table read-back through TRIE_READ and BANK_READ
@@ -1134,7 +1138,7 @@ module classifier_tb;
   endtask
 
   // Sustained traffic: hdr_valid held high, res_ready high
-  task automatic run_rate(input string name, input string figure);
+  task automatic run_rate(input string name, input string figure, input real limit);
     load_case(name);
     power_on();
     load_tables();
@@ -1142,11 +1146,11 @@ module classifier_tb;
     ready_percent = 100;
     send(packet_count, 0);
     wait_done(packet_count * 40 + 5000);
-    report_rate(figure);
+    report_rate(figure, limit);
   endtask
 
   task automatic run_matches();
-    run_rate("matches", "matches_cycles_per_packet");
+    run_rate("matches", "matches_cycles_per_packet", 0.0);
     send_hold     = 1'b0;
     valid_percent = 50;
     ready_percent = 40;
@@ -1457,8 +1461,8 @@ module classifier_tb;
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "basic":        run_basic();
-      "workload":     run_rate("workload", "cycles_per_packet");
-      "peak":         run_rate("peak", "peak_cycles_per_packet");
+      "workload":     run_rate("workload", "cycles_per_packet", 4.0);
+      "peak":         run_rate("peak", "peak_cycles_per_packet", 2.0);
       "matches":      run_matches();
       "update":       run_update();
       "backpressure": run_backpressure();
