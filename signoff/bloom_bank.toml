@@ -42,6 +42,14 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["probe_data[0]", "probe_data[1]", "probe_data[2]", "probe_data[3]"]
+reason = "the pair index (probe_data[3:0]) rides on the fixed 75-bit probe of the bank interface and is used only outside the bank"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
