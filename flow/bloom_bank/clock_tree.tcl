@@ -42,9 +42,7 @@ estimate_parasitics -placement
 report_clock_skew > $flow_reports/clock_skew.txt
 
 # SRAM clock pins: reached through buffers alone, no clock gate, and within
-# the registers' spread of arrival, widened by the skew bound. Arrivals are
-# compared as the timer gives them (the latest edge), the same way for both
-# kinds of pin.
+# the registers' spread of rising-edge arrival, widened by the skew bound.
 proc ungated {net root} {
   while {$net ne $root} {
     set driver ""
@@ -63,7 +61,7 @@ set root [[$block findBTerm clk] getNet]
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  lappend arrivals [get_property $pin arrival_max]
+  lappend arrivals [get_property $pin arrival_max_rise]
 }
 set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $clock_max_skew}]
 set latest   [expr {[tcl::mathfunc::max {*}$arrivals] + $clock_max_skew}]
@@ -73,7 +71,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set iterm [$inst findITerm clk]
-  set arrival [get_property [get_pins "[string map {\\ {}} $name]/clk"] arrival_max]
+  set arrival [get_property [get_pins "[string map {\\ {}} $name]/clk"] arrival_max_rise]
   puts $out [format "%-40s %8.1f ps on %s" $name $arrival [[$iterm getNet] getName]]
   if {![ungated [$iterm getNet] $root]} { flow_fail "clock tree: $name is not clocked through buffers alone" }
   if {$arrival < $earliest || $arrival > $latest} {
