@@ -207,8 +207,8 @@ $(CL)/final.odb $(CL)/final.def $(CL)/final.v &: $(CL)/final.sum
 # Standard cells come from the kit's layouts and the partitions from their own
 # GDS. The kit has no layout of the fakeram and fakeregfile SRAMs, which stay
 # empty cells of their names.
-CL_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds) \
-                $(abspath $(BUILD)/bloom_bank/final.gds)
+CL_KIT_GDS   := $(foreach vt,$(KIT_VTS),$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds)
+CL_GDS_FILES := $(CL_KIT_GDS) $(abspath $(CL)/views/bloom_bank_bare.gds)
 CL_LEFS      := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(CL_MACRO_LEFS)
 
 # The partition's GDS is read, never built from here, as its views are, and
@@ -219,7 +219,12 @@ $(CL)/partition_gds.sum: FORCE
 	  || { echo "gds: the partition changed since its views were written, run make bloom_bank_views"; exit 1; }
 	$(call content_stamp,$(BUILD)/bloom_bank/final.gds)
 
-$(CL)/final.gds: $(CL)/final.def $(CL)/partition_gds.sum flow/common/merge_gds.py
+$(CL)/views/bloom_bank_bare.gds: $(CL)/partition_gds.sum $(CL_FLOW)/bare_gds.py
+	$(KLAYOUT) -zz -r $(CL_FLOW)/bare_gds.py -rd gds_in=$(abspath $(BUILD)/bloom_bank/final.gds) \
+	  -rd gds_out=$(abspath $@) -rd library_gds="$(CL_KIT_GDS)" > $(CL)/logs/bare_gds.log 2>&1 \
+	  || { tail -5 $(CL)/logs/bare_gds.log; exit 1; }
+
+$(CL)/final.gds: $(CL)/final.def $(CL)/views/bloom_bank_bare.gds flow/common/merge_gds.py
 	$(call merge_gds,$(abspath $<),$(abspath $@),$(KIT_PLATFORM)/KLayout/asap7.lyt,$(CL_LEFS),$(CL_GDS_FILES),fake*)
 
 $(CL)/routed.png: $(CL)/final.def $(CL_FLOW)/picture.tcl
