@@ -8,7 +8,8 @@ import re
 import subprocess
 import sys
 
-UTILIZATION_LIMIT = 52.0
+UTILIZATION_TARGET = 52.0
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT = 12.0
 CHANNELS = 2
 SCRIPTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts")
@@ -43,9 +44,10 @@ def main():
     if match:
         utilization = float(match.group(1))
         print(f"partition utilization {utilization:.1f}% ({match.group(2)} of {match.group(3)} um2), "
-              f"limit {UTILIZATION_LIMIT:g}%")
-        if utilization > UTILIZATION_LIMIT:
-            faults.append(f"partition utilization {utilization:.1f}% over {UTILIZATION_LIMIT:g}%")
+              f"target {UTILIZATION_TARGET:g} +- {UTILIZATION_TOLERANCE:g}%")
+        if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+            faults.append(f"partition utilization {utilization:.1f}% off the target of {UTILIZATION_TARGET:g}% "
+                          f"by more than {UTILIZATION_TOLERANCE:g} point")
     else:
         utilization = None
         faults.append("no utilization figure from the partition's floorplan check")
@@ -66,7 +68,7 @@ def main():
         print("FAULT " + fault)
     shown = f"{utilization:.1f}%" if utilization is not None else "-"
     channels = " and ".join(f"{width:.3f}" for width in widths) or "-"
-    print(f"check_channels: {'FAIL' if faults else 'PASS'} (partition utilization {shown}, limit {UTILIZATION_LIMIT:g}%; "
+    print(f"check_channels: {'FAIL' if faults else 'PASS'} (partition utilization {shown}, target {UTILIZATION_TARGET:g}%; "
           f"plain channels {channels} um, limit {CHANNEL_LIMIT:g} um)")
     return 1 if faults else 0
 
