@@ -1,0 +1,23 @@
+==========================
+Header-rule stage: runs
+==========================
+
+1 Run table
+===========
+
+Each run that decided something is listed below with its record. Figures
+are the flow's own at the stage reached, or sign-off's where the stage is
+sign-off. Setup and hold slack are at SS and FF, 5% derates and 30 ps and
+10 ps of uncertainty. Area is the standard-cell area, taps included.
+
+===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
+Run  Level          Commit     Stage reached       WNS (ps)   TNS      Hold     Overflow  DRC    Area (um2)  Record
+===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
+R01  bloom_bank     1cb5bfa    placed              +58.1      0        --       --        --     1,212       ``r01_first_placement.rst``
+R01  classifier     1cb5bfa    placed              +70.8      0        --       --        --     6,547       ``r01_first_placement.rst``
+R02  bloom_bank     6b40119    sign-off (OPEN)     +84.5      0        +15.1    0         0      2,227       ``r02_bloom_bank_signoff.rst``
+===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
+
+Hold is not judged before the clock tree (--). Overflow is the global
+router's count of edges short of tracks, and DRC is the detailed router's
+violation count after sign-off's own run of the kit's deck.
