@@ -299,6 +299,7 @@ module bloom_bank_tb;
     logic [2:0]  op;
     logic [10:0] addr;
     logic [31:0] wdata;
+    bit          blocked;
   } ctl_command_t;
 
   // filter pipeline, indexed by the negedge at which the result is due
@@ -358,6 +359,21 @@ module bloom_bank_tb;
 
   logic [KEY_W-1:0] key_list [$];
   logic [127:0]     rule_list [$];
+
+  // Replay after a reset: every register is reset, so the inputs recorded
+  // after the first reset, driven again after a later one, must give the same
+  // outputs. SRAM-derived outputs are compared once CLEAR has ended, because
+  // the SRAMs hold different data before it.
+  localparam int REPLAY_CYCLES = 6000;
+
+  logic [123:0] replay_input  [REPLAY_CYCLES];
+  logic [74:0]  replay_output [REPLAY_CYCLES];
+  int           replay_mode       = 0;
+  int           replay_armed      = 0;
+  int           replay_index      = 0;
+  int           replay_clear_done = REPLAY_CYCLES;
+  int           replay_errors     = 0;
+  longint       replay_probes     = 0;
 
   // reset as the bank saw it at the last rising edge
   logic reset_sampled = 1'b0;
@@ -437,20 +453,68 @@ module bloom_bank_tb;
     if (clock_started) begin
       cycle++;
       hold_history = {hold_history[6:0], probe_hold};
-      if (!reset_sampled) begin
-        check_reset_outputs();
-        flush_state();
-      end else begin
-        check_filter();
-        check_credit_return();
-        check_hit();
-        check_control();
+      // armed: wait for a reset, then start at the first cycle after it
+      if (replay_armed == 2 && !reset_sampled)
+        replay_armed = 1;
+      if (replay_armed == 1 && reset_sampled) begin
+        replay_armed = 0;
+        replay_index = 0;
       end
-      drive_probe();
-      drive_hit_credit();
-      drive_control();
+      if (replay_mode == 2 && replay_armed == 0) begin
+        play_cycle();
+      end else if (replay_mode == 3) begin
+        probe_valid = 1'b0;
+        hit_credit  = 1'b0;
+        ctl_valid   = 1'b0;
+      end else begin
+        if (!reset_sampled) begin
+          check_reset_outputs();
+          flush_state();
+        end else begin
+          check_filter();
+          check_credit_return();
+          check_hit();
+          check_control();
+        end
+        drive_probe();
+        drive_hit_credit();
+        drive_control();
+        if (replay_mode == 1 && replay_armed == 0)
+          record_cycle();
+      end
     end
   end
+
+  function automatic logic [74:0] output_word();
+    return {probe_hold, filter_valid, filter_pass, filter_tag, credit_return, hit_valid, hit_data, ctl_done, ctl_rdata};
+  endfunction
+
+  function automatic void record_cycle();
+    replay_output[replay_index] = output_word();
+    replay_input[replay_index]  = {probe_valid, probe_data, hit_credit, ctl_valid, ctl_op, ctl_addr, ctl_wdata};
+    replay_probes += longint'(probe_valid);
+    replay_index++;
+    if (replay_index == REPLAY_CYCLES)
+      replay_mode = 0;
+  endfunction
+
+  function automatic void play_cycle();
+    logic [74:0] mask;
+    mask = '1;
+    if (replay_index < replay_clear_done) begin
+      mask[72]   = 1'b0;
+      mask[64:33] = '0;
+    end
+    if (((output_word() ^ replay_output[replay_index]) & mask) != '0 && replay_errors < 3) begin
+      replay_errors++;
+      fail($sformatf("replay cycle %0d: outputs %019h, first run %019h", replay_index, output_word(),
+                     replay_output[replay_index]));
+    end
+    {probe_valid, probe_data, hit_credit, ctl_valid, ctl_op, ctl_addr, ctl_wdata} = replay_input[replay_index];
+    replay_index++;
+    if (replay_index == REPLAY_CYCLES)
+      replay_mode = 3;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Reset
@@ -619,12 +683,14 @@ module bloom_bank_tb;
   endfunction
 
   function automatic void apply_counter_effect();
-    case (ctl_current.op)
-      CTL_MEM_WRITE:      counter_table[ctl_current.addr[9:8]][ctl_current.addr[7:0]] = staging[63:0];
-      CTL_COUNTER_ADD:    counter_update(staging[25:0], 1'b1);
-      CTL_COUNTER_REMOVE: counter_update(staging[25:0], 1'b0);
-      default: ;
-    endcase
+    if (!ctl_current.blocked) begin
+      case (ctl_current.op)
+        CTL_MEM_WRITE:      counter_table[ctl_current.addr[9:8]][ctl_current.addr[7:0]] = staging[63:0];
+        CTL_COUNTER_ADD:    counter_update(staging[25:0], 1'b1);
+        CTL_COUNTER_REMOVE: counter_update(staging[25:0], 1'b0);
+        default: ;
+      endcase
+    end
     counter_applied = 1'b1;
   endfunction
 
@@ -679,7 +745,7 @@ module bloom_bank_tb;
       CTL_MEM_WRITE: begin
         if (target <= 2 && !counter_applied)
           apply_counter_effect();
-        else if (target >= 3 && target <= 5)
+        else if (target >= 3 && target <= 5 && !ctl_current.blocked)
           writes_done++;
       end
       CTL_MEM_READ: begin
@@ -694,7 +760,11 @@ module bloom_bank_tb;
         if (!counter_applied)
           apply_counter_effect();
       end
-      CTL_CLEAR: clear_model();
+      CTL_CLEAR: begin
+        clear_model();
+        if (replay_mode == 1 && replay_clear_done == REPLAY_CYCLES)
+          replay_clear_done = replay_index + 10;
+      end
       default: ;
     endcase
     if (counter_access) begin
@@ -772,8 +842,9 @@ module bloom_bank_tb;
       rdata_hold      = 1'b0;
       timeout_reported = 1'b0;
       ctl_gap         = $urandom_range(ctl_max_gap, 0);
+      ctl_current.blocked = scan_mode;
       if (ctl_current.op == CTL_MEM_WRITE && ctl_current.addr[10:8] >= 3'd3
-          && ctl_current.addr[10:8] <= 3'd5)
+          && ctl_current.addr[10:8] <= 3'd5 && !ctl_current.blocked)
         log_table_write(int'(ctl_current.addr[10:8]), int'(ctl_current.addr[7:0]));
     end else begin
       if (ctl_gap > 0 && !ctl_busy)
@@ -802,7 +873,8 @@ module bloom_bank_tb;
     ctl_command_t command;
     command.op    = op;
     command.addr  = {3'(target), 8'(row)};
-    command.wdata = wdata;
+    command.wdata   = wdata;
+    command.blocked = 1'b0;
     ctl_queue.push_back(command);
     ctl_pushed++;
   endtask
@@ -953,11 +1025,21 @@ module bloom_bank_tb;
           counter_command(CTL_COUNTER_ADD, keys[i]);
       end
     end
+    // Empty buckets point at a row holding a rule of their own key, which
+    // must not match because the row count is 0.
     for (int k = 0; k < empty_keys; k++) begin
       logic [KEY_W-1:0] key;
+      logic [127:0]     rule;
+      int               row;
       do
         key = KEY_W'($urandom);
       while (used[index_hash(key)]);
+      used[index_hash(key)] = 1'b1;
+      row  = $urandom_range(next_row - 1, 0);
+      rule = make_rule(key, 12'($urandom), 1'b1, 16'd0, 16'hffff, 16'd0, 16'hffff, 8'($urandom), 1'b1);
+      mem_write(4 + (k % 2), row, rule);
+      mem_write(3, index_hash(key), {120'd0, 8'(row)});
+      rule_list.push_back(rule);
       key_list.push_back(key);
       counter_command(CTL_COUNTER_ADD, key);
     end
@@ -970,7 +1052,8 @@ module bloom_bank_tb;
       for (int row = 0; row < 256; row++) begin
         logic [63:0] word;
         for (int nibble = 0; nibble < 16; nibble++)
-          word[4*nibble +: 4] = chance(nonzero_percent) ? 4'($urandom_range(15, 1)) : 4'd0;
+          word[4*nibble +: 4] = !chance(nonzero_percent) ? 4'd0 :
+                                chance(50) ? 4'd1 << $urandom_range(3, 0) : 4'($urandom_range(15, 1));
         mem_write(k, row, {64'($urandom), word});
       end
     end
@@ -1074,6 +1157,21 @@ module bloom_bank_tb;
         mem_read_check(target, rows[i]);
       end
     end
+    ctl_wait();
+
+    // scan_mode holds every SRAM chip enable low, so writes in it are lost
+    for (int target = 0; target < 6; target++)
+      mem_write(target, 77, {$urandom, $urandom, $urandom, $urandom});
+    ctl_wait();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    for (int target = 0; target < 6; target++)
+      mem_write(target, 77, {$urandom, $urandom, $urandom, $urandom});
+    ctl_wait();
+    @(negedge clk);
+    scan_mode = 1'b0;
+    for (int target = 0; target < 6; target++)
+      mem_read_check(target, 77);
     ctl_wait();
 
     // counters: saturation at 15, no decrement at 15 or 0
@@ -1206,15 +1304,20 @@ module bloom_bank_tb;
 
   // Reset with probes, records and a command in flight
   task automatic run_reset();
+    replay_mode  = 1;
+    replay_armed = 2;
     start();
-    build_tables(20, 6, 2, 4);
+    build_tables(12, 5, 2, 4);
     rule_percent   = 70;
     known_percent  = 20;
     probe_percent  = 100;
-    credit_percent = 20;
+    credit_percent = 60;
     probe_budget   = 1000000;
     probe_enable   = 1'b1;
-    repeat (300) @(negedge clk);
+    while (replay_mode == 1)
+      @(negedge clk);
+    credit_percent = 100;
+    repeat (40) @(negedge clk);
     reset_bank(3);
     probe_enable = 1'b0;
     repeat (20) @(negedge clk);
@@ -1243,6 +1346,18 @@ module bloom_bank_tb;
     credit_percent = 70;
     run_probes(1500);
     drain();
+
+    // replay the first run's inputs after a reset in mid-traffic
+    if (replay_probes < 500)
+      fail($sformatf("only %0d probes in the recorded cycles", replay_probes));
+    probe_budget = 1000000;
+    repeat (150) @(negedge clk);
+    replay_mode  = 2;
+    replay_armed = 2;
+    reset_bank(2);
+    while (replay_mode == 2)
+      @(negedge clk);
+    $display("replayed %0d cycles with %0d probes after the reset", REPLAY_CYCLES, replay_probes);
   endtask
 
   // ==========================================================================
