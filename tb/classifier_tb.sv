@@ -1111,6 +1111,39 @@ module classifier_tb;
     for (int word = 0; word < 4; word++)
       apb_read_check(REG_DATA0 + 16'(4 * word));
 
+    // scan_mode holds every SRAM chip enable low, so writes in it are lost
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [31:0] rdata;
+      int          status;
+      if (pass == 1)
+        scan_mode = 1'b1;
+      for (int word = 0; word < 4; word++)
+        apb_write(REG_DATA0 + 16'(4 * word), pass == 2 ? 32'd0 : $urandom);
+      apb_write(REG_ADDR, 32'h0000_b3f5);
+      if (pass == 1)
+        apb_access(1'b1, REG_CMD, {28'd0, CMD_TRIE_WRITE}, rdata, status);
+      else
+        apb_write(REG_CMD, {28'd0, CMD_TRIE_WRITE});
+      apb_write(REG_ADDR, 32'h0000_5042);
+      if (pass == 1)
+        apb_access(1'b1, REG_CMD, {25'd4, CMD_BANK_WRITE}, rdata, status);
+      else
+        apb_write(REG_CMD, {25'd4, CMD_BANK_WRITE});
+      if (pass == 1) begin
+        if (status != APB_OK)
+          fail($sformatf("BANK_WRITE under scan_mode ended with status %0d", status));
+        scan_mode = 1'b0;
+        apb_write(REG_ADDR, 32'h0000_b3f5);
+        apb_write(REG_CMD, {28'd0, CMD_TRIE_READ});
+        apb_read_check(REG_DATA0);
+        apb_read_check(REG_DATA0 + 4);
+        apb_write(REG_ADDR, 32'h0000_5042);
+        apb_write(REG_CMD, {25'd4, CMD_BANK_READ});
+        for (int word = 0; word < 4; word++)
+          apb_read_check(REG_DATA0 + 16'(4 * word));
+      end
+    end
+
     // tables, then traffic with random gaps and back-pressure
     load_tables();
     apb_read_check(REG_CTRL);
