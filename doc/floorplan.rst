@@ -426,6 +426,11 @@ an AND-OR form of the bypass all gave the same cell. The bypass needs a kit
 cell in the ``reset_sync`` wrapper, kept through synthesis, before the bound
 can go.
 
+The scan controls are held by case analysis, under which the timer checks no
+slew on their nets, and a partition's ``scan_en`` pin was left at 312 ps
+against the 221 ps of its view. Tree repair and the ECO therefore repair the
+controls' nets once more with the case analysis lifted.
+
 In shift mode ``presetn`` is an ordinary input, and its removal check at the
 APB reset synchronizer's first flop missed by 16 ps at FF. The functional
 constraints hide that check behind the asynchronous reset's false path, so the
@@ -452,7 +457,7 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,500.
+from 9,700 to 3,000.
 
 9 Results
 =========
@@ -468,16 +473,16 @@ Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
 synthesis                                    26,179 cells, 9,249 registers
-standard cells, final                        42,252 and 15,735 taps
+standard cells, final                        41,738 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        9,378 and 10,569
-hold buffers                                 3,816
-threshold mix                                63% RVT, 37% LVT, no SLVT
-utilization, core less macros                5.5%
-fill and decap cells                         394,394
-setup WNS and TNS at SS                      +12.4 ps, 0 ps
-hold WNS at SS and at FF                     +48.2 ps, +16.2 ps
-setup WNS at FF                              +237.2 ps
+buffers and inverters                        8,901 and 10,582
+hold buffers                                 3,454
+threshold mix                                65% RVT, 35% LVT, no SLVT
+utilization, core less macros                5.4%
+fill and decap cells                         394,684
+setup WNS and TNS at SS                      +10.9 ps, 0 ps
+hold WNS at SS and at FF                     +46.1 ps, +15.7 ps
+setup WNS at FF                              +235.7 ps
 global route overflow                        0
 detailed route violations                    0
 static drop estimate, VDD and VSS            1.28%, 1.29%
@@ -492,16 +497,20 @@ Stage                    WNS at SS    TNS at SS
 ======================== ============ ===========
 legal placement          -61.9 ps     -300 ps
 clock tree, unrepaired   -485.2 ps    -875,709 ps
-tree repair              -132.0 ps    -2,050 ps
-global route, repaired   -24.3 ps     -59 ps
-fill, extracted          +1.3 ps      0 ps
-ECO and final            +12.4 ps     0 ps
+tree repair              -133.9 ps    -2,117 ps
+global route, repaired   -0.2 ps      -0.2 ps
+fill, extracted          +2.5 ps      0 ps
+ECO and final            +10.9 ps     0 ps
 ======================== ============ ===========
 
 The pictures of the run are ``build/classifier/placed.png`` and
 ``build/classifier/routed.png``. The trie SRAMs and the hit store have no
 layout in the kit and stay empty cells in ``build/classifier/final.gds``,
-which takes the partitions from ``build/bloom_bank/final.gds``.
+which takes the partitions from ``build/bloom_bank/final.gds``. The kit's
+cells are read from the kit's GDS once, and the partition's GDS joins without
+its own copies of them (``flow/classifier/bare_gds.py``), since cells of one
+name add up when two files are read into one layout and every shape was drawn
+twice.
 
 10 Sign-off
 ===========
