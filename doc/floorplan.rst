@@ -457,7 +457,7 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,000.
+from 9,700 to 3,200.
 
 9 Results
 =========
