@@ -357,7 +357,8 @@ module bloom_bank_tb;
   longint window_probes = 0;
   bit     window_open   = 1'b0;
 
-  logic [KEY_W-1:0] key_list [$];
+  logic [KEY_W-1:0]   key_list [$];
+  logic [PROBE_W-1:0] directed_probes [$];
   logic [127:0]     rule_list [$];
 
   // Replay after a reset: every register is reset, so the inputs recorded
@@ -422,6 +423,8 @@ module bloom_bank_tb;
     logic [7:0]       protocol;
     logic [127:0]     rule;
     int               choice;
+    if (directed_probes.size() != 0)
+      return directed_probes.pop_front();
     choice           = $urandom_range(99, 0);
     key              = KEY_W'($urandom);
     source_port      = 16'($urandom);
@@ -1090,6 +1093,30 @@ module bloom_bank_tb;
     end
     drain();
 
+    // every nibble of every counter SRAM with each single bit, and with 0
+    for (int k = 0; k < 3; k++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        for (int value = 0; value < 5; value++) begin
+          logic [KEY_W-1:0] key;
+          do
+            key = KEY_W'($urandom);
+          while (filter_hash(k, key) % 16 != nibble);
+          for (int m = 0; m < 3; m++) begin
+            logic [11:0] hash;
+            logic [63:0] word;
+            hash = filter_hash(m, key);
+            word = counter_table[m][hash[11:4]];
+            word[4*hash[3:0] +: 4] = (m != k) ? 4'($urandom_range(15, 1)) : (value == 4) ? 4'd0 : 4'd1 << value;
+            mem_write(m, hash[11:4], {64'd0, word});
+          end
+          ctl_wait();
+          directed_probes.push_back({key, 16'($urandom), 16'($urandom), 8'($urandom), 5'($urandom), 4'($urandom)});
+          run_probes(1);
+        end
+      end
+    end
+    drain();
+
     // saturation seen through the filter
     begin
       logic [KEY_W-1:0] key;
@@ -1200,6 +1227,26 @@ module bloom_bank_tb;
         mem_read_check(k, filter_hash(k, key) >> 4);
     end
     ctl_wait();
+
+    // read-modify-write of every nibble of every counter SRAM, one bit set
+    for (int k = 0; k < 3; k++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        logic [11:0] hash;
+        do
+          key = KEY_W'($urandom);
+        while (filter_hash(k, key) % 16 != nibble);
+        hash = filter_hash(k, key);
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          logic [63:0] word;
+          word = counter_table[k][hash[11:4]];
+          word[4*nibble +: 4] = 4'd1 << bit_index;
+          mem_write(k, hash[11:4], {64'd0, word});
+          counter_command(bit_index % 2 == 1 ? CTL_COUNTER_REMOVE : CTL_COUNTER_ADD, key);
+          mem_read_check(k, hash[11:4]);
+          ctl_wait();
+        end
+      end
+    end
 
     // counter commands while probes of the same keys run
     key_list.delete();
