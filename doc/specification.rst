@@ -17,21 +17,36 @@ gathers the rule IDs of each packet and releases the results in arrival order.
 A 32-bit APB port loads every table.
 
 The design is built in ASAP7 at 1.0625 GHz in two levels, shown in the
-following table.
+following table. The plan's cell counts were first estimates. The counts as
+built are sign-off's for the partition, measured on the layout of commit
+``6b40119``, and those of the top floorplan note (section 9) for the top.
+Sign-off's synthesized count leaves out buffers and ties, and both placed
+counts leave out taps, end caps and fill.
 
-========= ============== ================================ ================= ===========
-Level     Module         Instances                        Planned cells     SRAM macros
-========= ============== ================================ ================= ===========
-top       ``classifier`` 1                                18,000 of its own 9
-partition ``bloom_bank`` 8 (``u_bank0`` to ``u_bank7``)   22,000 each       6 each
-========= ============== ================================ ================= ===========
+========= ============== ============================== ================= ================== ===========
+Level     Module         Instances                      Plan              As built           SRAM macros
+========= ============== ============================== ================= ================== ===========
+top       ``classifier`` 1                              18,000 of its own 26,179 synthesized 9
+                                                                          41,738 placed
+partition ``bloom_bank`` 8 (``u_bank0`` to ``u_bank7``) 22,000 each       8,445 synthesized  6 each
+                                                                          11,706 placed
+========= ============== ============================== ================= ================== ===========
 
 The partition is hardened once and placed eight times without parameter
 overrides. Its sizing parameter is the verify-queue depth ``VQ_DEPTH``, a
-default parameter of ``bloom_bank`` taken from ``hrs_pkg::VQ_DEPTH``. It is
-planned at 16 and may be set from 8 to 32 so that the placed cell count comes
-nearest 22,000. The sustained rate of section 6 holds for a depth of 16 and
-above, and one packet every 5 cycles is accepted at a depth of 8.
+default parameter of ``bloom_bank`` taken from ``hrs_pkg::VQ_DEPTH``. The plan
+allows 8 to 32 and takes the depth whose placed count comes nearest 22,000.
+At the planned 16 the first placement gave 7,540 cells (run R01), so
+``VQ_DEPTH`` is 32, the largest allowed. The routed partition then holds
+11,706 placed standard cells, or 13,278 by the flow's count, which includes
+1,572 taps and end caps.
+
+The planned size of the partition is therefore corrected to about 12,000
+placed cells, and that of the top to about 26,000 cells of its own at
+synthesis and about 42,000 placed. Both levels are as large as their
+function needs. No logic was added to approach the plan's figures, and none
+was taken out to meet them. The sustained rate of section 6 holds at any
+depth from 16 up.
 
 The shared sizes of the design are listed below. All of them are constants of
 the package ``hrs_pkg``.
@@ -39,7 +54,7 @@ the package ``hrs_pkg``.
 =============== ======= ==================================================
 Constant        Value   Use
 =============== ======= ==================================================
-``VQ_DEPTH``    16      verify-queue entries a bank, and the start value
+``VQ_DEPTH``    32      verify-queue entries a bank, and the start value
                         of the crossbar's credit counter for that bank
 ``HIT_CREDITS`` 4       hit records a bank may send before a credit returns
 ``LANE_DEPTH``  4       entries of each lane FIFO, behind the lane register
@@ -70,7 +85,8 @@ APB I/O delay                       5 ns
 probe latency                       8 cycles, equal for every bank
 sustained rate (workload run)       at most 4.0 cycles a packet
 peak rate (peak run)                at most 2.0 cycles a packet
-partition utilization               52%
+partition utilization               52% routed, within one percentage point
+plain channels between partitions   at most 12 um
 SLVT share                          at most 32% of cells at each level
 static IR drop                      0.6% in the partition, 2.4% at the top
 routing layers                      partition M1 to M5, top M1 to M7, M8 and M9
@@ -91,17 +107,24 @@ Unit                          Function
                               acknowledge handshake to the core
 ``control_engine``            register file, command decoder, trie SRAM port,
                               bank control bus, table clear after reset
+``top_header_port``           header input buffer of two entries,
+                              ``hdr_ready``, packets in flight, the trie
+                              pipeline step and the lookup result register
 ``trie_lookup``               ``u_trie_src`` and ``u_trie_dst``, four levels
                               behind one ``sram_2048x39`` each, one lookup a
                               cycle, one label per length group
 ``crossproduct_generator``    tag allocation, up to 16 label pairs, bank of
                               each pair, the eight lane FIFOs
-``crossbar``                  per bank a round-robin arbiter over the lanes, an
-                              8:1 multiplexer and a credit counter
+                              (``dp_lane_fifo``)
+``crossbar``                  per bank a round-robin arbiter over the lanes
+                              (``dp_round_robin``), an 8:1 multiplexer and a
+                              credit counter
 ``bank_link``                 ``u_link0`` to ``u_link7``, one register stage
                               each way between the crossbar and one bank
-``hit_collector``             per-tag match counts, the hit store, in-order
-                              release and the result beat formatter
+``hit_collector``             a record buffer of ``HIT_CREDITS`` entries for
+                              each bank (``dp_record_fifo``), per-tag match
+                              counts, the hit store, in-order release and the
+                              result beat formatter
 ============================= ===================================================
 
 The partition holds the units in the following table.
@@ -111,14 +134,17 @@ Unit                 Function
 ==================== ========================================================
 ``probe_hash``       three 12-bit filter hashes and one 8-bit index hash of
                      the 26-bit pair key
-``counter_filter``   three counter SRAMs of sixteen 4-bit counters a word,
-                     nibble select, all-nonzero test
-``verify_queue``     ``VQ_DEPTH`` entries holding passed probes
+``counter_filter``   probe input port register, three counter SRAMs of
+                     sixteen 4-bit counters a word, nibble select,
+                     all-nonzero test, filter output port register
+``verify_queue``     ``VQ_DEPTH`` entries holding passed probes, and a copy
+                     of the head entry in a register for the rule compare
 ``verify_engine``    index lookup, then one bucket row a cycle from the two
                      rule SRAMs, two rules compared a cycle
 ``bank_control``     control bus slave, 128-bit staging register, counter
                      read-modify-write, SRAM writes, reads and clear
-``hit_output``       hit FIFO toward the collector, sent against hit credits
+``hit_output``       hit FIFO of ``HIT_CREDITS`` + 1 = 5 entries toward the
+                     collector, sent against hit credits
 ==================== ========================================================
 
 The wrappers in the following table are the only modules that name kit cells
@@ -138,7 +164,8 @@ Wrapper                Ports                                         Contents
                        ``write_data[63:0]``, ``write_mask[63:0]``
 ``clock_gate``         ``clk``, ``enable``, ``test_enable``,         ``ICGx1_ASAP7_75t_R``
                        ``gated_clk``
-``sync_2ff``           ``clk``, ``rst_n``, ``d``, ``q``              two flops, synchronous reset
+``sync_2ff``           ``clk``, ``rst_n``, ``d``, ``q``, parameter   two flops, synchronous reset
+                       ``RESET_VALUE`` (default 0)                   to ``RESET_VALUE``
 ``reset_sync``         ``clk``, ``rst_in_n``, ``scan_mode``,         one flop cleared
                        ``rst_out_n``                                 asynchronously, two plain
                                                                      flops, scan bypass
@@ -156,6 +183,15 @@ the project keeps its own model with ports ``rclk``, ``wclk``, ``ren_in``,
 ``wdata_in[63:0]`` and ``wmask_in[63:0]``, with the read registered as in the
 fakerams.
 
+Every SRAM input of the partition (chip enable, write enable, address and
+write data) is driven from a register beside its wrapper, so a register
+reaches each SRAM pin through one gate at most. The rule SRAMs' address is the
+one input that can also come from an SRAM: the first row of a bucket is read
+straight from the index SRAM's read data through one multiplexer, which keeps
+the verify cost of section 6.1. The hit FIFO has one entry more than
+``HIT_CREDITS`` for the row that waits at these registers, which keeps one
+record a cycle under credit back-pressure.
+
 2.1 Internal interfaces
 -----------------------
 
@@ -169,18 +205,22 @@ cycle.
 
    * - Interface
      - Signals and rules
-   * - lookup result, tries to generator
+   * - lookup result, header port to generator
      - ``lookup_valid``, ``lookup_src_label[4][13]``,
        ``lookup_src_label_valid[3:0]``, ``lookup_dst_label[4][13]``,
        ``lookup_dst_label_valid[3:0]``, ``lookup_src_port[15:0]``,
        ``lookup_dst_port[15:0]``, ``lookup_protocol[7:0]``,
-       ``lookup_handle[15:0]``, answered by ``lookup_ready``. Label g is
-       group g. The tries have a fixed latency and stall together for any
-       number of cycles without losing a lookup.
+       ``lookup_handle[15:0]`` from the result register of
+       ``top_header_port``, answered by ``lookup_ready`` from a register of
+       the generator. Label g is group g. Both tries step together on one
+       ``advance`` and stall for any number of cycles without losing a
+       lookup.
    * - trie table port, control to each trie
      - ``table_read[3:0]`` and ``table_write[3:0]`` (one-hot level),
        ``table_row[10:0]``, ``table_wdata[38:0]``, ``table_rdata[38:0]`` valid
-       in the cycle after the read. Control has priority over lookups.
+       in the cycle after the read. Control has priority over lookups and
+       holds ``table_busy`` high, which stops the trie pipeline, in every
+       cycle in which it uses a trie SRAM.
    * - tag allocation, generator and collector
      - ``alloc_valid`` (pulse), ``alloc_tag[4:0]``, ``alloc_count[4:0]``
        (0 to 16 probes), ``alloc_handle[15:0]``, and ``release_valid``
@@ -211,18 +251,24 @@ cycle.
    * - bank control, control to ``bank_link``
      - ``ctl_valid[7:0]`` (one a bank), shared ``ctl_op``, ``ctl_addr`` and
        ``ctl_wdata``, and back ``ctl_done[7:0]`` and ``ctl_rdata[8][31:0]``.
-   * - admission, control to header input
-     - ``stage_enable``, which is ``CTRL.ENABLE`` with the table clear ended.
+   * - admission, control and collector to header input
+     - ``stage_enable``, which is ``CTRL.ENABLE`` with the table clear ended,
+       and ``packet_done``, the transfer of a beat with ``res_last``.
 
 3 Operation
 ===========
 
-A header enters an input register when ``CTRL.ENABLE`` is 1, the table clear
-has ended and there is room downstream. Both tries look up their address in
+A header enters the two-entry input buffer of ``top_header_port``, whose
+``hdr_ready`` comes from a register. It is high while ``CTRL.ENABLE`` is 1,
+the table clear has ended, the buffer's second entry is free and fewer than 32
+packets are in flight. A packet is in flight from its header transfer to the
+transfer of its beat with ``res_last``. Both tries look up their address in
 the same cycle and stall together, so their results stay aligned. The ports,
-protocol and handle (56 bits) travel alongside the source lookup. A level is
-read only when the entry above it has ``child_valid`` set, and level g gives
-the label of length group g when its entry has ``label_valid`` set.
+protocol and handle (56 bits) travel alongside the tries. A level is read
+only when the entry above it has ``child_valid`` set, and level g gives the
+label of length group g when its entry has ``label_valid`` set. Without
+stalls, ``lookup_valid`` rises 5 cycles after the header transfer, with level
+0 read from the head of the buffer and one level a cycle after it.
 
 The crossproduct generator allocates the next tag, in order from 0 to 31 and
 around again, and tells the collector how many probes the packet will issue
@@ -261,22 +307,39 @@ result register, with the stages in the following table. Every bank has the
 same stages, and ``bank_link`` holds exactly one register each way for every
 signal, so the near banks keep the spine stages that the far banks need.
 
-===== ========================================== ======================= ================
-Cycle Register                                   Unit                    Place
-===== ========================================== ======================= ================
-0     lane register, arbitration in this cycle   generator, crossbar     centre of spine
-1     crossbar output register                   ``crossbar``            centre of spine
-2     outbound register                          ``bank_link``           spine band
-3     input port register, hashes computed       ``bloom_bank``          at the pins
-4     counter SRAM address register              ``bloom_bank``          partition
-5     selected nibbles register                  ``bloom_bank``          partition
-6     output port register (``filter_*``)        ``bloom_bank``          at the pins
-7     inbound register                           ``bank_link``           spine band
-8     filter result register                     ``crossbar``            centre of spine
-===== ========================================== ======================= ================
+===== ============================================== ======================= ================
+Cycle Register                                       Unit                    Place
+===== ============================================== ======================= ================
+0     lane register, arbitration in this cycle       generator, crossbar     centre of spine
+1     crossbar output register                       ``crossbar``            centre of spine
+2     outbound register                              ``bank_link``           spine band
+3     input port register, hashes computed           ``bloom_bank``          at the pins
+4     counter SRAM input registers, nibble select    ``bloom_bank``          beside the SRAMs
+5     SRAM read, one-hot nibble select register      ``bloom_bank``          partition
+6     output port register (``filter_*``)            ``bloom_bank``          at the pins
+7     inbound register                               ``bank_link``           spine band
+8     filter result register                         ``crossbar``            centre of spine
+===== ============================================== ======================= ================
 
-The counter SRAMs deliver their read data in cycle 5. The filter result
-register feeds the credit counters and the hit collector.
+Inside the partition the probe takes 3 cycles from its input port register
+(``u_filter.probe_q``) to the output port register, as follows.
+
+* In cycle 3 the four hashes are formed from the input port register.
+* At the start of cycle 4 the registers beside the counter SRAMs take the
+  chip enable and the word address (hash bits 11:4,
+  ``u_filter.sram_addr``), and ``u_filter.stage4_*`` take the nibble
+  numbers (hash bits 3:0), the probe and the index hash.
+* At the start of cycle 5 each SRAM captures that address in its own input
+  register and its read data is out in the same cycle. ``u_filter.stage5_*``
+  hold the nibble select one-hot, and the all-nonzero test is made in this
+  cycle.
+* At the start of cycle 6 the output port register takes the result, and a
+  passed probe is written into the verify queue at the same edge.
+
+The filter result register feeds the credit counters and the hit collector.
+A passed probe whose bucket is empty or has one row, arriving at an idle bank,
+puts its done record into the hit port register 8 cycles after its input port
+register (cycle 11), and each further row adds one cycle.
 
 3.2 Control
 -----------
@@ -286,10 +349,15 @@ write to ``CMD`` runs one command. ``apb_port`` passes each access to the core
 over the handshake of section 7.3, and ``control_engine`` executes it. Trie
 commands use the trie table port, and bank commands use the bank control bus,
 whose rules against running probes are given in the interface description.
+A bank command is a sequence of bus operations, one at a time. A write stages
+all four DATA words and then writes the row, a read reads the row and then
+the four staging words, and a counter command stages its key in word 0 and
+then adds or removes it.
 
 After every core reset the control engine clears the eight trie SRAMs (2,048
-words each, in parallel) and sends ``CLEAR`` to every bank (256 cycles).
-``STATUS.CLEAR_BUSY`` is 1 until both have ended.
+words each, in parallel) and sends ``CLEAR`` to every bank at once, which
+writes the bank's 256 rows in about 265 cycles. ``STATUS.CLEAR_BUSY`` is 1
+until both have ended.
 
 4 Data formats
 ==============
@@ -433,7 +501,7 @@ Target  SRAM                                    Content
 3       index SRAM, ``fakeram_256x64``          index entry at word = index hash
 4       rule SRAM 0, ``fakeram_256x128``        first rule entry of row r
 5       rule SRAM 1, ``fakeram_256x128``        second rule entry of row r
-6, 7    none                                    the command completes with no effect
+6, 7    none                                    no effect, refused on the APB
 ======= ======================================= ====================================
 
 An index entry is a 64-bit word with ``first_row`` in bits 7:0 and
@@ -441,6 +509,12 @@ An index entry is a 64-bit word with ``first_row`` in bits 7:0 and
 the rows ``first_row`` to ``first_row + row_count - 1``, without wrap, so
 ``first_row + row_count`` must not exceed 256. A row count of 0 is an empty
 bucket.
+
+Rows are matched on the label pair, so a rule entry of another pair in a
+bucket's rows never matches. A bucket of an odd number of rule entries can
+therefore share its last row with the first entry of the next bucket, and the
+rule compiler places odd buckets back to back in this way. No bucket then
+needs more than half its entries, rounded up, in rows.
 
 A rule entry is 128 bits with the fields in the following table.
 
@@ -601,7 +675,8 @@ slot 4 and is split, so a packet of 8 matches takes five store cycles and a
 packet of 6 matches in three records takes four. The sustained rate therefore
 holds for 8 matches a packet only while other packets bring fewer records and
 the average stays at four store cycles. Traffic in which every packet brings
-8 matches runs at 5 cycles a packet.
+8 matches runs at 5 cycles a packet, and in general a packet that brings r
+records costs at least r cycles.
 
 A hit credit returns about seven cycles after its record leaves the bank,
 through the bank's port register, ``bank_link`` inbound, the collector's
@@ -632,9 +707,9 @@ numbers of groups 0 and 1 whose low bits differ by 4, as do those of groups 2
 and 3, each half packet covers all 8 banks.
 
 At one probe a cycle, a bank needs a credit for each of the 9 cycles from a
-grant to the return of its negative result, which ``VQ_DEPTH`` = 16 covers
-and a depth below 9 does not.
-The same budget as in section 6.1 applies with 2 cycles in place of 4. The
+grant to the return of its negative result, which ``VQ_DEPTH`` = 32 covers
+with 23 entries left for passed probes, and a depth below 9 does not. The
+same budget as in section 6.1 applies with 2 cycles in place of 4. The
 generator writes a packet in 2 cycles, and a peak packet must bring at most
 two hit-store cycles and at most two result beats (7 matches). The lane depth
 of 4 with the lane register covers the peak run's bursts.
@@ -664,6 +739,37 @@ This is about 1.1%, and an unbalanced fullest bank reaches 1.2% to 1.3%. The
 balanced numbering keeps each bank at or below 1,024 crossproducts. At this
 load a counter reaches its saturation value of 15 with negligible
 probability.
+
+6.5 Measured rates
+------------------
+
+The top testbench measures a rate with ``hdr_valid`` held high and
+``res_ready`` high. It notes the cycle in which each packet's beat with
+``res_last`` is taken and fits a least-squares line to that cycle against the
+packet's number. The fit runs from the 200th result (from the end of the
+first quarter in a run of 400 results or fewer) to the last result taken
+while headers are still being accepted, which leaves out the start and the
+drain. The slope is the rate, because results leave in bursts that would
+make a two-point figure depend on where the window ends. A run fails when
+its rate, as printed to two decimals, exceeds its limit.
+
+The rates of the following table were measured on the RTL of commit
+``0dc8dbb`` with the testbench of commit ``cf7d815``, and the partition's on
+the RTL of commit ``6b40119``.
+
+============================= ============================= ======= =========
+Run                           Figure                        Limit   Measured
+============================= ============================= ======= =========
+``classifier_tb`` workload    ``cycles_per_packet``         4.0     3.52
+``classifier_tb`` peak        ``peak_cycles_per_packet``    2.0     2.00
+``classifier_tb`` matches     ``matches_cycles_per_packet`` none    20.65
+``bloom_bank_tb`` workload    ``bank_probes_per_cycle``     none    1.00
+============================= ============================= ======= =========
+
+The matches case brings about 18.7 hit records a packet, because every one
+of its 12.6 probes a packet passes the filter and sends a done record besides
+its matches, and the hit store takes one record a cycle. Its rate of about 20.7 cycles a packet is therefore set by the
+hit store, as section 6.1 states, and it has no limit.
 
 7 Clocks, resets and modes
 ==========================
