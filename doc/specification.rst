@@ -827,9 +827,19 @@ pin and whose two plain flops follow it. The synchronized core reset
 ``core_rst_n`` is therefore both asserted and released on ``clk`` edges, and
 ``hdr_ready`` and ``res_valid`` change only on ``clk`` edges. Apart from the
 first flop of each such chain, every register at both levels has a
-synchronous reset, because ASAP7 scan flops have no asynchronous reset. The banks receive ``core_rst_n`` on their ``rst_n``.
+synchronous reset, because ASAP7 scan flops have no asynchronous reset.
 Clock gate enables are forced on while their domain is in reset, so every
 gated register is reset.
+
+The banks receive ``core_rst_n`` on their ``rst_n`` pin, which goes straight
+into one register of the partition. Its output resets the rest of the
+partition, which therefore enters and leaves reset one cycle after the pin.
+The five strobes at the partition's ports (``probe_hold``, ``filter_valid``,
+``credit_return``, ``hit_valid`` and ``ctl_done``) are also cleared straight
+from the pin, so they fall at the edge at which the reset is first sampled,
+together with the top's registers, and rise no earlier than the rest of the
+partition leaves reset. The ``CLEAR`` that the control engine sends after a
+reset reaches a bank one cycle after the bank has left reset.
 
 Each access crosses to the core by a four-phase handshake of levels through
 ``sync_2ff`` synchronizers. ``apb_port`` latches the address, direction and
@@ -843,9 +853,10 @@ synchronized ``ack`` is high.
 Three rules keep the handshake correct when one side is reset.
 
 * After a core reset, the core ignores ``req`` until it has seen its
-  synchronized ``req`` low. The reset value of the synchronizer does not
-  count, because ``apb_port`` may still hold the old ``req`` high for a
-  ``pclk`` cycle after the core has left a short reset.
+  synchronized ``req`` low. The request synchronizer resets to 1, so only a
+  real low of ``req`` after the reset counts. This matters because
+  ``apb_port`` may still hold the old ``req`` high for a ``pclk`` cycle after
+  the core has left a short reset.
 * ``apb_port`` catches even a short core reset with its own chain in the
   ``pclk`` domain, a flop cleared asynchronously by ``rst_n`` followed by two
   plain flops. While the chain's output is low, a pending access ends with
