@@ -880,29 +880,46 @@ gives what each reset alone does at the ports.
 
 The outline is an east-west strip of about 4:1 between the flow tracker to
 the north and the content-inspection cluster to the south. Its height is two
-partitions and the spine band, 2 x 95 + 25 = 215 um, and the 4:1 aspect gives
-a width of 860 um. This is the first estimate, which the first placement
-corrects. From west to east the die holds the columns in the following table.
+partitions and the spine band, and the 4:1 aspect sets its width. The plan's
+first estimate was 2 x 95 + 25 = 215 um by 860 um, for partitions of about
+125 um by 95 um. As built, the partition is 93.852 um by 110.430 um and the
+spine band 24.84 um, so the height is 2 x 110.430 + 24.84 = 245.700 um and the
+die is 982.476 um wide, 4.00:1, after the macro origins are snapped to the
+site and track grids. The top floorplan note (Header-rule stage: top
+floorplan and flow, section 2) derives these widths. From west to east the die
+holds the columns in the following table.
 
-================= =========================== ============
-Column            Contents                    Width
-================= =========================== ============
-bank column 0     ``u_bank0`` and ``u_bank1`` 120 to 130 um
-plain channel     nothing                     at most 12 um
-bank column 1     ``u_bank2`` and ``u_bank3`` 120 to 130 um
-centre block      trie strips, logic column   about 316 um
-bank column 2     ``u_bank4`` and ``u_bank5`` 120 to 130 um
-plain channel     nothing                     at most 12 um
-bank column 3     ``u_bank6`` and ``u_bank7`` 120 to 130 um
-================= =========================== ============
+===================== =============================== ============== ===========
+Column                Contents                        Plan           As built
+===================== =============================== ============== ===========
+bank column 0         ``u_bank0`` north, ``u_bank7``  120 to 130 um  93.852 um
+                      south
+plain channel         nothing                         at most 12 um  11.988 um
+bank column 1         ``u_bank1`` north, ``u_bank6``  120 to 130 um  93.852 um
+                      south
+keep-out              routing only                                   12.000 um
+source trie strip     two SRAM pairs, pin channels                   151.320 um
+logic column          top logic, hit store                           256.582 um
+destination trie      mirror of the source strip                     151.320 um
+strip
+keep-out              routing only                                   12.000 um
+bank column 2         ``u_bank2`` north, ``u_bank5``  120 to 130 um  93.852 um
+                      south
+plain channel         nothing                         at most 12 um  11.988 um
+bank column 3         ``u_bank3`` north, ``u_bank4``  120 to 130 um  93.852 um
+                      south
+===================== =============================== ============== ===========
 
-Each column holds a mirrored pair, with the even-numbered bank to the north.
-The north partition is placed R0 with its
+Each column holds a mirrored pair. The north partition is placed R0 with its
 pins on its south edge, and the south partition is placed MX so that its pins
-face north. The columns and channels take 4 x 130 + 2 x 12 = 544 um at most,
-which leaves about 316 um for the centre block. A horizontal spine band of
-about 25 um runs between the two rows for the whole length. It carries the
-``bank_link`` registers, the control bus, scan and the clock trunk.
+face north. The banks are numbered east along the north row and back west
+along the south row, so that the bank scan chains start and end in column 0
+beside the scan pins. The partitions came out narrower than planned, and the
+plain channels may not take up the difference, so the centre block between
+bank columns 1 and 2, which the plan gave about 316 um, takes the width that
+the aspect ratio leaves. A horizontal spine band runs between the
+two rows for the whole length. It carries the ``bank_link`` registers, the
+control bus, scan and the clock trunk.
 
 8.2 Centre block
 ----------------
@@ -911,69 +928,77 @@ The 2048x39 SRAMs are 20.33 um wide and 166.6 um tall and cannot be turned,
 so they stand in the centre block rather than in the spine. The source trie
 strip is on the west side of the block, the destination trie strip on the
 east side, and a logic column lies between them. Trie SRAMs stand in pairs
-that face a shared pin channel, which also holds that level's logic. The
-eight SRAMs take 8 x 20.33 = 163 um of the block's width.
+that face a shared pin channel of 30 um, which also holds that level's logic
+and the repeaters of the buses that cross the strip.
 
 The header pins sit at the middle of the north edge over the logic column,
 and the header bus drops into it there. The crossproduct generator, the lanes
 and the crossbar sit where the logic column meets the spine band. The hit
 collector, the hit store and the result formatter sit at the south end, under
 the result pins at the middle of the south edge. The request buses, eight of
-76 bits, reach the bank columns over the trie strips on M6 and along the
-spine band. ``apb_port`` sits at the west end of the spine band, near the APB
-and scan pins on the west edge. ``clk`` enters at the middle of the north
-edge, so the tree is symmetric east and west.
+76 bits, reach the bank columns over the trie strips and along the spine
+band. ``apb_port`` sits at the west end of the spine band, near the APB and
+scan pins on the west edge. ``clk`` enters at the middle of the north edge,
+so the tree is symmetric east and west.
 
 8.3 Partition
 -------------
 
-The partition is about 120 um to 130 um by 95 um, because its 256x128 SRAMs
-are 84 um tall. Its pins are on the edge that faces the spine and nowhere
-else. The counter SRAMs sit nearest the probe pins, and the rule SRAMs lie
-farther away with the verify logic between them. The port budgets of the
-partition are derived from the top floorplan, given in its constraints as a
-share of the period, and must hold at every placed instance in both
-orientations.
+The plan estimated the partition at about 120 um to 130 um by 95 um. As
+built it is 93.852 um by 110.430 um, with a core of 91.692 um by 108.270 um.
+Its six SRAMs stand in four columns of 16.72 um with their tops on one line.
+The counter SRAMs and the index SRAM are stacked in the two west columns
+around a counter channel of 8.64 um, nearest the probe pins, and the rule
+SRAMs stand in the two east columns around a verify channel of 15.09 um,
+which holds the verify logic. A south band of 20.2 um under the stacks and a
+north band of 2.97 um above them carry the wires that must pass the SRAMs.
+All 211 signal pins are on the south edge, which faces the spine. The
+partition's floorplan note (bloom_bank partition: floorplan and layout,
+sections 2 to 4) gives the SRAM positions, the bands and the pin groups.
 
-Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry only
-power, and the top reaches the partitions' M5 supply pins through M6 and M7
-straps.
+The port budgets of the partition are derived from the top floorplan, given
+in its constraints as a share of the period, and must hold at every placed
+instance in both orientations. Partitions route on M1 to M5 and the top on
+M1 to M7. M8 and M9 carry only power, and the top reaches the partitions' M5
+supply pins through M6 and M7 straps.
 
 8.4 Utilization and sizing
 --------------------------
 
 Utilization is the standard-cell area, taps included and fill and decap
-excluded, over the core area less the macro footprints. It is 52% in the
-routed partition. The partition is therefore sized from its placed area plus
-the growth that scan, hold repair and the clock tree add. The first estimate
-for a 130 um by 95 um partition is derived in the following table.
+excluded, over the core area less the SRAM footprints. The target is 52% in
+the routed partition. A routed figure can't be set exactly, and the
+requirement names a value rather than a bound, so 52% is met within one
+percentage point either way. The partition is sized from its placed area plus
+the growth that scan, hold repair and the clock tree add. The plan's first
+estimate and the partition as built are compared in the following table. The
+figures as built were measured on the layout of commit ``6b40119`` (run R02).
 
-========================================================= ===========
-Quantity                                                  Area
-========================================================= ===========
-partition core, 130 x 95 um                               12,350 um2
-four ``fakeram_256x64``, 16.72 x 42.0 um each             2,809 um2
-two ``fakeram_256x128``, 16.72 x 84.0 um each             2,809 um2
-core less macro footprints                                6,732 um2
-standard cells at 52%                                     3,501 um2
-hold buffers, 5 x 572 SRAM inputs = 2,860 at 0.058 um2    about 170 um2
-taps, one every 25 um of row                              about 60 um2
-left for the logic, scan flops and clock tree             about 3,270 um2
-========================================================= ===========
+=============================================== ================= =================
+Quantity                                        Plan              As built
+=============================================== ================= =================
+outline                                         130 x 95 um       93.852 x 110.430 um
+core                                            12,350 um2        9,927.5 um2
+four ``fakeram_256x64``, 16.72 x 42.0 um each   2,809 um2         2,809 um2
+two ``fakeram_256x128``, 16.72 x 84.0 um each   2,809 um2         2,809 um2
+core less SRAM footprints                       6,732 um2         4,309.6 um2
+standard cells at 52%                           3,501 um2         2,241 um2
+standard cells after placement                                    2,046.7 um2
+standard cells routed                                             2,272.7 um2
+utilization routed                              52%               52.7%
+placed standard cells                           22,000            11,706
+hold buffers                                    about 2,860       1,614
+=============================================== ================= =================
 
-The macros cover 45.5% of the partition, so 52% would read 64% to 69% with
-macros counted. The hold buffers add 13% to 16% to the cell count (about five
-an SRAM input, an estimate from the typical-only Liberty). A scan flop
-(``SDFHx1``, 0.365 um2) is a quarter larger than the plain flop it replaces
-(0.292 um2), and the clock tree adds a few percent of the cells. At the
-planned 22,000 cells with their tree, the logic may therefore average about
-0.145 um2 a cell. ``VQ_DEPTH`` is set against the cell count after the first
-placement and its repair, which that run's record reports with the
-utilization by this definition. At 120 um wide the core less macros is 5,782
-um2 and the cell area at 52% is 3,007 um2.
-
-The top has 558 SRAM inputs (eight 2048x39 SRAMs and the hit store), which
-need about 2,790 hold buffers.
+The SRAMs cover 54% of the partition as built. The clock tree, hold repair
+at the SRAM inputs and repair on the global routes added 226 um2 to the
+placed cells, and the outline was set on the site and row grids for that
+routed area and for the wires past the SRAMs. Most hold buffers stand at the
+SRAM inputs, because the fakeram inputs need about 50 ps of hold at every
+corner. That figure comes from the typical-only SRAM Liberty, so the hold
+buffer count is an estimate. The top has 558 SRAM inputs (eight 2048x39
+SRAMs and the hit store), for which the plan expected about 2,790 hold
+buffers. The routed top holds 3,454 (top floorplan note, section 9).
 
 8.5 Power and IR drop
 ---------------------
@@ -981,21 +1006,31 @@ need about 2,790 hold buffers.
 The static IR-drop limit of 3% per rail is shared out as 0.6% inside the
 partition and 2.4% at the top, because the drops of the two levels add. The
 stated SRAM powers are the specification's assumptions for the analysis, and
-the densities they give are derived in the following table.
+the densities they give over the outlines as built are derived in the
+following table.
 
 =============================================== ======== ============ ==========
 Area                                            Power    Area         Density
 =============================================== ======== ============ ==========
-die, 32 x 5, 16 x 8, 8 x 10 and 6 mW            374 mW   0.185 mm2    2.0 W/mm2
-partition, 4 x 5 and 2 x 8 mW                   36 mW    0.01235 mm2  2.9 W/mm2
+die, 32 x 5, 16 x 8, 8 x 10 and 6 mW            374 mW   0.2414 mm2   1.5 W/mm2
+partition, 4 x 5 and 2 x 8 mW                   36 mW    0.01036 mm2  3.5 W/mm2
 =============================================== ======== ============ ==========
 
-Scaled from measured ASAP7 tops, these densities give 2.4% to 4.9% of drop at
-the top, while the partition needs far less than 1%, which sets the split.
-The top therefore has a dense M8 and M9 mesh fed at bump positions that the
-floorplan note states, with a bump pitch set from the power estimate and
-checked at the first top floorplan. These figures are estimates until the
-first IR-drop run.
+The plan scaled such densities from measured ASAP7 tops to 2.4% to 4.9% of
+drop at the top and far less than 1% in the partition, which set the split.
+The top therefore has a dense M8 and M9 mesh fed by 26 by 6 bumps at a pitch
+of about 38 um, set from the power estimate. The drops measured so far are
+listed in the following table. They rest on the stated SRAM powers and the
+typical-only SRAM Liberty, so they are estimates.
+
+=============== =================================== ============ ============ =====
+Level           Run                                 VDD          VSS          Limit
+=============== =================================== ============ ============ =====
+partition       sign-off on the layout of commit    0.171%       0.163%       0.6%
+                ``6b40119``, workload power
+top             estimate on the placed design (top  1.28%        1.29%        2.4%
+                floorplan note, section 5.3)
+=============== =================================== ============ ============ =====
 
 9 Verification
 ==============
