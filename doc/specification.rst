@@ -1042,10 +1042,21 @@ A Python reference model comes before the RTL. It holds the rule compiler,
 which builds the tries, counters, index and rule tables from a rule set,
 numbers the labels, reports bank and bucket loads, and rejects a set that
 does not fit. Its classifier is checked against a brute-force match of the
-rules. The model also measures the filter's false-positive rate on a full
-balanced set. ``make model`` runs the model's own checks. The model writes
-each test case into ``tests/cases/<case>/`` as the files in the following
-table, one hexadecimal word a line.
+rules. ``make model`` runs the model's own checks, which cover the following:
+
+* the hashes against the constants of ``hrs_pkg``, and the trie word layout
+  and subtrie limit;
+* hidden prefixes and their copies, a full rule set balanced over the banks,
+  the rejection of every capacity limit, the fallback to free numbering,
+  buckets of odd size sharing rows, and full label sets spread over the banks;
+* the filter's false-positive rate at full balanced load and at full rule
+  load, and counter saturation;
+* the table classifier against the brute-force matcher, with a wrong rule ID,
+  counter, index entry, trie word or expectation each seen to fail;
+* the APB load images, and the committed cases regenerated and compared.
+
+The model writes each test case into ``tests/cases/<case>/`` as the files in
+the following table, one hexadecimal word a line.
 
 ==================== ===== ==========================================================
 File                 Width Content
@@ -1060,73 +1071,169 @@ File                 Width Content
                            and ten 12-bit IDs zero-extended to 16 bits, ID 0
                            most significant, sorted ascending, unused slots
                            ``16'hffff``
+``matchset.hex``     256   optional, per packet all its matching IDs, 16 IDs of
+                           16 bits, ID 0 most significant, sorted ascending,
+                           padded with ``16'hffff``
 ``update.hex``       48    optional APB writes applied while traffic runs
 ``expected_new.hex`` 192   optional results with the update applied
 ==================== ===== ==========================================================
 
-A packet in the update window may match either expected file. Each case keeps
-its ``apb.hex`` under about 3,000 writes, because the APB runs at 10 ns.
+The stage keeps whichever 10 IDs of a packet arrive first. A packet with
+more than 10 matches therefore has a count of 10, the overflow flag set and
+every ID slot at ``16'hffff`` in ``expected.hex``, and the case must have a
+``matchset.hex``. The testbench then checks the count and the flag, and that
+the reported IDs are distinct and all in the packet's line of
+``matchset.hex``. A packet in the update window may match either expected
+file.
+
+Each case keeps its ``apb.hex`` under about 3,000 writes, because the APB
+runs at 10 ns. The basic case is the exception. Its /0 prefix in both fields
+fills all 2,048 level-0 words, so its load takes 4,472 writes.
 
 9.2 Testbench runs
 ------------------
 
 The top testbench ``classifier_tb`` is written from this specification by an
 engineer other than the RTL's author. It loads the tables through APB, checks
-every result, compares the IDs of a packet as a set, and measures throughput.
+every result, compares the IDs of a packet as a set, and measures throughput
+as section 6.5 describes. In every run it also checks that ``hdr_ready`` and
+``res_valid`` change only on ``clk`` edges, that no header is taken before
+``CTRL.ENABLE`` or with 32 packets in flight, that ``res_valid`` holds its
+beat until it is taken, and that the APB outputs are 0 during an APB reset.
 Its runs are selected by ``+test=NAME`` and listed below.
 
-=============== =================================================================
-Run             Behaviour covered
-=============== =================================================================
-``basic``       register map, command errors and unmapped addresses, a small rule
-                set with hidden prefixes (/0 under /8 and /24 under /25 in both
-                fields), port ranges, protocol wildcard, packets with no label
-                or no match
-``workload``    sustained traffic from many flows, 16 probes a packet, about 1%
-                false positives, one pair matched by every packet at a 3-row
-                bucket, at least 1,200 packets. It prints ``FIGURE
-                cycles_per_packet`` and gives the activity for power
-``peak``        label numbering that sends each half packet to 8 distinct
-                banks, at least 400 packets, no lane overflow. It prints
-                ``FIGURE peak_cycles_per_packet``
-``matches``     packets with 6 to 10 matches, five two-ID records for one
-                packet, more than 10 matches for the overflow flag, and the
-                rate with many matches
-``update``      counter, index and rule updates on entries in use while
-                traffic runs, checked against both expected files
-``core_reset``  core reset alone in mid-traffic and between result beats with
-                ``res_ready`` low, reset asserted between clock edges and during
-                an APB access, an access and a header in the first cycle after
-                it ends, no header taken before ``CTRL.ENABLE``
-``apb_reset``   APB reset alone during a command and in mid-traffic, an access
-                in the first cycle after it ends
-=============== =================================================================
+================ =================================================================
+Run              Behaviour covered
+================ =================================================================
+``basic``        register map, command errors, unmapped and unaligned
+                 addresses, writes under ``scan_mode`` that must not reach the
+                 SRAMs, a small rule set with hidden prefixes (/0 under /8 and
+                 /24 under /25 in both fields), port ranges, protocol
+                 wildcard, packets with no label or no match, table read-back,
+                 ``CTRL.ENABLE`` cleared in mid-traffic
+``workload``     sustained traffic of 1,280 packets from many flows, 16 probes a
+                 packet, about 1% false positives, one pair matched by every
+                 packet at a 3-row bucket. It prints ``FIGURE
+                 cycles_per_packet``, fails above 4.0 and gives the activity
+                 for power
+``peak``         512 packets whose label numbering sends each half packet to 8
+                 distinct banks. It prints ``FIGURE peak_cycles_per_packet``
+                 and fails above 2.0
+``matches``      packets with 6 to 16 matches, five two-ID records for one
+                 packet, overflow packets checked against ``matchset.hex``,
+                 the rate with many matches, then the same packets with random
+                 gaps and back-pressure
+``update``       counter, index and rule updates on entries in use while
+                 traffic runs, checked against both expected files
+``backpressure`` result back-pressure until 32 packets are in flight, with
+                 ``hdr_ready`` low while they are
+``core_reset``   core reset alone in mid-traffic and between result beats with
+                 ``res_ready`` low, reset asserted between clock edges and during
+                 APB accesses, an access in the first ``pclk`` cycle after it
+                 ends, a command cut by a 5 ns pulse that must not run after
+                 the reset, registers and tables after the reset
+``apb_reset``    APB reset alone during a register read, a ``BANK_READ`` and a
+                 ``BANK_WRITE`` that waits for the table clear, in mid-traffic,
+                 and an access in the first ``pclk`` cycle after it ends
+``reset_edges``  core resets asserted between ``clk`` edges as a header is
+                 taken, no output unknown after them, and the first run's
+                 traffic replayed after each and compared cycle by cycle
+================ =================================================================
 
-The partition testbench ``bloom_bank_tb`` drives one bank at its ports. Its
+The partition testbench ``bloom_bank_tb`` drives one bank at its ports. In
+every run it checks each filter result exactly 3 cycles after the input port
+register, every hit record against the bucket as written, that no record is
+sent without a credit, that ``ctl_rdata`` holds until the next command, that
+a counter command completes at least ``HOLD_DRAIN`` cycles after
+``probe_hold`` rises, and that the port strobes are low in reset. Its
 ``workload`` run gives the partition's power activity. Its runs are listed
 below.
 
-=============== =================================================================
-Run             Behaviour covered
-=============== =================================================================
-``filter``      hashes against the constants, nibble select, the all-nonzero
-                test, the 3-cycle filter latency, counter saturation
-``verify``      buckets of 0 to 16 rows, rule compare on labels, port ranges and
-                protocol, hit records and done records, the verify cost,
-                ``credit_return`` and hit credits
-``control``     every control operation, staging, counter read-modify-write
-                with ``probe_hold`` and ``HOLD_DRAIN``, index and rule writes
-                against a running verify, ``CLEAR``
-``workload``    random probes at one a cycle with hit-credit back-pressure
-``reset``       reset in mid-traffic and in mid-command
-=============== =================================================================
+==================== =================================================================
+Run                  Behaviour covered
+==================== =================================================================
+``filter``           hashes against the constants, nibble select, the all-nonzero
+                     test on random counter words and on every nibble of every
+                     counter SRAM with each single bit and with 0, counter
+                     saturation, hit-credit back-pressure
+``verify``           buckets of 1 to 16 rows and empty buckets, rule compare on
+                     labels, port ranges and protocol, hit and done records, the
+                     verify cost of queued probes, ``credit_return`` and hit
+                     credits
+``control``          every control operation and target, staging, writes under
+                     ``scan_mode`` that must be lost, counter read-modify-write
+                     of every nibble, saturation, counter commands against
+                     probes of the same keys with ``probe_hold`` and
+                     ``HOLD_DRAIN``, ``CLEAR``
+``update_traffic``   counter, index and rule writes on the entries that running
+                     probes use, each probe seeing one version of its bucket
+``workload``         probes at one a cycle with about 1% false positives and the
+                     verify cost checked. It prints ``FIGURE
+                     bank_probes_per_cycle``
+``reset``            reset in mid-traffic and during a counter command, a
+                     ``CLEAR`` and a row write, and the recorded inputs replayed
+                     after a reset with every output compared
+==================== =================================================================
 
-9.3 Other checks
-----------------
+9.3 Own checks
+--------------
 
-Project scripts cover the checks that sign-off does not make: a scan shift
-simulation through every chain, a four-state reset simulation in which no
-control output is unknown after reset, flat timing across both levels with
-extracted parasitics, a flat-netlist simulation that shows the equal probe
-latency at all eight banks, the SLVT share, and the utilization and channel
-widths of the placed design.
+Scripts of the project cover the targets that sign-off does not measure at
+either level, as listed in the following table. ``make check_all`` runs them
+all and ``make check_selftest`` runs each on a bad input and passes only if
+each fails. The partition's utilization is judged as section 8.4 states.
+
+========================= ================================================= =======================
+Target                    Check                                             Limit
+========================= ================================================= =======================
+``check_scan``            a pattern shifted through every chain of both     out after exactly the
+                          levels in the netlists                            traced length
+``check_reset_x``         four-state RTL simulation of both levels, control never unknown
+                          outputs after reset
+``check_probe_latency``   flat-netlist simulation, lane register to filter  8 cycles at most,
+                          result register at every bank                     equal at every bank
+``check_slvt``            SLVT cells among each level's own cells           32% at most
+``check_flat_timing``     setup and hold of both levels timed flat with     no negative slack
+                          extracted wires, both modes, SS and FF
+``check_channels``        routed partition utilization, plain channels at   52% within one point,
+                          the top                                           12 um at most
+========================= ================================================= =======================
+
+The flows check the layout as they build it. The floorplan checks hold the
+placed design of each level to its settings (outline, macros, keep-outs, pin
+sides, layers, regions, scan chains), and equivalence checking proves the
+stitched and the placed netlist of the partition equal to its RTL. ``make
+test`` runs the landing checks in the order of continuous integration.
+
+9.4 Sign-off
+------------
+
+Sign-off is the installed ``signoff`` command, configured by
+``signoff/bloom_bank.toml`` and ``signoff/classifier.toml``. It makes the
+same checks at both levels, in the groups of the following table. At the top
+the goals also hold the workload and peak rates to 4.0 and 2.0 cycles a
+packet.
+
+=========== =========================================================================
+Group       Checks
+=========== =========================================================================
+project     ``lock``, ``frozen``, ``rebuilt``, ``levels``, ``goals``, ``faults``,
+            ``record``
+function    ``design``, ``bench`` (every run of the level's testbench), ``coverage``,
+            ``mutants``, ``gatesim`` (the testbench on the synthesized and final
+            netlists from three random starts and from all ones)
+logic       ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``
+layout      ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``,
+            ``power``, ``ir``
+decks       ``drc``, ``lvs``
+timing      ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
+            ``sdc``, ``constrained``, ``exceptions``
+=========== =========================================================================
+
+A whole run of the partition on the layout and RTL of commit ``6b40119`` (run
+R02) passed 27 checks, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``,
+``goals`` and ``faults`` not applicable and ``record`` open, because the
+project's record of sign-off figures has no row for the partition yet. The
+DRC deck ran on 36 of the die's 120 windows, and ASAP7 has no LVS deck, so
+LVS traced metal to cell pins only. The top's sign-off is reported in the top
+floorplan note, section 10.
