@@ -40,7 +40,9 @@ Port                 Dir Width Description                                      
 A header transfers at a rising ``clk`` edge at which ``hdr_valid`` and
 ``hdr_ready`` are both high. ``hdr_ready`` comes from a register and does not
 depend on ``hdr_valid``. It is high only while ``CTRL.ENABLE`` is 1, the table
-clear has ended and fewer than 32 packets are in flight. A result beat
+clear has ended, the header input buffer has room and fewer than 32 packets
+are in flight. A packet is in flight from its header transfer to the transfer
+of its beat with ``res_last``. A result beat
 transfers at an edge at which ``res_valid`` and ``res_ready`` are both high.
 Once raised, ``res_valid`` stays high with ``res_data`` and ``res_last``
 unchanged until the beat is taken, unless a core reset intervenes. Packets
@@ -54,8 +56,8 @@ the core has answered through the handshake of the specification, section
 7.3. A register access therefore lasts a few ``pclk`` cycles, and a write to
 ``CMD`` lasts until its command has completed. ``apb_prdata`` is valid on the
 completing cycle of a read. ``apb_pslverr`` is high on the completing cycle of
-an access to an unmapped address, a command with a bad op or target, and any
-access while the core is in reset. Such an access has no effect.
+an access to an unmapped address, a command with a bad op or target (section
+4), and any access while the core is in reset. Such an access has no effect.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run
 at 10 ns. The nine chains are given in the specification, section 7.2.
@@ -70,7 +72,8 @@ output comes from a port register and every input goes straight into one.
 Port               Dir Width Description
 ================== === ===== ============================================================
 ``clk``            in  1     core clock
-``rst_n``          in  1     reset, active low, synchronous, synchronized at the top
+``rst_n``          in  1     reset, active low, synchronous, synchronized at the top,
+                             registered at the input
 ``probe_valid``    in  1     probe valid, at most one a cycle
 ``probe_data``     in  75    probe (specification, section 4.3)
 ``probe_hold``     out 1     request to stop new grants, for a counter SRAM access
@@ -78,7 +81,7 @@ Port               Dir Width Description
 ``filter_pass``    out 1     all three counters nonzero
 ``filter_tag``     out 5     the probe's tag
 ``credit_return``  out 1     pulse, one verify-queue entry freed
-``hit_valid``      out 1     hit record valid
+``hit_valid``      out 1     hit record valid, from a FIFO of 5 records
 ``hit_data``       out 32    hit record (specification, section 4.6)
 ``hit_credit``     in  1     pulse, one hit credit returned
 ``ctl_valid``      in  1     one-cycle command strobe
@@ -104,7 +107,19 @@ records, exactly one of them with done set.
 
 A bank starts with ``HIT_CREDITS`` = 4 hit credits after reset. It spends one
 for each cycle with ``hit_valid`` high and regains one for each
-``hit_credit`` pulse. It never sends a record without a credit.
+``hit_credit`` pulse. It never sends a record without a credit. A passed
+probe whose bucket is empty or has one row, arriving at an idle bank, gives
+its done record on ``hit_valid`` 8 cycles after its input port register, and
+each further row of its bucket adds one cycle. The verify cost of probes
+queued back to back is given in the specification, section 6.1.
+
+The partition registers ``rst_n`` at its input, and the register's output
+resets the rest of the partition one cycle after the pin, both when the reset
+is asserted and when it is released. ``probe_hold``, ``filter_valid``,
+``credit_return``, ``hit_valid`` and ``ctl_done`` are also cleared straight
+from the pin, so they are low from the first edge at which ``rst_n`` is
+sampled low until the partition has left reset. The other outputs are
+cleared one cycle later.
 
 3 Registers
 ===========
@@ -179,14 +194,15 @@ Op Name                 Action
 4  ``BANK_READ``        DATA is set to that row, with DATA[127:64] set to 0 for the
                         64-bit targets
 5  ``COUNTER_ADD``      bank ``CMD.bank`` increments the three counters of the pair key
-                        DATA0[25:0]
-6  ``COUNTER_REMOVE``   bank ``CMD.bank`` decrements them
+                        DATA0[25:0], and ``ADDR`` is ignored
+6  ``COUNTER_REMOVE``   bank ``CMD.bank`` decrements them, and ``ADDR`` is ignored
 == ==================== ==================================================================
 
-Any other op is bad. A bank command with target 6 or 7, and a trie command
-with ``ADDR[14]`` set, have a bad target. A command with a bad op or target
-sets ``STATUS.CMD_ERROR``, completes with ``apb_pslverr`` and has no other
-effect. Address bits that a command does not use are ignored. Counters
+Any other op is bad. A ``TRIE_WRITE`` or ``TRIE_READ`` with ``ADDR[14]`` set,
+and a ``BANK_WRITE`` or ``BANK_READ`` with target 6 or 7, have a bad target.
+A command with a bad op or target sets ``STATUS.CMD_ERROR``, completes with
+``apb_pslverr`` and has no other effect. Address bits that a command does not
+use are ignored. Counters
 saturate as given in the specification, section 4.5. ``BANK_WRITE`` to a
 counter target writes sixteen counters at once and follows the same rules
 against probes as ``COUNTER_ADD``.
@@ -196,30 +212,39 @@ against probes as ``COUNTER_ADD``.
 
 The control engine drives each bank with the operations in the following
 table. ``ctl_valid`` is a one-cycle strobe for one bank, with ``ctl_op``,
-``ctl_addr`` and ``ctl_wdata`` valid in the same cycle. Each bank has at most
-one command outstanding, and the next may be sent after its ``ctl_done``.
-``CLEAR`` may be sent to all eight banks in the same cycle.
+``ctl_addr`` and ``ctl_wdata`` valid in the same cycle. A bank takes one
+command at a time. The next command may be sent once ``ctl_done`` of the last
+one has been seen, and the bank's RTL asserts this. ``ctl_done`` is a
+one-cycle pulse, given after the command has completed, so a written row is
+in its SRAM and read data is in the staging register by then. ``CLEAR`` may be
+sent to all eight banks in the same cycle.
 
-== ===================== ============================================================= ===========================
-Op Name                  Action                                                        ``ctl_done``
-== ===================== ============================================================= ===========================
-0  ``STAGE_WRITE``       staging word ``ctl_addr[1:0]`` is set to ``ctl_wdata``        next cycle
-1  ``STAGE_READ``        ``ctl_rdata`` is set to staging word ``ctl_addr[1:0]``         next cycle
-2  ``MEM_WRITE``         target ``ctl_addr[10:8]``, row ``ctl_addr[7:0]`` is set to    after the write
-                         the staging register (its low 64 bits for targets 0 to 3)
-3  ``MEM_READ``          staging is set to that row, with bits 127:64 set to 0 for     after the read
-                         targets 0 to 3
-4  ``COUNTER_ADD``       read-modify-write of the three counters of key staging[25:0]  after the writes
-5  ``COUNTER_REMOVE``    as ``COUNTER_ADD``, decrementing                              after the writes
-6  ``CLEAR``             every word of the six SRAMs is set to 0, 256 cycles           after the last write
-7  none                  no effect                                                     next cycle
-== ===================== ============================================================= ===========================
+The last column gives typical delays from ``ctl_valid`` to ``ctl_done``, both
+at the bank's pins. A bus master must wait for ``ctl_done`` and not count
+cycles, because an operation on the index or rule SRAMs also waits for a
+running verify.
+
+== ===================== ============================================================= ===================
+Op Name                  Action                                                        Typical delay
+== ===================== ============================================================= ===================
+0  ``STAGE_WRITE``       staging word ``ctl_addr[1:0]`` is set to ``ctl_wdata``        2
+1  ``STAGE_READ``        ``ctl_rdata`` is set to staging word ``ctl_addr[1:0]``         2
+2  ``MEM_WRITE``         target ``ctl_addr[10:8]``, row ``ctl_addr[7:0]`` is set to    10 for targets 0 to
+                         the staging register (its low 64 bits for targets 0 to 3)     2, 4 for 3 to 5
+3  ``MEM_READ``          staging is set to that row, with bits 127:64 set to 0 for     11 for targets 0 to
+                         targets 0 to 3                                                2, 5 for 3 to 5
+4  ``COUNTER_ADD``       read-modify-write of the three counters of key staging[25:0]  12
+5  ``COUNTER_REMOVE``    as ``COUNTER_ADD``, decrementing                              12
+6  ``CLEAR``             every word of the six SRAMs is set to 0, one row a cycle      265
+7  none                  no effect                                                     2
+== ===================== ============================================================= ===================
 
 The staging register is 128 bits in four 32-bit words. ``ctl_rdata`` holds
-its value until the next command. Targets 6 and 7 complete with no effect.
-The control engine fills the staging register with ``STAGE_WRITE`` before a
-``MEM_WRITE`` or counter operation, and reads it with ``STAGE_READ`` after a
-``MEM_READ``.
+its value until the next command. ``MEM_WRITE`` and ``MEM_READ`` of targets 6
+and 7 complete after 2 cycles with no effect, and the control engine never
+sends them, because it refuses such commands on the APB. The control engine
+fills the staging register with ``STAGE_WRITE`` before a ``MEM_WRITE`` or
+counter operation, and reads it with ``STAGE_READ`` after a ``MEM_READ``.
 
 An operation on a counter SRAM (targets 0 to 2, and ops 4, 5 and 6) starts
 with ``probe_hold`` high. The bank waits ``HOLD_DRAIN`` = 6 cycles from the
@@ -268,7 +293,8 @@ tables          every trie word, counter, index entry and rule entry reads 0 aft
 
 A core reset during a command ends the command's APB access with
 ``apb_pslverr``. The core does not execute that command again after the
-reset, because it ignores ``req`` until ``req`` has been low.
+reset, because it ignores ``req`` until ``req`` has been low. Its request
+synchronizer resets to 1, so the reset value can't stand in for that low.
 
 6.2 APB reset alone
 -------------------

@@ -337,9 +337,8 @@ Inside the partition the probe takes 3 cycles from its input port register
   passed probe is written into the verify queue at the same edge.
 
 The filter result register feeds the credit counters and the hit collector.
-A passed probe whose bucket is empty or has one row, arriving at an idle bank,
-puts its done record into the hit port register 8 cycles after its input port
-register (cycle 11), and each further row adds one cycle.
+The interface description gives when a passed probe's records reach the
+partition's hit port.
 
 3.2 Control
 -----------
