@@ -28,15 +28,16 @@ finding with its fix and the test or run that covers it.
      - The rule compiler copies each rule of a hidden prefix under every
        longer label of its group that covers it. Capacity is counted in rule
        entries, copies included.
-     - ``make model``, ``classifier_tb +test=basic``
+     - ``make model`` (hidden prefixes and their copies),
+       ``classifier_tb +test=basic``
    * - R2
      - A hashed bank choice spreads 4,096 rules over eight banks of 512 with
        a probability of about 1.5e-12, so a full rule set does not fit.
      - high
      - The bank is the sum mod 8 of the low three bits of the two label
        numbers, which the compiler assigns to balance the banks.
-     - ``make model`` (bank loads, a rejected overfull set, a full balanced
-       set), ``classifier_tb +test=workload``
+     - ``make model`` (a full balanced set, a rejected overfull set),
+       ``classifier_tb +test=workload``
    * - R3
      - Twenty rules on one pair that every packet matches cost its bank about
        11 verify cycles a packet. Its credits run out, blocked lane heads stall
@@ -44,7 +45,9 @@ finding with its fix and the test or run that covers it.
      - high for such traffic
      - The verify cost and the largest bucket for the sustained rate (3 rows)
        are specified, and the compiler reports larger buckets.
-     - ``classifier_tb +test=workload``, ``bloom_bank_tb +test=verify``
+     - ``classifier_tb +test=workload`` (3.52 cycles a packet),
+       ``bloom_bank_tb +test=verify`` and ``+test=workload`` (verify cost of
+       queued probes)
    * - R4
      - The hit store takes one rule ID a cycle, so packets with 6 to 10
        matches run at 6 to 10 cycles a packet.
@@ -60,7 +63,8 @@ finding with its fix and the test or run that covers it.
      - The peak rate is specified for label sets that the numbering spreads
        two to a bank, with a bound of m cycles for m probes in the busiest
        bank.
-     - ``classifier_tb +test=peak``, ``classifier_tb +test=workload``
+     - ``classifier_tb +test=peak`` (2.00 cycles a packet),
+       ``classifier_tb +test=workload``
    * - R6
      - A core reset alone empties every table, and the stage then returns
        zero-match results without any error to software.
@@ -81,8 +85,7 @@ finding with its fix and the test or run that covers it.
      - high
      - Two 18-bit entries a word give 32 nodes of 128 entries a level, and the
        bank bits come from the label number.
-     - ``make model`` (a set over the limit is rejected, one at the limit is
-       loaded)
+     - ``make model`` (the subtrie limit of each level)
    * - R9
      - A reset that arrives between edges lets ``hdr_ready`` complete a
        transfer at the edge that resets the logic behind it, and a register
@@ -92,8 +95,9 @@ finding with its fix and the test or run that covers it.
      - Every register has a synchronous reset and clock gate enables are
        forced on during reset. The plan's gating of ``hdr_ready`` and
        ``res_valid`` by the asynchronous reset was replaced as in S2.
-     - four-state reset check, gate-level runs from random starts,
-       ``classifier_tb +test=core_reset``
+     - ``make check_reset_x``, sign-off ``gatesim`` (three random starts
+       and all ones), ``classifier_tb +test=core_reset`` and
+       ``+test=reset_edges``
    * - R10
      - Utilization was undefined. The six macros cover 45.5% of the
        partition, so 52% reads 64% to 69% with macros and 35% to 43%
@@ -103,7 +107,8 @@ finding with its fix and the test or run that covers it.
      - Utilization is cell area over the core less macro footprints, 52% when
        routed, and the partition is sized with scan, hold and clock tree
        growth. ``VQ_DEPTH`` is set against the placed count.
-     - first placement run record
+     - runs R01 and R02 (``VQ_DEPTH`` 32, 52.7% routed),
+       ``make check_channels``
    * - R11
      - The SRAM powers give about 2 W/mm2 over the die and 3 W/mm2 over the
        partitions, which means 2.4% to 4.9% of drop at the top against a
@@ -111,7 +116,8 @@ finding with its fix and the test or run that covers it.
      - medium
      - The 3% is split as 0.6% in the partition and 2.4% at the top, with the
        bump pitch set from the power estimate.
-     - static IR-drop run at the first top floorplan
+     - sign-off ``ir`` at both levels (0.17% in the partition),
+       ``make classifier_ir`` (1.29% at the top, an estimate)
    * - R12
      - At 1,024 crossproducts a bank the three-hash filter passes 1.08% of
        probes, and an unbalanced fullest bank 1.2% to 1.3%, above the 1% of
@@ -119,14 +125,15 @@ finding with its fix and the test or run that covers it.
      - medium
      - None in the design, because the 1% is a property of the workload's
        traffic. The filter's rate at full balanced load is specified.
-     - ``make model`` (rate on a full balanced set),
+     - ``make model`` (rate at full balanced load),
        ``bloom_bank_tb +test=filter``
    * - R13
      - At one packet every 2 cycles with random banks the lanes saturate near
        4.9 probes a cycle and their backlog grows.
      - medium
      - As R5, with the lane depth sized for the peak run's bursts.
-     - ``classifier_tb +test=peak`` (no lane overflow, the stated rate)
+     - ``classifier_tb +test=peak`` (2.00 cycles a packet, every result
+       checked)
 
 2 Second review of the plan
 ===========================
@@ -158,7 +165,8 @@ are part of the specification and the interface description.
      - medium
      - The assertion of the core reset is synchronized to ``clk`` as well as
        its release, so both outputs change only on ``clk`` edges.
-     - ``classifier_tb +test=core_reset``, four-state reset check
+     - ``classifier_tb +test=core_reset`` and ``+test=reset_edges``,
+       ``make check_reset_x``
    * - S3
      - A core reset during an APB access leaves ``req`` high, and the core
        leaves reset, sees it and executes the old command again.
