@@ -258,11 +258,10 @@ cycle.
 3 Operation
 ===========
 
-A header enters the two-entry input buffer of ``top_header_port``, whose
-``hdr_ready`` comes from a register. It is high while ``CTRL.ENABLE`` is 1,
-the table clear has ended, the buffer's second entry is free and fewer than 32
-packets are in flight. A packet is in flight from its header transfer to the
-transfer of its beat with ``res_last``. Both tries look up their address in
+A header enters the two-entry input buffer of ``top_header_port`` when
+``hdr_ready`` allows it, under the rules of the interface description,
+section 1. The buffer lets ``hdr_ready`` come from a register and still take
+a header every cycle. Both tries look up their address in
 the same cycle and stall together, so their results stay aligned. The ports,
 protocol and handle (56 bits) travel alongside the tries. A level is read
 only when the entry above it has ``child_valid`` set, and level g gives the
@@ -355,8 +354,8 @@ then adds or removes it.
 
 After every core reset the control engine clears the eight trie SRAMs (2,048
 words each, in parallel) and sends ``CLEAR`` to every bank at once, which
-writes the bank's 256 rows in about 265 cycles. ``STATUS.CLEAR_BUSY`` is 1
-until both have ended.
+zeroes the 256 rows of each of the bank's six SRAMs. ``STATUS.CLEAR_BUSY`` is
+1 until both have ended.
 
 4 Data formats
 ==============
@@ -745,7 +744,7 @@ probability.
 The top testbench measures a rate with ``hdr_valid`` held high and
 ``res_ready`` high. It notes the cycle in which each packet's beat with
 ``res_last`` is taken and fits a least-squares line to that cycle against the
-packet's number. The fit runs from the 200th result (from the end of the
+result's number. The fit runs from the 200th result (from the end of the
 first quarter in a run of 400 results or fewer) to the last result taken
 while headers are still being accepted, which leaves out the start and the
 drain. The slope is the rate, because results leave in bursts that would
