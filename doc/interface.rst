@@ -42,12 +42,11 @@ A header transfers at a rising ``clk`` edge at which ``hdr_valid`` and
 depend on ``hdr_valid``. It is high only while ``CTRL.ENABLE`` is 1, the table
 clear has ended, the header input buffer has room and fewer than 32 packets
 are in flight. A packet is in flight from its header transfer to the transfer
-of its beat with ``res_last``. A result beat
-transfers at an edge at which ``res_valid`` and ``res_ready`` are both high.
-Once raised, ``res_valid`` stays high with ``res_data`` and ``res_last``
-unchanged until the beat is taken, unless a core reset intervenes. Packets
-leave in header arrival order, and every accepted header returns at least
-beat 0.
+of its beat with ``res_last``. A result beat transfers at an edge at which
+``res_valid`` and ``res_ready`` are both high. Once raised, ``res_valid``
+stays high with ``res_data`` and ``res_last`` unchanged until the beat is
+taken, unless a core reset intervenes. Packets leave in header arrival order,
+and every accepted header returns at least beat 0.
 
 The APB port follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr``. ``apb_port`` takes an access in its access phase, when

@@ -831,13 +831,11 @@ gated register is reset.
 
 The banks receive ``core_rst_n`` on their ``rst_n`` pin, which goes straight
 into one register of the partition. Its output resets the rest of the
-partition, which therefore enters and leaves reset one cycle after the pin.
-The five strobes at the partition's ports (``probe_hold``, ``filter_valid``,
-``credit_return``, ``hit_valid`` and ``ctl_done``) are also cleared straight
-from the pin, so they fall at the edge at which the reset is first sampled,
-together with the top's registers, and rise no earlier than the rest of the
-partition leaves reset. The ``CLEAR`` that the control engine sends after a
-reset reaches a bank one cycle after the bank has left reset.
+partition one cycle after the pin, except the five strobes at the ports,
+which also clear straight from the pin and so fall together with the top's
+registers (interface description, section 2). The ``CLEAR`` that the control
+engine sends after a reset reaches a bank one cycle after the bank has left
+reset.
 
 Each access crosses to the core by a four-phase handshake of levels through
 ``sync_2ff`` synchronizers. ``apb_port`` latches the address, direction and
