@@ -1041,14 +1041,15 @@ does not fit. Its classifier is checked against a brute-force match of the
 rules. ``make model`` runs the model's own checks, which cover the following:
 
 * the hashes against the constants of ``hrs_pkg``, and the trie word layout
-  and subtrie limit;
+  and subtrie limit,
 * hidden prefixes and their copies, a full rule set balanced over the banks,
-  the rejection of every capacity limit, the fallback to free numbering,
-  buckets of odd size sharing rows, and full label sets spread over the banks;
+  the rejection of sets over the entry, crossproduct, row and bucket
+  limits, the fallback to free numbering,
+  buckets of odd size sharing rows, and full label sets spread over the banks,
 * the filter's false-positive rate at full balanced load and at full rule
-  load, and counter saturation;
+  load, and counter saturation,
 * the table classifier against the brute-force matcher, with a wrong rule ID,
-  counter, index entry, trie word or expectation each seen to fail;
+  counter, index entry, trie word or expectation each seen to fail,
 * the APB load images, and the committed cases regenerated and compared.
 
 The model writes each test case into ``tests/cases/<case>/`` as the files in
