@@ -27,5 +27,16 @@ model:
 test ci:
 	scripts/ci.sh
 
+# every level to GDS, then the sign-off command and the project's own checks;
+# each step runs even after one has failed
+signoff:
+	$(MAKE) bloom_bank_final bloom_bank_views_final
+	$(MAKE) classifier_routed
+	failed=""; \
+	signoff run signoff/bloom_bank.toml -j $(THREADS) || failed="$$failed bloom_bank"; \
+	signoff run signoff/classifier.toml -j $(THREADS) || failed="$$failed classifier"; \
+	$(MAKE) check_all || failed="$$failed check_all"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
 clean:
 	rm -rf $(BUILD)/*
