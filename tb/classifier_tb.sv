@@ -866,16 +866,29 @@ module classifier_tb;
   end
 
   // APB outputs stay 0 while apb_port is in reset
-  int pclk_since_fall = 1000;
+  int pclk_since_fall = 0;
   int pclk_since_rise = 1000;
-  always @(negedge presetn) pclk_since_fall = 0;
-  always @(posedge presetn) pclk_since_rise = 0;
-  always @(posedge pclk) begin
-    if (pclk_since_fall < 1000) pclk_since_fall++;
-    if (pclk_since_rise < 1000) pclk_since_rise++;
+  bit presetn_low     = 1'b1;
+
+  always @(negedge presetn) begin
+    pclk_since_fall = 0;
+    presetn_low     = 1'b1;
   end
+
+  always @(posedge presetn) begin
+    pclk_since_rise = 0;
+    presetn_low     = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    if (pclk_since_fall < 1000)
+      pclk_since_fall++;
+    if (pclk_since_rise < 1000)
+      pclk_since_rise++;
+  end
+
   always @(negedge pclk) begin
-    if (judging && pclk_since_fall >= 3 && (presetn === 1'b0 || pclk_since_rise <= 2)
+    if (judging && pclk_since_fall >= 3 && (presetn_low || pclk_since_rise <= 2)
         && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0))
       fail($sformatf("APB outputs during the APB reset: pready %b pslverr %b prdata %08h",
                      apb_pready, apb_pslverr, apb_prdata));
@@ -1057,6 +1070,76 @@ module classifier_tb;
           end
         end
     $display("read back %0d table words", words);
+  endtask
+
+  // Counter read-modify-write in every counter SRAM of every bank: the other
+  // fifteen counters of the word must come back unchanged, all ones and then
+  // all zeros around the counter that moves.
+  task automatic counter_words_check();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int fill = 0; fill < 2; fill++) begin
+        logic [KEY_W-1:0] key;
+        key = KEY_W'($urandom);
+        for (int k = 0; k < 3; k++) begin
+          logic [11:0] hash;
+          logic [63:0] word;
+          hash = filter_hash(k, key);
+          word = (fill == 0) ? '1 : '0;
+          word[4*hash[3:0] +: 4] = 4'($urandom_range(14, 1));
+          apb_write(REG_ADDR, {17'd0, 3'(k), 4'd0, hash[11:4]});
+          apb_write(REG_DATA0, word[31:0]);
+          apb_write(REG_DATA0 + 4, word[63:32]);
+          apb_write(REG_CMD, {25'(bank), CMD_BANK_WRITE});
+        end
+        apb_write(REG_DATA0, {6'($urandom), key});
+        apb_write(REG_CMD, {25'(bank), fill == 0 ? CMD_COUNTER_ADD : CMD_COUNTER_REMOVE});
+        for (int k = 0; k < 3; k++) begin
+          logic [11:0] hash;
+          hash = filter_hash(k, key);
+          apb_write(REG_ADDR, {17'd0, 3'(k), 4'd0, hash[11:4]});
+          apb_write(REG_CMD, {25'(bank), CMD_BANK_READ});
+          apb_read_check(REG_DATA0);
+          apb_read_check(REG_DATA0 + 4);
+        end
+      end
+    end
+  endtask
+
+  // Under scan_mode both resets reach their logic straight from the pins, so
+  // they act at the first edge after the pin falls.
+  task automatic scan_mode_resets();
+    logic [31:0] rdata;
+    int          status;
+    int          waited;
+    apb_write(REG_DATA0, 32'h9e37_79b9);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    apb_read(REG_DATA0, rdata, status);
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1.0;
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)
+      fail($sformatf("APB outputs one pclk edge into a reset under scan_mode: pready %b pslverr %b prdata %08h",
+                     apb_pready, apb_pslverr, apb_prdata));
+    repeat (2) @(posedge pclk);
+    #1.0 presetn = 1'b1;
+
+    waited = 0;
+    while (hdr_ready !== 1'b1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (hdr_ready === 1'b1) begin
+      #(0.2 * period_ns) rst_n = 1'b0;
+      @(negedge clk);
+      if (hdr_ready !== 1'b0)
+        fail("hdr_ready high one edge into a core reset under scan_mode");
+      #(0.3 * period_ns) rst_n = 1'b1;
+    end
+    wait_cycles(10);
+    scan_mode = 1'b0;
+    wait_core_reset_seen();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1448,6 +1531,7 @@ module classifier_tb;
     apb_write(REG_ADDR, 32'h0000_5007);
     apb_write(REG_CMD, {25'd0, 3'd1, CMD_BANK_READ});
     apb_read_check(REG_DATA0);
+    counter_words_check();
   endtask
 
   task automatic arm_trace(input int mode);
@@ -1483,6 +1567,7 @@ module classifier_tb;
     arm_trace(2);
     load_tables();
     wait_done(200000);
+    scan_mode_resets();
   endtask
 
   // ==========================================================================
