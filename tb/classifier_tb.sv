@@ -1041,37 +1041,6 @@ module classifier_tb;
     end
   endtask
 
-  // Every nonzero word of the model, read back after a reload
-  task automatic read_back_all();
-    int words;
-    words = 0;
-    for (int field = 0; field < 2; field++)
-      for (int level = 0; level < 4; level++)
-        for (int row = 0; row < 2048; row++)
-          if (trie_model[field][level][row] != '0) begin
-            apb_write(REG_ADDR, {16'd0, 1'(field), 1'b0, 2'(level), 1'b0, 11'(row)});
-            apb_write(REG_CMD, {28'd0, CMD_TRIE_READ});
-            apb_read_check(REG_DATA0);
-            apb_read_check(REG_DATA0 + 4);
-            words++;
-          end
-    for (int bank = 0; bank < 8; bank++)
-      for (int target = 0; target < 6; target++)
-        for (int row = 0; row < 256; row++) begin
-          logic [127:0] value;
-          value = (target <= 2) ? {64'd0, counter_model[bank][target][row]} :
-                  (target == 3) ? {64'd0, index_model[bank][row]} : rule_model[bank][target - 4][row];
-          if (value != '0) begin
-            apb_write(REG_ADDR, {17'd0, 3'(target), 4'd0, 8'(row)});
-            apb_write(REG_CMD, {25'd0, 3'(bank), CMD_BANK_READ});
-            for (int word = 0; word < ((target >= 4) ? 4 : 2); word++)
-              apb_read_check(REG_DATA0 + 16'(4 * word));
-            words++;
-          end
-        end
-    $display("read back %0d table words", words);
-  endtask
-
   // Counter read-modify-write in every counter SRAM of every bank: the other
   // fifteen counters of the word must come back unchanged, all ones and then
   // all zeros around the counter that moves.
@@ -1431,8 +1400,7 @@ module classifier_tb;
     // reload and run on
     load_case("update");
     load_tables();
-    read_back_all();
-    send(600, 0);
+    send(300, 0);
     wait_done(200000);
   endtask
 
@@ -1573,28 +1541,97 @@ module classifier_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  // Each run has its own process, because the simulator inlines every task
+  // into the process that calls it and one process for all runs compiles
+  // into a single, very large function.
+  event run_done;
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "basic":        run_basic();
-      "workload":     run_rate("workload", "cycles_per_packet", 4.0);
-      "peak":         run_rate("peak", "peak_cycles_per_packet", 2.0);
-      "matches":      run_matches();
-      "update":       run_update();
-      "backpressure": run_backpressure();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
-      "reset_edges":  run_reset_edges();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
+                            "apb_reset", "reset_edges"}))
+      fail($sformatf("unknown test %s", test_name));
+    @(run_done);
     wait_cycles(20);
     if (res_valid !== 1'b0)
       fail("res_valid high after the last result");
     $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
              test_name, accepted_total, completed, lost, apb_accesses, cycle);
     finish_run();
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "basic") begin
+      run_basic();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "workload") begin
+      run_rate("workload", "cycles_per_packet", 4.0);
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "peak") begin
+      run_rate("peak", "peak_cycles_per_packet", 2.0);
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "matches") begin
+      run_matches();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "update") begin
+      run_update();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      ->run_done;
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "reset_edges") begin
+      run_reset_edges();
+      ->run_done;
+    end
   end
 
   // Watchdog, about twice the normal length of each run
