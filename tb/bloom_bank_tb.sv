@@ -338,8 +338,8 @@ module bloom_bank_tb;
   logic [31:0]  rdata_expected    = '0;
   bit           timeout_reported  = 1'b0;
 
-  // verify cost: a probe waiting in the queue finishes one cycle a bucket row
-  // (one for an empty bucket) after the probe before it
+  // A probe already waiting in the queue finishes one cycle a bucket row (one
+  // for an empty bucket) after the probe before it.
   bit     cost_check       = 1'b0;
   int     credit_full_from = 0;
   int     last_done_cycle  = -1000;
@@ -353,15 +353,14 @@ module bloom_bank_tb;
   int     known_percent = 0;
   int     credit_percent = 100;
   int     ctl_max_gap   = 2;
-  int     window_start  = 0;
   longint window_probes = 0;
   bit     window_open   = 1'b0;
 
   logic [KEY_W-1:0]   key_list [$];
   logic [PROBE_W-1:0] directed_probes [$];
-  logic [127:0]     rule_list [$];
+  logic [127:0]       rule_list [$];
 
-  // Replay after a reset: every register is reset, so the inputs recorded
+  // Replay after a reset. Every register is reset, so the inputs recorded
   // after the first reset, driven again after a later one, must give the same
   // outputs. SRAM-derived outputs are compared once CLEAR has ended, because
   // the SRAMs hold different data before it.
@@ -456,7 +455,7 @@ module bloom_bank_tb;
     if (clock_started) begin
       cycle++;
       hold_history = {hold_history[6:0], probe_hold};
-      // armed: wait for a reset, then start at the first cycle after it
+      // wait for a reset, then start at the first cycle after it
       if (replay_armed == 2 && !reset_sampled)
         replay_armed = 1;
       if (replay_armed == 1 && reset_sampled) begin
@@ -1201,7 +1200,7 @@ module bloom_bank_tb;
       mem_read_check(target, 77);
     ctl_wait();
 
-    // counters: saturation at 15, no decrement at 15 or 0
+    // saturation at 15, no decrement at 15 or 0
     key = KEY_W'($urandom);
     for (int k = 0; k < 3; k++) begin
       logic [11:0] hash;

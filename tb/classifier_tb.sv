@@ -544,10 +544,10 @@ module classifier_tb;
   int      window_old     = 0;
   int      window_new     = 0;
 
-  // Replay after a reset: every register is reset and every table reloaded
+  // Replay after a reset. Every register is reset and every table is reloaded
   // the same way, so the same stimulus from the first cycle of hdr_ready must
-  // give the same outputs in every cycle. A pseudo-random res_ready pattern
-  // is used that does not depend on the simulator's seed.
+  // give the same outputs in every cycle. The res_ready pattern comes from a
+  // shift register that does not depend on the simulator's seed.
   localparam int TRACE_CYCLES = 1200;
 
   logic [67:0] trace [TRACE_CYCLES];
@@ -843,7 +843,8 @@ module classifier_tb;
     if (!header_pending)
       hdr_data = HDR_W'({$urandom, $urandom, $urandom, $urandom});
 
-    // taken at the coming edge: count the packets in flight before that edge
+    // A header taken at the coming edge counts against the packets in
+    // flight before that edge.
     if (header_pending && hdr_ready === 1'b1) begin
       if (in_flight.size() + int'(popped_now) >= 32)
         fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
@@ -926,7 +927,7 @@ module classifier_tb;
     repeat (4) @(posedge pclk);
   endtask
 
-  // Power-on: both resets from time 0, then the table clear
+  // Power-on with both resets from time 0, then the table clear
   task automatic power_on();
     clear_model();
     repeat (3) @(posedge pclk);
@@ -962,10 +963,10 @@ module classifier_tb;
     rst_n = 1'b1;
   endtask
 
-  // FIGURE line: least-squares slope of completion cycle against result
+  // The rate is the least-squares slope of completion cycle against result
   // number, from the 200th result to the last one that completes while
-  // headers still arrive. The slope is used because results leave in bursts,
-  // which make a two-point measure depend on where the window ends.
+  // headers still arrive. Results leave in bursts, which would make a
+  // two-point measure depend on where the window ends.
   task automatic report_rate(input string name, input real limit);
     int  first;
     int  last;
@@ -1041,9 +1042,9 @@ module classifier_tb;
     end
   endtask
 
-  // Counter read-modify-write in every counter SRAM of every bank: the other
-  // fifteen counters of the word must come back unchanged, all ones and then
-  // all zeros around the counter that moves.
+  // Counter read-modify-write in every counter SRAM of every bank. The other
+  // fifteen counters of the word must come back unchanged, all ones in one
+  // pass and all zeros in the other.
   task automatic counter_words_check();
     for (int bank = 0; bank < 8; bank++) begin
       for (int fill = 0; fill < 2; fill++) begin
@@ -1206,7 +1207,7 @@ module classifier_tb;
     read_back(3);
     wait_done(200000);
 
-    // disable in mid-traffic: no header taken once the write has completed
+    // disable in mid-traffic, after which no header may be taken
     send(packet_count, 0);
     send_hold = 1'b1;
     wait_cycles(60);
@@ -1222,7 +1223,7 @@ module classifier_tb;
     wait_done(200000);
   endtask
 
-  // Sustained traffic: hdr_valid held high, res_ready high
+  // Sustained traffic with hdr_valid and res_ready held high
   task automatic run_rate(input string name, input string figure, input real limit);
     load_case(name);
     power_on();
@@ -1351,7 +1352,7 @@ module classifier_tb;
     if (lost == 0)
       fail("no header was in flight at the reset");
 
-    // multi-beat results: reset between beats with res_ready low
+    // reset between the beats of a multi-beat result, res_ready low
     load_case("matches");
     load_tables();
     send(packet_count, 0);
