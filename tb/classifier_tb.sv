@@ -20,6 +20,15 @@ module classifier_tb;
   logic rst_n   = 1'b0;
   logic presetn = 1'b0;
 
+  // Design assertions are held off until the first reset has reached every
+  // register. Gate-level runs start from random state, and the partitions'
+  // assertions would otherwise judge that state.
+  initial begin
+    $assertoff;
+    repeat (12) @(negedge clk);
+    $asserton;
+  end
+
   initial begin
     real high_ns;
     void'($value$plusargs("test=%s", test_name));
