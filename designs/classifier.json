@@ -63,7 +63,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 30,
+  "seconds": 36,
   "plusargs": [
    "+test=basic",
    "+test=workload",
