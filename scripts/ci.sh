@@ -34,9 +34,9 @@ step model make model
 step lock signoff lock
 
 # function at both levels
-step bank_function signoff run signoff/bloom_bank.toml --only lock,design,bench,mutants \
+step bank_function signoff run signoff/bloom_bank.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_bloom_bank -j "${THREADS:-8}"
-step top_function signoff run signoff/classifier.toml --only lock,design,bench,mutants \
+step top_function signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_classifier -j "${THREADS:-8}"
 
 # partition flow through global placement, equivalence, floorplan targets
