@@ -31,7 +31,10 @@ runs simulate the partitions as RTL from random state, and the assertions
 judged that state before any reset had reached it. The netlists themselves
 were not at fault (``equiv`` and ``rtl`` passed). The top bench now holds
 assertions off until twelve cycles into the power-on reset (commit
-``75f20bb``).
+``75f20bb``). Run R04 repeated the check alone on the same netlists with
+that bench (``signoff run signoff/classifier.toml --only gatesim``)::
+
+   PASS  gatesim      18 of 18 items passed, 741 s
 
 ``ir`` failed at the far bank columns. The worst points lie inside the
 partitions at both ends of the strip, so the drop is that of the M8 and M9
@@ -62,8 +65,8 @@ Lines, branches covered     --               99.5%, 97.4%
 Left open
 =========
 
-- ``ir``, ``mutants`` and ``record`` as above. ``gatesim`` is to be run
-  again with the corrected bench.
+- ``ir``, ``mutants`` and ``record`` as above. ``gatesim`` passed alone in
+  R04 and has yet to pass within a whole run.
 - The DRC deck ran on a sample of windows, ASAP7 has no LVS deck, and the
   trie SRAMs and the hit store have no layout in the kit, so their GDS cells
   are empty. SRAM timing, power and IR drop are estimates.
