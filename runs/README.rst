@@ -17,7 +17,7 @@ R01  bloom_bank     1cb5bfa    placed              +58.1      0        --       
 R01  classifier     1cb5bfa    placed              +70.8      0        --       --        --     6,547       ``r01_first_placement.rst``
 R02  bloom_bank     6b40119    sign-off (OPEN)     +84.5      0        +15.1    0         0      2,227       ``r02_bloom_bank_signoff.rst``
 R03  classifier     d95e004    sign-off (FAIL)     +1.7       0        +15.5    0         0      6,619       ``r03_classifier_signoff.rst``
-R04  classifier     75f20bb    gatesim only (PASS) --         --       --       --        --     --          ``r03_classifier_signoff.rst``
+R04  classifier     75f20bb    gatesim alone       --         --       --       --        --     --          ``r03_classifier_signoff.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
