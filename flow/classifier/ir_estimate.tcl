@@ -9,8 +9,12 @@ load_checkpoint 7_placed
 read_checked_constraints [flow_setting FLOW_SDC]
 estimate_parasitics -placement
 
-set_layer_rc -layer M8 -resistance $resistance_m8
-set_layer_rc -layer M9 -resistance $resistance_m9
+# The kit's resistances, a square of each metal and a cut of each via, as
+# sign-off takes them. The platform gives M8 and M9 none, and far lower
+# values than these to the layers below.
+foreach {layer ohms} $sheet_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # ----------------------------------------------------------------------------
 # Current sources

@@ -84,25 +84,24 @@ set grid_m5_hit_store    {0.120  0.072   2.160  0.500}
 set grid_m6_hit_store    {0.288  0.096   2.160  0.500}
 set grid_m7_hit_store    {0.544  0.096   2.160  0.500}
 set grid_m6              {0.288  0.096   5.400  1.500}
-set grid_m7              {0.544  0.096  10.800  3.000}
-set grid_m8              {1.600  1.640   6.480  1.000}
-set grid_m9              {1.600  1.640   6.480  1.000}
+set grid_m7              {0.544  0.096   5.400  3.000}
+set grid_m8              {2.000  1.240   6.480  1.000}
+set grid_m9              {2.000  1.240   6.480  1.000}
 
 # Via cuts above M6 keep the deck's spacing only at these pitches.
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m7_m8      0.078
 set cut_pitch_m8_m9      0.114
 
-# M8 and M9 have no resistance in the platform: the extraction rules' values.
-set resistance_m8        8.4e-3
-set resistance_m9        8.9e-3
+# ohms a square of metal and a cut of via, as sign-off takes them
+set sheet_resistance     {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
 
 # ----------------------------------------------------------------------------
 # Bumps and power estimate
 # ----------------------------------------------------------------------------
 # A checkerboard spread evenly over the die: the nearest bumps are this far
 # apart, and VDD stands where column plus row is even.
-set bump_pitch          38.000
+set bump_pitch          28.000
 set bump_size           16.000
 
 # Stated SRAM powers (mW), and an assumed 15 mW of logic in each partition
@@ -137,16 +136,16 @@ set early_clock_levels   3
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
-set setup_margin         10
+set setup_margin         20
 set hold_margin          15
 
 # clear pins of synchronizers that the shift mode's removal check needs
 # delayed, and the cell that does it (12 ps to spare at FF)
-set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN}
+set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN u_core_reset.catch_n$_DFF_PN0_/RESETN}
 set removal_delay_cell   HB3xp67_ASAP7_75t_R
 
 # on the extracted wires of the routed layout
-set eco_setup_margin      5
+set eco_setup_margin     20
 set eco_hold_margin      10
 
 # ----------------------------------------------------------------------------

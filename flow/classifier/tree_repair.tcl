@@ -40,10 +40,10 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# In shift mode presetn is an ordinary input, and its removal check at the
-# APB reset synchronizer missed by 16 ps at FF. The functional constraints
-# hide that check behind the asynchronous reset's false path, so the pin gets
-# a delay cell by name.
+# In shift mode the raw resets are ordinary inputs, and their removal checks
+# at the synchronizers' first flops missed by up to 16 ps at FF. The
+# functional constraints hide these checks behind the asynchronous resets'
+# false path, so the clear pins get a delay cell by name.
 foreach pin $removal_delay_pins {
     set_dont_touch [insert_buffer -buffer_cell $removal_delay_cell -load_pins [get_pins $pin] \
         -buffer_name removal_delay -net_name removal_delay]
