@@ -186,10 +186,10 @@ M5     straps over trie SRAMs       0.120  0.072   5.400  1.000
 M5     straps over the hit store    0.120  0.072   2.160  0.500
 M6     straps over the die          0.288  0.096   5.400  1.500
 M6     straps over the hit store    0.288  0.096   2.160  0.500
-M7     straps over the die          0.544  0.096   10.800 3.000
+M7     straps over the die          0.544  0.096   5.400  3.000
 M7     straps over the hit store    0.544  0.096   2.160  0.500
-M8     mesh                         1.600  1.640   6.480  1.000
-M9     mesh, the top's supply pins  1.600  1.640   6.480  1.000
+M8     mesh                         2.000  1.240   6.480  1.000
+M9     mesh, the top's supply pins  2.000  1.240   6.480  1.000
 ====== ============================ ====== ======= ====== ======
 
 The SRAMs' supply pins are M4 stripes across their width, which the M5 straps
@@ -215,7 +215,7 @@ hit store 64x64                        6 mW     stated
 eight partitions, SRAMs                288 mW   stated, 36 mW each
 eight partitions, logic                120 mW   assumed, 15 mW each
 top cells                              42 mW    timer
-total                                  536 mW   3.49 W/mm2, 766 mA at 0.70 V
+total                                  536 mW   2.22 W/mm2, 766 mA at 0.70 V
 ====================================== ======== =================
 
 The drop of a strap mesh fed at an array of bumps grows with the current of
@@ -223,20 +223,29 @@ each bump times the mesh's resistance, which goes about as the power density
 times the square of the pitch. The top's share of the static drop is 2.4%, of
 which a third is held back for the assumed partition logic and the real
 activity of the top's cells, so the estimate aims at 1.6%. A first run with a
-43 um pitch read 1.94%, so the pitch is 43 x (1.6 / 1.94)^0.5 = 39 um, taken
-down to 38 um so that six rows fit the die's height evenly.
+43 um pitch read 1.94%, so the pitch became 43 x (1.6 / 1.94)^0.5 = 39 um,
+taken down to 38 um.
+
+Sign-off gives each partition the power of its own run (58 mW, of which 54 mW
+in its SRAMs) and feeds the grid only at the M9 points under the bumps. On the
+38 um pitch it read 3.75%, with the worst points over the partitions at both
+ends of the die, and the pitch alone (28 um) took that only to 3.08%. The
+current of a partition therefore meets its resistance in the straps above it
+rather than between the bumps, so the M7 straps went from 10.8 to 5.4 um and
+the M8 and M9 straps from 1.6 to 2.0 um, the layers' widest. Section 10 gives
+the drop of the final grid.
 
 The bumps form a checkerboard spread evenly over the die, with as many columns
-and rows as the 38 um pitch fits into its width and height (26 by 6 on the die
-of section 2). VDD stands where column plus row is even, and VSS where it is
-odd, so each supply has 78 bumps. The positions are those of the following
+and rows as the pitch of 28 um fits into its width and height (35 by 9 on the
+die of section 2). VDD stands where column plus row is even, and VSS where it
+is odd, so VDD has 158 bumps and VSS 157. The positions are those of the following
 table. Each bump is 16 um wide and feeds the M9 straps of its supply under it.
 
 ====== ============================================================ ===============
 Axis   Positions                                                    Step
 ====== ============================================================ ===============
-x      18.894 + 37.788 i, i = 0 to 25 (18.894 to 963.582)           37.788
-y      20.475 + 40.950 j, j = 0 to 5 (20.475 to 225.225)            40.950
+x      14.035 + 28.071 i, i = 0 to 34 (14.035 to 968.441)           28.071
+y      13.650 + 27.300 j, j = 0 to 8 (13.650 to 232.050)            27.300
 ====== ============================================================ ===============
 
 The sign-off configuration takes these bumps as its power sources, three
@@ -259,21 +268,28 @@ clock tree yet.
 ====== ===== ======== ========== ====== =================================
 Supply Bumps Power    Worst drop Share  Worst point
 ====== ===== ======== ========== ====== =================================
-VDD    78    542 mW   8.98 mV    1.28%  cells beside the hit store
-VSS    78    542 mW   9.05 mV    1.29%  cells beside the hit store
+VDD    158   542 mW   7.07 mV    1.01%  cells beside the hit store
+VSS    157   542 mW   8.32 mV    1.19%  cells beside the hit store
 ====== ===== ======== ========== ====== =================================
 
-The runs that set the pitch, on the 680 um die of the first placement, are
-compared in the following table. M7 straps at 5.4 um in place of 10.8 um take a further 0.3%
-off, at the cost of a fifth of the M7 tracks, and are held in reserve.
+The runs that set the grid are compared in the following table. The first
+three are this estimate on the 680 um die of the first placement; the others
+are sign-off on the final die, with the partitions at their own power.
 
 ====================================== =========== ===========
 Grid and bumps                         VDD drop    VSS drop
 ====================================== =========== ===========
-43 um pitch, 16 by 5                   1.94%       1.77%
-38 um pitch, 18 by 6                   1.53%       1.46%
-38 um pitch, M7 straps at 5.4 um       1.24%       1.28%
+estimate, 43 um pitch, 16 by 5         1.94%       1.77%
+estimate, 38 um pitch, 18 by 6         1.53%       1.46%
+estimate, 38 um, M7 straps at 5.4 um   1.24%       1.28%
+sign-off, 38 um pitch, 26 by 6         3.18%       3.75%
+sign-off, 28 um pitch, 35 by 9         2.80%       3.08%
+sign-off, 28 um, denser M7 to M9       2.00%       see section 10
 ====================================== =========== ===========
+
+The estimate reads well under sign-off, also when it is given sign-off's feed
+points, resistances and partition power, and the cause was not found. It
+serves only to compare grids on one die.
 
 6 Routing layers
 ================
@@ -288,7 +304,7 @@ and M7.
 The stages of the following table each read the previous checkpoint and write
 their own ``.odb`` and ``.def`` under ``build/classifier/``. A stage reruns
 when the contents of its inputs change. ``make classifier_routed`` runs them
-all in two and a half minutes, and the times are those of the run of section 9
+all in under four minutes, and the times are those of the run of section 9
 on six threads.
 
 ===================== ===================== ====================================================== ======
@@ -300,19 +316,19 @@ synthesis             ``tools/``            top with the partition as a macro by
 ``2_floorplan``       ``floorplan.tcl``     outline, macros, keep-outs, pins                       2 s
 ``3_power_grid``      ``power_grid.tcl``    taps, rails, straps, mesh, macro joins                 2 s
 ``4_scan_swap``       ``scan_swap.tcl``     scan flops in place of plain flops                     1 s
-``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   10 s
+``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   12 s
 ``6_scan_stitch``     ``scan_stitch.tcl``   chains 4 to 8 by location and clock domain             2 s
 ``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement                  11 s
-``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     7 s
+``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     6 s
                                             chains by leaf
-``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  17 s
-``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         26 s
-``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            13 s
-``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    5 s
-``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   14 s
-final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
+``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  21 s
+``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         55 s
+``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            33 s
+``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    8 s
+``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   26 s
+final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  8 s
                                             extracted timing at both corners
-GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          26 s
+GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          30 s
                       ``picture.tcl``       layouts, ``routed.png``
 IR estimate           ``ir_estimate.tcl``   section 5.3                                            4 s
 floorplan check       ``scripts/``          outline, macros, regions, keep-outs, pins, layers,     3 s
@@ -366,18 +382,18 @@ The tree builder's top levels form the trunk, as the following table lists
 from the final database. The root buffer stands under ``clk`` at the middle of
 the north edge, the second level at the middle of the spine band, and the
 branches run east and west along the band, the only rows over the bank
-columns. The levels lie within 40 um of mirror positions about the middle.
+columns. The levels lie within 60 um of mirror positions about the middle.
 
 ===== ================================================ ===============================
 Level West                                             East
 ===== ================================================ ===============================
-1     root at x = 486, y = 245                         \-
-2     spine middle at x = 493, y = 122                 \-
-3     x = 340                                          x = 644
-4     x = 239                                          x = 742
-5     x = 130                                          x = 830
-6     x = 96                                           x = 850
-7     x = 40                                           x = 927
+1     root at x = 490, y = 245                         \-
+2     spine middle at x = 490, y = 123                 \-
+3     x = 340                                          x = 640
+4     x = 259                                          x = 728
+5     x = 241                                          x = 781
+6     x = 76                                           x = 845
+7     x = 40                                           x = 904
 ===== ================================================ ===============================
 
 The partitions' pins are sinks of the tree, and the builder takes their
@@ -394,11 +410,11 @@ on the final database at SS are in the following table.
 ================================== ===================
 Sinks                              Arrival at SS
 ================================== ===================
-registers, middle 90%              533 to 557 ps
-partition clock pins               287 to 293 ps
-trie SRAMs and hit store           575 to 607 ps
-clock gates                        417 ps and later
-``pclk`` registers                 72 to 76 ps
+registers, middle 90%              544 to 575 ps
+partition clock pins               282 to 290 ps
+trie SRAMs and hit store           578 to 609 ps
+clock gates                        418 ps and later
+``pclk`` registers                 68 to 72 ps
 ================================== ===================
 
 The tree is built with LVT buffers and estimated on M6, with a skew bound of
@@ -431,11 +447,11 @@ slew on their nets, and a partition's ``scan_en`` pin was left at 312 ps
 against the 221 ps of its view. Tree repair and the ECO therefore repair the
 controls' nets once more with the case analysis lifted.
 
-In shift mode ``presetn`` is an ordinary input, and its removal check at the
-APB reset synchronizer's first flop missed by 16 ps at FF. The functional
-constraints hide that check behind the asynchronous reset's false path, so the
-flow's shift-mode hold repair can't see it, and the clear pin gets a kept
-HB3xp67 by name (13 ps to spare at FF).
+In shift mode ``rst_n`` and ``presetn`` are ordinary inputs, and the removal
+checks at the first flops of the core and APB reset synchronizers missed by up
+to 16 ps at FF. The functional constraints hide these checks behind the
+asynchronous resets' false path, so the flow's shift-mode hold repair can't
+see them, and both clear pins get a kept HB3xp67 by name.
 
 The control engine reads the APB request's address and data only in the cycle
 after its synchronizer passes the request, two core edges after it arrives.
@@ -457,7 +473,7 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,200.
+from 9,700 to 2,600.
 
 9 Results
 =========
@@ -473,19 +489,19 @@ Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
 synthesis                                    26,179 cells, 9,249 registers
-standard cells, final                        41,738 and 15,735 taps
+standard cells, final                        40,988 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        8,901 and 10,582
-hold buffers                                 3,454
-threshold mix                                65% RVT, 35% LVT, no SLVT
+buffers and inverters                        8,206 and 10,525
+hold buffers                                 2,945
+threshold mix                                62% RVT, 38% LVT, no SLVT
 utilization, core less macros                5.4%
-fill and decap cells                         394,684
-setup WNS and TNS at SS                      +10.9 ps, 0 ps
-hold WNS at SS and at FF                     +46.1 ps, +15.7 ps
-setup WNS at FF                              +235.7 ps
+fill and decap cells                         393,428
+setup WNS and TNS at SS                      +8.9 ps, 0 ps
+hold WNS at SS and at FF                     +42.1 ps, +15.4 ps
+setup WNS at FF                              +238.0 ps
 global route overflow                        0
 detailed route violations                    0
-static drop estimate, VDD and VSS            1.28%, 1.29%
+static drop estimate, VDD and VSS            1.01%, 1.19%
 ============================================ ==============================
 
 The following table follows the worst setup slack at SS through the stages.
@@ -495,12 +511,12 @@ wires, and the last two from extraction.
 ======================== ============ ===========
 Stage                    WNS at SS    TNS at SS
 ======================== ============ ===========
-legal placement          -61.9 ps     -300 ps
-clock tree, unrepaired   -485.2 ps    -875,709 ps
-tree repair              -133.9 ps    -2,117 ps
-global route, repaired   -0.2 ps      -0.2 ps
-fill, extracted          +2.5 ps      0 ps
-ECO and final            +10.9 ps     0 ps
+legal placement          -81.8 ps     -464 ps
+clock tree, unrepaired   -439.9 ps    -579,847 ps
+tree repair              -151.9 ps    -4,437 ps
+global route, repaired   -21.9 ps     -64 ps
+fill, extracted          -35.8 ps     not reported
+ECO and final            +8.9 ps      0 ps
 ======================== ============ ===========
 
 The pictures of the run are ``build/classifier/placed.png`` and
