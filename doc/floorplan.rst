@@ -360,15 +360,15 @@ driver, and the legalizer then pulled such buffers into the region from up to
 400 um away, so every member other than a register leaves its group before
 each legalization.
 
-============ ============================= ================================ ===========
-Region       Members                       Box                              Registers
-============ ============================= ================================ ===========
-apb_port     ``u_apb.*``, ``u_apb_reset.*`` band, x = 0 to 24                92
-u_link0..3   ``u_link<N>.*`` (north banks)  band's top 5.4 um, over column   199 each
-u_link4..7   ``u_link<N>.*`` (south banks)  band's bottom 5.4 um, over column 199 each
-control      ``u_control.*``                20 by 20 um north of the band,   288
-                                            at the middle of the die
-============ ============================= ================================ ===========
+============ ================================ ================================== ===========
+Region       Members                          Box                                Registers
+============ ================================ ================================== ===========
+apb_port     ``u_apb.*``, ``u_apb_reset.*``   band, x = 0 to 24                  92
+u_link0..3   ``u_link<N>.*`` (north banks)    band's top 5.4 um, over column     199 each
+u_link4..7   ``u_link<N>.*`` (south banks)    band's bottom 5.4 um, over column  199 each
+control      ``u_control.*``                  20 by 20 um north of the band,     288
+                                              at the middle of the die
+============ ================================ ================================== ===========
 
 Without the control region the control engine settled 200 um west of the
 middle, drawn by the APB port, and the returns of ``ctl_rdata`` from the
@@ -531,9 +531,15 @@ twice.
 10 Sign-off
 ===========
 
-SIGNOFF
+The whole sign-off run of the layout before the grid revision is recorded as
+run R03 in ``runs/r03_classifier_signoff.rst``. Timing, routing, DRC,
+crossings and coverage passed there, and the static drop read 3.18% on VDD
+and 3.75% on VSS. On the revised grid of section 5 a run of the drop alone
+read 2.00% on VDD. A whole run on the revised grid had not finished when
+these figures were written, so the revised grid is not signed off.
 
 11 Open items
 =============
 
-OPEN
+The top's open sign-off items stand in ``signoff/pending``: the static drop,
+the mutant score of the bench, and the recorded figures of both levels.
