@@ -12,3 +12,14 @@ set_signoff_parts -noise_cures 0
 # Repair otherwise takes out port buffers that stand and do not pay, which
 # left three APB inputs on logic with no buffer, against sign-off's rule.
 set_opt_config -keep_port_buffers 1
+
+# Cells take 5% of the core, so area is cheap: repair may spend 20% of area
+# on 1% of the period, where its default of 2.6% stopped the ECO 9 ps short
+# of its margin on the control engine's reads from the inner links.
+set_opt_config -area_per_period 20
+
+# Stages that source this file again, the ECO on the extracted layout among
+# them, repair setup at high effort: at normal effort the ECO left the
+# control engine's reads from the inner links 12 ps short at sign-off. The
+# effort is a setting of the session, not kept in the .odb.
+set_effort high
