@@ -8,6 +8,7 @@ source flow/classifier/regions.tcl
 source flow/classifier/corners.tcl
 
 load_checkpoint_top_corners 12_fill
+source [flow_setting FLOW_TOP_SETTINGS]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_checked_constraints [flow_setting FLOW_SDC]

@@ -145,7 +145,7 @@ set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN u_core_reset.catc
 set removal_delay_cell   HB3xp67_ASAP7_75t_R
 
 # on the extracted wires of the routed layout
-set eco_setup_margin     20
+set eco_setup_margin     40
 set eco_hold_margin      10
 
 # ----------------------------------------------------------------------------
