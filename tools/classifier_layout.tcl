@@ -1,8 +1,8 @@
 # ============================================================================
 # classifier_layout.tcl -- laypnr settings of the top level
 # ============================================================================
-# Sourced by flow/classifier/floorplan.tcl once the netlist is linked. The
-# settings are kept in the .odb, so every later stage has them.
+# Sourced by flow/classifier/floorplan.tcl once the netlist is linked, and
+# again by the stages that repair.
 
 # Repair otherwise buffers every net that runs over a partition or into one
 # against crosstalk, which no limit asks for: 16,600 buffers at the first
@@ -18,8 +18,8 @@ set_opt_config -keep_port_buffers 1
 # of its margin on the control engine's reads from the inner links.
 set_opt_config -area_per_period 20
 
-# Stages that source this file again, the ECO on the extracted layout among
-# them, repair setup at high effort: at normal effort the ECO left the
-# control engine's reads from the inner links 12 ps short at sign-off. The
-# effort is a setting of the session, not kept in the .odb.
+# The stages that repair source this file again and repair setup at high
+# effort: at normal effort the ECO left the control engine's reads from the
+# inner links 12 ps short at sign-off. The effort is a setting of the
+# session, not kept in the .odb.
 set_effort high
