@@ -65,12 +65,30 @@ if {![llength $leaves]} { flow_fail "clock tree: no leaf nets found" }
 # to 115 um from the nearest leaf buffer, and that much of a leaf's wire
 # clocked them 50 to 175 ps late. Each SRAM therefore gets a buffer of its
 # own beside its pins, fed from the net that feeds the nearest leaf buffer.
+# Only buffers of the free-running tree qualify: a leaf behind a clock gate
+# once clocked the hit store, which changed its function.
+set free [dict create]
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set free [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
 set count 0
 foreach {inst pins} $srams {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
         lassign $leaf net driver
+        if {![dict exists $free [[[$driver findITerm A] getNet] getName]]} continue
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $distance < $best_distance} {

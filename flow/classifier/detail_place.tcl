@@ -7,6 +7,7 @@ source flow/classifier/settings.tcl
 source flow/classifier/regions.tcl
 
 load_checkpoint 6_scan_stitch
+source [flow_setting FLOW_TOP_SETTINGS]
 read_checked_constraints [flow_setting FLOW_SDC]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
