@@ -304,7 +304,7 @@ and M7.
 The stages of the following table each read the previous checkpoint and write
 their own ``.odb`` and ``.def`` under ``build/classifier/``. A stage reruns
 when the contents of its inputs change. ``make classifier_routed`` runs them
-all in under four minutes, and the times are those of the run of section 9
+all in about four minutes, and the times are those of the run of section 9
 on six threads.
 
 ===================== ===================== ====================================================== ======
@@ -316,19 +316,19 @@ synthesis             ``tools/``            top with the partition as a macro by
 ``2_floorplan``       ``floorplan.tcl``     outline, macros, keep-outs, pins                       2 s
 ``3_power_grid``      ``power_grid.tcl``    taps, rails, straps, mesh, macro joins                 2 s
 ``4_scan_swap``       ``scan_swap.tcl``     scan flops in place of plain flops                     1 s
-``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   12 s
+``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   11 s
 ``6_scan_stitch``     ``scan_stitch.tcl``   chains 4 to 8 by location and clock domain             2 s
-``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement                  11 s
-``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     6 s
+``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement                  9 s
+``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     7 s
                                             chains by leaf
-``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  21 s
-``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         55 s
-``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            33 s
-``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    8 s
-``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   26 s
-final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  8 s
+``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  98 s
+``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         35 s
+``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            22 s
+``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    5 s
+``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   23 s
+final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
                                             extracted timing at both corners
-GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          30 s
+GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          22 s
                       ``picture.tcl``       layouts, ``routed.png``
 IR estimate           ``ir_estimate.tcl``   section 5.3                                            4 s
 floorplan check       ``scripts/``          outline, macros, regions, keep-outs, pins, layers,     3 s
@@ -388,12 +388,12 @@ columns. The levels lie within 60 um of mirror positions about the middle.
 Level West                                             East
 ===== ================================================ ===============================
 1     root at x = 490, y = 245                         \-
-2     spine middle at x = 490, y = 123                 \-
-3     x = 340                                          x = 640
-4     x = 259                                          x = 728
-5     x = 241                                          x = 781
-6     x = 76                                           x = 845
-7     x = 40                                           x = 904
+2     spine middle at x = 489, y = 118                 \-
+3     x = 372                                          x = 640
+4     x = 259                                          x = 721
+5     x = 259                                          x = 771
+6     x = 161                                          x = 822
+7     x = 39                                           x = 928
 ===== ================================================ ===============================
 
 The partitions' pins are sinks of the tree, and the builder takes their
@@ -410,11 +410,11 @@ on the final database at SS are in the following table.
 ================================== ===================
 Sinks                              Arrival at SS
 ================================== ===================
-registers, middle 90%              544 to 575 ps
-partition clock pins               282 to 290 ps
-trie SRAMs and hit store           578 to 609 ps
-clock gates                        418 ps and later
-``pclk`` registers                 68 to 72 ps
+registers, middle 90%              550 to 573 ps
+partition clock pins               300 to 306 ps
+trie SRAMs and hit store           583 to 618 ps
+clock gates                        384 ps and later
+``pclk`` registers                 72 to 76 ps
 ================================== ===================
 
 The tree is built with LVT buffers and estimated on M6, with a skew bound of
@@ -473,7 +473,8 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 2,600.
+from 9,700 to 3,200 on one layout. The final run, whose repair may spend more
+area, has 3,700 of them.
 
 9 Results
 =========
@@ -489,16 +490,16 @@ Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
 synthesis                                    26,179 cells, 9,249 registers
-standard cells, final                        40,988 and 15,735 taps
+standard cells, final                        42,751 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        8,206 and 10,525
-hold buffers                                 2,945
-threshold mix                                62% RVT, 38% LVT, no SLVT
-utilization, core less macros                5.4%
-fill and decap cells                         393,428
-setup WNS and TNS at SS                      +8.9 ps, 0 ps
-hold WNS at SS and at FF                     +42.1 ps, +15.4 ps
-setup WNS at FF                              +238.0 ps
+buffers and inverters                        9,724 and 10,314
+hold buffers                                 4,080
+threshold mix                                61% RVT, 39% LVT, no SLVT
+utilization, core less macros                5.5%
+fill and decap cells                         390,965
+setup WNS and TNS at SS                      +15.0 ps, 0 ps
+hold WNS at SS and at FF                     +45.8 ps, +14.8 ps
+setup WNS at FF                              +239.8 ps
 global route overflow                        0
 detailed route violations                    0
 static drop estimate, VDD and VSS            1.01%, 1.19%
@@ -511,12 +512,12 @@ wires, and the last two from extraction.
 ======================== ============ ===========
 Stage                    WNS at SS    TNS at SS
 ======================== ============ ===========
-legal placement          -81.8 ps     -464 ps
-clock tree, unrepaired   -439.9 ps    -579,847 ps
-tree repair              -151.9 ps    -4,437 ps
-global route, repaired   -21.9 ps     -64 ps
-fill, extracted          -35.8 ps     not reported
-ECO and final            +8.9 ps      0 ps
+legal placement          -113.5 ps    -949 ps
+clock tree, unrepaired   -328.9 ps    -434,062 ps
+tree repair              +8.1 ps      0 ps
+global route, repaired   -29.6 ps     -238 ps
+fill, extracted          +8.0 ps      not reported
+ECO and final            +15.0 ps     0 ps
 ======================== ============ ===========
 
 The pictures of the run are ``build/classifier/placed.png`` and
