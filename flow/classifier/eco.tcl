@@ -27,15 +27,19 @@ report_slack before_eco
 # ----------------------------------------------------------------------------
 # The extracted wires of the routed layout time the repair. Nets that it
 # touches are routed again, and the rest keep their wires.
+# Sign-off's extraction put one net 2% over its slew limit where the flow's
+# had it under, so the ECO keeps a margin on slew.
+set slew_margin 10
+
 remove_fillers
 global_route -start_incremental
-repair_design {*}[tool_options repair_design]
+repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
 
 # Under their case analysis the timer checks no slew on the scan controls'
 # nets, which left a partition's scan_en pin at 312 ps against its 221, so
 # their limits are repaired once more with the case analysis lifted.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design {*}[tool_options repair_design]
+repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
