@@ -29,7 +29,7 @@ report_slack before_eco
 # touches are routed again, and the rest keep their wires.
 # Sign-off's extraction put one net 2% over its slew limit where the flow's
 # had it under, so the ECO keeps a margin on slew.
-set slew_margin 10
+set slew_margin 25
 
 remove_fillers
 global_route -start_incremental
