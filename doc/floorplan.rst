@@ -490,13 +490,13 @@ Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
 synthesis                                    26,179 cells, 9,249 registers
-standard cells, final                        42,751 and 15,735 taps
+standard cells, final                        42,765 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        9,724 and 10,314
-hold buffers                                 4,080
+buffers and inverters                        9,737 and 10,316
+hold buffers                                 4,081
 threshold mix                                61% RVT, 39% LVT, no SLVT
 utilization, core less macros                5.5%
-fill and decap cells                         390,965
+fill and decap cells                         390,986
 setup WNS and TNS at SS                      +15.0 ps, 0 ps
 hold WNS at SS and at FF                     +45.8 ps, +14.8 ps
 setup WNS at FF                              +239.8 ps
@@ -532,15 +532,78 @@ twice.
 10 Sign-off
 ===========
 
-The whole sign-off run of the layout before the grid revision is recorded as
-run R03 in ``runs/r03_classifier_signoff.rst``. Timing, routing, DRC,
-crossings and coverage passed there, and the static drop read 3.18% on VDD
-and 3.75% on VSS. On the revised grid of section 5 a run of the drop alone
-read 2.00% on VDD. A whole run on the revised grid had not finished when
-these figures were written, so the revised grid is not signed off.
+``signoff run signoff/classifier.toml -j 6 --out build/signoff/classifier``
+judged the final layout of section 9, with the partition's views and GDS of
+its own signed-off run. The whole run took 71 minutes, most of it in DRC on
+495 of the die's 2,475 windows of 10 um. Its verdict and the checks that did
+not pass are given in the following table.
+
+==================== ===================================================================
+Check                Result
+==================== ===================================================================
+verdict              SIGNOFF FAIL: 26 passed, ir failed, mutants, levels and record open;
+                     with the stale row removed, ir passes and the verdict is OPEN
+``ir``               both drops within the limit (VDD 2.00%, VSS 2.02%), failed only on
+                     a pending row written before the grid revision, now removed
+``mutants``          open: 25 of 30 caught (83.3%, 85% needed), on the pending list
+``levels``           open: the partition's own run is open on its record item
+``record``           open: ``runs/signoff.csv`` has no row for the top yet
+``drc``              passed: no marker beyond the rules that stock blocks break (748,427
+                     of those, not judged)
+==================== ===================================================================
+
+The main figures of that run are listed in the following table. Timing is on
+sign-off's own extraction, in both modes, at SS, TT and FF.
+
+============================================ ==============================
+Figure                                       Value
+============================================ ==============================
+setup slack, functional, SS, TT, FF          +19.0, +174.5, +247.5 ps
+hold slack, functional, SS, TT, FF           +44.1, +24.2, +14.3 ps
+setup and hold slack, shift, SS and FF       +4,868 ps, +14.3 ps
+clock latency, skew, port skew               529 ps, 149 ps, 20 ps
+clock slew at registers                      49.6 ps
+power                                        593 mW, 579 mW of it in macros
+static drop, worst supply                    2.02% (14.1 mV)
+DRC markers beyond stock rules               0
+router violations                            0
+signal wire length, vias                     1.02 m, 481,403
+cells of both levels                         93,715
+============================================ ==============================
+
+The runs before the final one failed on the items of the following table.
+Each was mended in the layout, the constraints or the configuration, and
+passed in the final run.
+
+=========================== ================== =========================================
+Item                        First reading      Cause and fix
+=========================== ================== =========================================
+``lvs`` gds/cells           partition unlike   the partition's kit cells drawn twice, and
+                            its library        its vias merged with the top's of the same
+                                               names: ``bare_gds.py``
+``electrical`` ports        3 APB inputs       repair took port buffers out: kept
+``electrical`` slew         ``scan_en`` 312 ps case analysis hid the scan controls' slew:
+                            against 221 ps     repaired with it lifted
+``electrical`` slew         one net 2% over    ECO slew margin of 25%
+``slack`` min period        -50.7 ps at the    views of an older partition: views from
+                            partitions         its final database
+``slack`` removal, shift    -16 ps and -3.5 ps false path hid the raw resets' removal:
+                                               delay cells on both clears
+``slack`` setup, SS         -11.8 ps           ECO stopped at its area price: 20% of area
+                                               per 1% of period, high effort
+``crossings``               13,324 unlisted    entries for the synchronizers, the held
+                                               words and the bypass's consensus term
+``equiv``, ``rtl`` macros   hit store clocks   SRAM clock buffer fed from a gated leaf:
+                                               free-running tree only
+``ir``                      3.18% and 3.75%    partitions at their own 58 mW: denser M7,
+                                               wider M8 and M9, 28 um bumps
+=========================== ================== =========================================
 
 11 Open items
 =============
 
-The top's open sign-off items stand in ``signoff/pending``: the static drop,
-the mutant score of the bench, and the recorded figures of both levels.
+The open sign-off items of the top stand in ``signoff/pending``: the mutant
+score of the bench and the recorded figures of both levels, which also keep
+the levels check open. The reset bound of section 8.3 stays until the reset
+synchronizer's bypass is a kept cell. The IR estimate of section 5.3 reads
+well under sign-off for a cause not found.
