@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10370                    # outline at RTL freeze, 93.852 x 110.430 um: 52% utilization of the area left by the SRAMs

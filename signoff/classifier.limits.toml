@@ -78,3 +78,7 @@ max = 4.0                      # sustained: 16 crossproducts a packet, 1% false 
 [[goal]]
 figure = "bench_peak_cycles_per_packet"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 241400                   # outline at RTL freeze, 982.476 x 245.700 um: the 4:1 strip of two partition rows and the spine
