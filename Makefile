@@ -28,13 +28,16 @@ test ci:
 	scripts/ci.sh
 
 # every level to GDS, then the sign-off command and the project's own checks;
-# each step runs even after one has failed
+# each step runs even after one has failed (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) bloom_bank_final bloom_bank_views_final
 	$(MAKE) classifier_routed
 	failed=""; \
-	signoff run signoff/bloom_bank.toml -j $(THREADS) || failed="$$failed bloom_bank"; \
-	signoff run signoff/classifier.toml -j $(THREADS) || failed="$$failed classifier"; \
+	signoff run signoff/bloom_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed bloom_bank"; \
+	signoff run signoff/classifier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed classifier"; \
 	$(MAKE) check_all || failed="$$failed check_all"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
