@@ -15,6 +15,8 @@ Document                           Content
 ``design_review.rst``              findings of the plan's reviews, their fixes and
                                    the runs that cover them
 ``floorplan.rst``                  top floorplan, flow and results
+``integration.rst``                outline, pins, clocks, resets, scan, supply,
+                                   port budgets and views for chip integration
 ``../flow/bloom_bank/README.rst``  partition floorplan, layout and results
 ``../model/README.rst``            reference model, rule compiler and test cases
 ``../signoff/checks/README.rst``   the project's own checks beside sign-off
