@@ -11,6 +11,9 @@ include tools/tools.mk
 -include flow/bloom_bank.mk
 -include flow/classifier.mk
 
+# views of both levels for their users
+include flow/handoff.mk
+
 # project's own sign-off checks
 include signoff/checks.mk
 
