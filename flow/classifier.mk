@@ -273,3 +273,21 @@ classifier_placed: $(CL)/7_placed.odb $(CL)/placed.png
 classifier_routed: $(CL)/final.odb $(CL)/final.gds $(CL)/routed.png
 classifier_ir: $(CL)/reports/ir_estimate.txt
 classifier_ci: $(CL)/6_scan_stitch.odb $(CL)/floorplan_check.pass
+
+# ----------------------------------------------------------------------------
+# Cell breakdown
+# ----------------------------------------------------------------------------
+# Reads the layout already in the build folder and never runs the flow, so
+# it can be pointed at a copy of another run's files. Stage checkpoints that
+# exist date the hold buffers.
+CL_BREAKDOWN_STAGES := $(foreach stage,9_tree_repair 10_global_route 13_eco, \
+                         $(if $(wildcard $(CL)/$(stage).def),$(stage)=$(CL)/$(stage).def))
+
+.PHONY: classifier_cell_breakdown
+classifier_cell_breakdown:
+	@mkdir -p $(CL)/reports
+	python3 scripts/cell_breakdown.py --def $(CL)/final.def --netlist $(CL)/synth.v \
+	  --lef $(KIT_CELL_LEFS) $(CL_MACRO_LEFS) $(if $(strip $(CL_BREAKDOWN_STAGES)),--stage $(CL_BREAKDOWN_STAGES)) \
+	  > $(CL)/reports/cell_breakdown.tmp
+	@mv $(CL)/reports/cell_breakdown.tmp $(CL)/reports/cell_breakdown.txt
+	@cat $(CL)/reports/cell_breakdown.txt
