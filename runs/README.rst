@@ -18,8 +18,17 @@ R01  classifier     1cb5bfa    placed              +70.8      0        --       
 R02  bloom_bank     6b40119    sign-off (OPEN)     +84.5      0        +15.1    0         0      2,227       ``r02_bloom_bank_signoff.rst``
 R03  classifier     d95e004    sign-off (FAIL)     +1.7       0        +15.5    0         0      6,619       ``r03_classifier_signoff.rst``
 R04  classifier     75f20bb    gatesim alone       --         --       --       --        --     --          ``r03_classifier_signoff.rst``
+R05  classifier     95ffb0d    sign-off, ir alone  +0.4       0        +14.5    --        --     --          ``r05_classifier_grid.rst``
+R06  classifier     4e5f6c3    sign-off (FAIL)     +19.0      0        +14.3    0         0      6,781       ``r06_classifier_eco_slew.rst``
+R07  classifier     fdc980d    routed, extracted   +8.0       0        +8.8     0         --     --          ``r07_classifier_sram_clock.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
 router's count of edges short of tracks, and DRC is the detailed router's
 violation count after sign-off's own run of the kit's deck.
+
+The timing of R05 is that of the sign-off timer on the drop run's layout,
+which that run did not judge. R07 is the flow's run whose clock tree first
+fed the SRAMs from the free-running tree, timed on the flow's extraction
+before its ECO, and R06 is the whole sign-off run of the layout that
+followed from it.
