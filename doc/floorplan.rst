@@ -473,8 +473,9 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,200 on one layout. The final run, whose repair may spend more
-area, has 3,700 of them.
+from 9,700 to 3,200 on one layout. In the final run the repairs in shift mode
+add 372 of the 4,081 hold buffers, because the functional ones before them
+pad the scan paths too (section 9.1).
 
 9 Results
 =========
@@ -528,6 +529,93 @@ cells are read from the kit's GDS once, and the partition's GDS joins without
 its own copies of them (``flow/classifier/bare_gds.py``), since cells of one
 name add up when two files are read into one layout and every shape was drawn
 twice.
+
+9.1 Placed cells beyond synthesis
+---------------------------------
+
+Synthesis gives the top 26,162 standard cells, and the final layout of
+commit ``04e44e9`` (the layout that section 10 judged) holds 42,765.
+``make classifier_cell_breakdown`` runs ``scripts/cell_breakdown.py`` on the
+layout in the build folder, matches the placed cells to ``synth.v`` by
+instance name and sorts the rest by the name that the flow or its repair
+gave them. A repeater counts as one of the spine buses when it stands in the
+spine band (y = 110.430 to 135.270) outside the logic column (x = 362.906 to
+619.488). The breakdown of that layout is given in the following table.
+
+====================================== ========= ===============================================
+Cells                                  Count     Note
+====================================== ========= ===============================================
+synthesized, kept                      23,558    14,947 of them resized, scan-swapped or of
+                                                 another threshold
+synthesized, removed by repair         2,604     not placed
+repeaters on the spine buses           4,228     3,533 from setup repair, 695 from slew and
+                                                 wire repair
+other setup repair buffers             5,639     5,112 in the logic column
+other slew and wire repair buffers     688       498 in the logic column
+hold buffers                           4,081     by stage and end in the next table
+rebuilt logic                          3,298     cells of cones that setup repair rebuilt
+clock tree buffers                     911       903 of ``clk``, 8 of ``pclk``
+SRAM clock buffers                     9         section 8.2
+port buffers                           289       179 inputs, 110 outputs
+tie cells                              61        placed beside the pins they tie
+delay and reset buffers kept by name   3         two removal delays, the partition reset
+placed standard cells                  42,765    as sign-off counts them
+taps and end caps                      15,735    not counted above
+decap and fill cells                   390,986   364,194 decap, 26,792 fill
+====================================== ========= ===============================================
+
+Every hold buffer is named ``hold`` and a number, whichever stage or mode
+added it, so the script dates a hold buffer by the first stage checkpoint
+that holds it and sorts it by the pins that its chain ends on, up to four
+gates past it. The following table gives the counts.
+
+====================== ============ ============ ======= =======
+Chain ends on          Tree repair  Global route ECO     Total
+====================== ============ ============ ======= =======
+register data pins     838          1,797        68      2,703
+scan inputs            400          204          144     748
+SRAM pins              235          256          38      529
+output ports           0            18           34      52
+several kinds          28           14           7       49
+total                  1,501        2,289        291     4,081
+====================== ============ ============ ======= =======
+
+By the stage logs the repairs in shift mode added no hold buffer in tree
+repair, 349 after global route and 23 in the ECO, each on an endpoint that
+already met hold and was padded further. The functional repairs before them
+also time hold at the scan inputs and pad the scan paths, so at most 372 of
+the 4,081 come from shift mode.
+
+The clock arrivals and hold paths below are those of sign-off's timing of
+the same run. The clock skew of 149 ps that it reports lies between the last
+flop of the core reset synchronizer, clocked three levels up the tree on
+purpose (399.8 ps at SS), and the latest register (549.3 ps). The other
+9,156 registers of ``clk`` lie within 39.6 ps of each other at SS and
+25.6 ps at FF. Of the 1,059 endpoints whose worst hold path at FF starts at
+the early flop, one is padded, so that skew costs almost no hold buffers.
+The hold buffers follow from three smaller causes, all at FF, and none of
+the remedies below has been tried.
+
+- At the 761 padded register-to-register endpoints the capture clock arrives
+  8.2 ps after the launch clock at the median and 12.4 ps at the 95th
+  percentile, against -0.6 ps at the median for endpoints without padding.
+  The skew between neighbouring leaves, with the 10 ps of hold uncertainty
+  and the repair's margin of 15 ps (10 ps in the ECO), sets their count. A
+  skew bound under the tree's 30 ps, or a smaller margin, would reduce them.
+- On the 748 scan hops the capture clock arrives between 11.2 ps before and
+  14.3 ps after the launch clock (0.8 ps after at the median), so these pad
+  a direct output-to-scan-input connection against the hold time,
+  uncertainty and margin, and not skew. Reordering the chains could remove
+  at most the skew of each hop, so only a smaller margin on the scan hops
+  would reduce them much.
+- The SRAMs are clocked 583 to 618 ps after the root at SS, against 550 to
+  573 ps for the middle 90% of the registers (section 8.2, the flow's own
+  timing), because their buffers are added after the tree is built and are
+  fed from nets up to 110.5 um away. The paths into the SRAMs need delay to
+  cover that difference, and 529 chains end on SRAM pins. Balancing the SRAM
+  clock pins with the registers in the tree builder, in place of the buffers
+  added after it, would remove most of that delay, at a cost to the setup of
+  the paths into the SRAMs that has not been measured.
 
 10 Sign-off
 ===========
