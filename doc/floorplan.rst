@@ -602,8 +602,9 @@ the remedies below has been tried.
   The skew between neighbouring leaves, with the 10 ps of hold uncertainty
   and the repair's margin of 15 ps (10 ps in the ECO), sets their count. A
   skew bound under the tree's 30 ps, or a smaller margin, would reduce them.
-- On the 748 scan hops the capture clock arrives between 11.2 ps before and
-  14.3 ps after the launch clock (0.8 ps after at the median), so these pad
+- On the 484 padded scan hops with a flop at each end the capture clock
+  arrives between 11.2 ps before and 14.3 ps after the launch clock (0.8 ps
+  after at the median), so these pad
   a direct output-to-scan-input connection against the hold time,
   uncertainty and margin, and not skew. Reordering the chains could remove
   at most the skew of each hop, so only a smaller margin on the scan hops
