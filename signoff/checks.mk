@@ -232,11 +232,54 @@ check_channels:
 	  --top-def $(CHECK_TOP_DEF) --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS)
 
 # ============================================================================
+# 7. Port budgets
+# ============================================================================
+# The same netlists and parasitics as the flat timing check, and the top's
+# layout beside them for the instances' orientations. Both levels' parasitics
+# must exist, since the shares are wire delays.
+CHECK_BUDGET_SDC     ?= constraints/bloom_bank.sdc
+CHECK_BUDGET_TOP_DEF ?= $(if $(CHECK_TOP_SPEF_SS),$(CHECK_TOP_SIGNOFF)/layout/final.def,$(CHECK_TOP_DEF))
+CHECK_BUDGET_SPEFS    = $(foreach level,TOP BANK,$(foreach corner,SS FF,$(or $(CHECK_$(level)_SPEF_$(corner)),$(CHECK_$(level)_SIGNOFF)/parasitics/$(corner).spef)))
+
+# CHECK_BUDGET_SCALE multiplies every late bound, the top's share of the
+# period, and 0.8 is a budget cut by 20%.
+CHECK_BUDGET_SCALE ?= 1
+
+# $(call check_budget_run,MODE,CORNER,DIR): one session, whose table the
+# judge reads; a session that stops leaves no table
+define check_budget_run
+	@SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(CHECK_FLAT_SDC) CHECK_BUDGET_SDC=$(CHECK_BUDGET_SDC) \
+	CHECK_TABLE=$(3)/$(1)_$(2).tsv CHECK_LIBS="$(call check_libs,$(2))" CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
+	CHECK_TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) CHECK_BANK_NETLIST=$(CHECK_FLAT_BANK_NETLIST) \
+	CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) CHECK_BANK_SPEF=$(CHECK_BANK_SPEF_$(2)) \
+	CHECK_BANK_INSTANCES="$(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))" CHECK_TREES=$(CHECK_FLAT_TREES) \
+	$(call check_layout,signoff/checks/port_budgets.tcl,$(3)/$(1)_$(2).log) \
+	  || { tail -3 $(3)/$(1)_$(2).log; echo "check_port_budgets $(1) $(2): FAIL (the timer stopped)"; }
+	@grep -h "^port budgets" $(3)/$(1)_$(2).log || true
+endef
+
+# $(call check_budget_judge,DIR,RUNS,SCALE)
+check_budget_judge = $(CHECK_PYTHON) signoff/checks/port_budgets.py --tables $(1) --runs $(2) \
+                     --netlist $(CHECK_FLAT_BANK_NETLIST) --def $(CHECK_BUDGET_TOP_DEF) --scale $(3)
+
+.PHONY: check_port_budgets
+check_port_budgets:
+	@$(call check_inputs,check_port_budgets,$(CHECK_FLAT_TOP_NETLIST) $(CHECK_FLAT_BANK_NETLIST) $(CHECK_BUDGET_SPEFS) $(CHECK_BUDGET_TOP_DEF))
+	@rm -rf $(CHECKS)/port_budgets && mkdir -p $(CHECKS)/port_budgets
+	@echo "port budgets: $(CHECK_FLAT_TOP_NETLIST) with $(CHECK_FLAT_BANK_NETLIST)"
+	$(call check_budget_run,func,SS,$(CHECKS)/port_budgets)
+	$(call check_budget_run,func,FF,$(CHECKS)/port_budgets)
+	$(call check_budget_run,shift,SS,$(CHECKS)/port_budgets)
+	$(call check_budget_run,shift,FF,$(CHECKS)/port_budgets)
+	@$(call check_budget_judge,$(CHECKS)/port_budgets,func_SS func_FF shift_SS shift_FF,$(CHECK_BUDGET_SCALE))
+
+# ============================================================================
 # All checks
 # ============================================================================
 # Each check runs even when one before it failed, and the target fails at
 # the end if any did.
-CHECK_ALL := check_scan check_reset_x check_probe_latency check_slvt check_flat_timing check_channels
+CHECK_ALL := check_scan check_reset_x check_probe_latency check_slvt check_flat_timing check_channels \
+             check_port_budgets
 
 .PHONY: check_all
 check_all:
@@ -295,6 +338,12 @@ check_selftest: $(CHECKS)/cells/models.f check_top_netlist
 	  --top-def $(CHECK_CASES)/channels_bad_top.def --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS) \
 	  > $(CHECK_SELFTEST)/channels.log
 	@grep "^check_channels: FAIL" $(CHECK_SELFTEST)/channels.log
+
+	@echo "== port budgets: the late bounds cut by 20%"
+	@$(call check_inputs,check_port_budgets,$(CHECK_FLAT_TOP_NETLIST) $(CHECK_FLAT_BANK_NETLIST) $(CHECK_BUDGET_SPEFS) $(CHECK_BUDGET_TOP_DEF))
+	$(call check_budget_run,func,SS,$(CHECK_SELFTEST))
+	@! $(call check_budget_judge,$(CHECK_SELFTEST),func_SS,0.8) > $(CHECK_SELFTEST)/port_budgets.log
+	@grep "^check_port_budgets: FAIL" $(CHECK_SELFTEST)/port_budgets.log
 
 	@echo "check_selftest: PASS (every check failed on its bad input)"
 
