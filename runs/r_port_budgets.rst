@@ -1,0 +1,114 @@
+======================================
+Port budgets at the eight instances
+======================================
+
+The partition's port budgets were measured at every pin of the eight
+``bloom_bank`` instances of the routed top with ``make check_port_budgets``,
+on the layout of commit ``04e44e9`` (the reference build) and with sign-off's
+parasitics of both levels at SS and FF. The four sessions (``func`` and
+``shift`` at SS and FF) and the judge took 65 s on 2 threads, with at most
+0.9 GB of memory. The check failed: 2,971 of 13,056 bounds were missed,
+although flat timing of the same layout passes in both modes.
+
+Lines from the check::
+
+   check_port_budgets func MX: FAIL (worst margin -177.8 ps at u_bank6/scan_in[3], scan input late, SS; u_bank4 u_bank5 u_bank6 u_bank7)
+   check_port_budgets func R0: FAIL (worst margin -122.4 ps at u_bank2/scan_in[3], scan input late, SS; u_bank0 u_bank1 u_bank2 u_bank3)
+   check_port_budgets shift MX: FAIL (worst margin -463.4 ps at u_bank4/ctl_wdata[31], ctl input early, FF; u_bank4 u_bank5 u_bank6 u_bank7)
+   check_port_budgets shift R0: FAIL (worst margin -489.7 ps at u_bank0/scan_in[3], scan input early, FF; u_bank0 u_bank1 u_bank2 u_bank3)
+
+1 Margins
+=========
+
+The worst margin of each group over both directions, both sides and both
+corners is given in the following table for each mode and orientation (R0
+for ``u_bank0`` to ``u_bank3``, MX for ``u_bank4`` to ``u_bank7``). A negative
+margin is a miss.
+
+====== ====== ========== ================================ ========== ================================
+Mode   Group  R0 (ps)    R0 worst pin                     MX (ps)    MX worst pin
+====== ====== ========== ================================ ========== ================================
+func   probe  -4.6       ``u_bank0/probe_hold``, hold FF  -7.0       ``u_bank6/probe_hold``, hold FF
+func   filter +41.2      ``u_bank3/filter_tag[0]``, hold  +44.6      ``u_bank4/filter_tag[0]``, hold
+func   hit    -21.6      ``u_bank2/hit_data[23]``, hold   -22.6      ``u_bank5/hit_data[25]``, hold
+func   credit +6.7       ``u_bank0/hit_credit``, early    -1.4       ``u_bank7/hit_credit``, early
+func   ctl    -23.3      ``u_bank1/ctl_rdata[13]``, hold  -24.7      ``u_bank5/ctl_rdata[7]``, hold
+func   rst_n  +1.1       ``u_bank3/rst_n``, late SS       +2.1       ``u_bank4/rst_n``, late SS
+func   scan   -122.4     ``u_bank2/scan_in[3]``, late SS  -177.8     ``u_bank6/scan_in[3]``, late SS
+shift  probe  -456.6     ``u_bank3/probe_data[46]``, FF   -455.4     ``u_bank4/probe_data[72]``, FF
+shift  filter +41.2      ``u_bank3/filter_tag[0]``, hold  +44.6      ``u_bank4/filter_tag[0]``, hold
+shift  hit    -21.6      ``u_bank2/hit_data[23]``, hold   -22.6      ``u_bank5/hit_data[25]``, hold
+shift  credit -446.2     ``u_bank0/hit_credit``, early    -454.3     ``u_bank7/hit_credit``, early
+shift  ctl    -463.6     ``u_bank3/ctl_addr[2]``, early   -463.4     ``u_bank4/ctl_wdata[31]``, early
+shift  rst_n  -278.5     ``u_bank2/rst_n``, early FF      -282.2     ``u_bank5/rst_n``, early FF
+shift  scan   -489.7     ``u_bank0/scan_in[3]``, early FF -455.3     ``u_bank4/scan_in[0]``, early FF
+====== ====== ========== ================================ ========== ================================
+
+Hold is the early side of an output. The early misses of inputs in ``shift``
+are all at FF. On the late side every group but scan and ``rst_n`` keeps more
+than 260 ps in ``func``, ``rst_n`` keeps 1.1 ps, and every group keeps more
+than 2,300 ps in ``shift``.
+
+2 Causes
+========
+
+The scan chain runs from bank to bank across the die and starts at the
+top's ``scan_in`` ports, where the budget assumes a spine register within
+450 um. The connection into ``u_bank6/scan_in[3]`` from ``u_bank5`` crosses
+the middle of the die, some 570 um between the two banks' edges, through 18
+repeaters, and arrives 742 ps after the mean clock of ``u_bank6``, against
+565 ps. The partition's own input path is short, so the flat path still has
+24 ps of slack. The same wires make ``u_bank5/scan_out[1]``
+miss its output budget by 111 ps.
+
+In ``shift`` the input early bound is 5% of the 10 ns period, 500 ps, which
+no connection of the top reaches. The rule was derived for the 941 ps
+functional period, and the partition's hold analysis in ``shift`` therefore
+assumes 450 to 490 ps more delay outside than the top has.
+
+The hold-side misses of up to 37 ps in ``func`` are of the same size as the
+derate on the clock path that the top's registers share with the partition.
+Flat timing credits it back as reconvergence pessimism at the endpoints (17
+to 26 ps on the paths read, for example 25.9 ps from ``u_bank5/ctl_rdata[7]``
+to ``u_link5``), and the check does not. The miss at ``u_bank0/scan_in[3]``
+(-36.8 ps at FF) comes from the top's port with no such credit.
+
+The scan budgets and the early rule of the shift mode are constraints of the
+partition and were left unchanged. The failure is listed in
+``signoff/pending`` under ``port_budgets``.
+
+3 Budget cut by 20%
+===================
+
+The check was run again with every late bound cut by 20%
+(``CHECK_BUDGET_SCALE=0.8``). The misses grew as shown in the following
+table, and ``rst_n`` fell from a pass to a miss at every instance.
+
+============================ ============ ============
+Figure                       Full budget  Cut by 20%
+============================ ============ ============
+Bounds missed (of 13,056)    2,971        2,988
+Worst late margin, func (ps) -177.8       -290.7
+``u_bank0/rst_n`` late (ps)  +6.5         -106.5
+============================ ============ ============
+
+Lines from the run with the cut::
+
+   func  u_bank0  R0     rst_n  input  rst_n               558.1   451.7  -106.5 SS   rst_n               231.6    47.0   184.6 FF
+   check_port_budgets: FAIL (2988 of 13056 bounds missed, worst margin -489.7 ps at u_bank0/scan_in[3] input early, shift FF, late bounds x0.8; 4 pins unconnected inside and 2 held by case analysis left untimed)
+
+The self-test step runs the cut in ``func`` at SS alone and passed on the
+FAIL line (200 of 3,264 bounds missed).
+
+4 Left open
+===========
+
+- The check fails on this layout until the scan budgets and the shift-mode
+  early rule are revised.
+- ``probe_data[3:0]`` have no connection inside the partition, and
+  ``scan_en`` and ``scan_mode`` are held by case analysis, so none of them is
+  timed.
+- The reconvergence credit on the shared clock path is not applied, so the
+  hold-side figures are pessimistic by up to about 25 ps.
+- The top's reset ports are cut in ``func``, where the top bounds them as
+  asynchronous inputs, and only the synchronized reset is judged there.
