@@ -258,7 +258,11 @@ def workload_case():
 # ----------------------------------------------------------------------------
 # peak
 # ----------------------------------------------------------------------------
-PEAK_PACKETS = 512
+# The rate is fitted from the 200th result to the last one before the final
+# header, which must span at least 1,500 results for a third decimal. Results
+# leave in bursts a few cycles either side of the steady 2-cycle line, so a
+# shorter span lets that jitter reach the printed figure.
+PEAK_PACKETS = 2048
 
 
 def peak_case():

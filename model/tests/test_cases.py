@@ -75,7 +75,8 @@ def test_workload_traffic(built):
 
 def test_peak_spread(built):
     case = built["peak"]
-    assert len(case["headers"]) >= 400
+    # 199 results ahead of the rate window, 1,500 in it, up to 32 tags after it
+    assert len(case["headers"]) >= 199 + 1500 + 32
     for header in case["headers"]:
         result = classify(case["tables"], header)
         assert len(result.probes) == 16
