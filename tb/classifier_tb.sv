@@ -975,14 +975,17 @@ module classifier_tb;
   // The rate is the least-squares slope of completion cycle against result
   // number, from the 200th result to the last one that completes while
   // headers still arrive. Results leave in bursts, which would make a
-  // two-point measure depend on where the window ends.
-  task automatic report_rate(input string name, input real limit);
+  // two-point measure depend on where the window ends. The bursts also move
+  // the slope of a short window, so a run can set the fewest results its
+  // window must hold.
+  task automatic report_rate(input string name, input real limit, input int min_results);
     int  first;
     int  last;
     real mean_x;
     real mean_y;
     real sum_xy;
     real sum_xx;
+    real rate;
     first = (completion_cycle.size() > 400) ? 199 : completion_cycle.size() / 4;
     last  = completion_cycle.size() - 1;
     while (last > first && completion_cycle[last] > last_accept_cycle)
@@ -991,6 +994,8 @@ module classifier_tb;
       fail("too few results for a rate");
       return;
     end
+    if (last - first + 1 < min_results)
+      fail($sformatf("rate window of %0d results, at least %0d needed", last - first + 1, min_results));
     mean_x = 0.0;
     mean_y = 0.0;
     for (int i = first; i <= last; i++) begin
@@ -1005,14 +1010,15 @@ module classifier_tb;
       sum_xy += (real'(i) - mean_x) * (real'(completion_cycle[i]) - mean_y);
       sum_xx += (real'(i) - mean_x) * (real'(i) - mean_x);
     end
-    $display("rate window: results %0d to %0d of %0d, %0.3f cycles a packet between the end points",
-             first + 1, last + 1, completion_cycle.size(),
+    rate = sum_xy / sum_xx;
+    $display("rate window: results %0d to %0d of %0d (%0d results), %0.3f cycles a packet between the end points",
+             first + 1, last + 1, completion_cycle.size(), last - first + 1,
              real'(completion_cycle[last] - completion_cycle[first]) / real'(last - first));
-    $display("FIGURE %s %0.2f", name, sum_xy / sum_xx);
+    $display("FIGURE %s %0.3f", name, rate);
 
     // the limit applies to the figure as printed
-    if (limit > 0.0 && $floor(sum_xy / sum_xx * 100.0 + 0.5) > limit * 100.0 + 0.001)
-      fail($sformatf("%s %0.2f above the limit of %0.1f", name, sum_xy / sum_xx, limit));
+    if (limit > 0.0 && $floor(rate * 1000.0 + 0.5) > limit * 1000.0 + 0.001)
+      fail($sformatf("%s %0.3f above the limit of %0.1f", name, rate, limit));
   endtask
 
   // Table read-back through TRIE_READ and BANK_READ
@@ -1233,7 +1239,7 @@ module classifier_tb;
   endtask
 
   // Sustained traffic with hdr_valid and res_ready held high
-  task automatic run_rate(input string name, input string figure, input real limit);
+  task automatic run_rate(input string name, input string figure, input real limit, input int min_results = 0);
     load_case(name);
     power_on();
     load_tables();
@@ -1241,7 +1247,7 @@ module classifier_tb;
     ready_percent = 100;
     send(packet_count, 0);
     wait_done(packet_count * 40 + 5000);
-    report_rate(figure, limit);
+    report_rate(figure, limit, min_results);
   endtask
 
   task automatic run_matches();
@@ -1591,7 +1597,7 @@ module classifier_tb;
   initial begin
     #0.01;
     if (test_name == "peak") begin
-      run_rate("peak", "peak_cycles_per_packet", 2.0);
+      run_rate("peak", "peak_cycles_per_packet", 2.0, 1500);
       ->run_done;
     end
   end
