@@ -749,18 +749,24 @@ first quarter in a run of 400 results or fewer) to the last result taken
 while headers are still being accepted, which leaves out the start and the
 drain. The slope is the rate, because results leave in bursts that would
 make a two-point figure depend on where the window ends. A run fails when
-its rate, as printed to two decimals, exceeds its limit.
+its rate, as printed to three decimals, exceeds its limit.
+
+At the peak rate a header is taken exactly every 2 cycles, while results
+leave up to 3 cycles before or after the 2-cycle line. Over a window of
+about 300 results that scatter moved the slope by as much as 0.007, so the
+peak run needs a window of at least 1,500 results and fails with a shorter
+one.
 
 The rates of the following table were measured on the RTL of commit
-``0dc8dbb`` with the testbench of commit ``cf7d815``, and the partition's on
+``0dc8dbb`` with the testbench of commit ``d40039c``, and the partition's on
 the RTL of commit ``6b40119``.
 
 ============================= ============================= ======= =========
 Run                           Figure                        Limit   Measured
 ============================= ============================= ======= =========
-``classifier_tb`` workload    ``cycles_per_packet``         4.0     3.52
-``classifier_tb`` peak        ``peak_cycles_per_packet``    2.0     2.00
-``classifier_tb`` matches     ``matches_cycles_per_packet`` none    20.65
+``classifier_tb`` workload    ``cycles_per_packet``         4.0     3.524
+``classifier_tb`` peak        ``peak_cycles_per_packet``    2.0     2.000
+``classifier_tb`` matches     ``matches_cycles_per_packet`` none    20.654
 ``bloom_bank_tb`` workload    ``bank_probes_per_cycle``     none    1.00
 ============================= ============================= ======= =========
 
@@ -1113,9 +1119,10 @@ Run              Behaviour covered
                  packet at a 3-row bucket. It prints ``FIGURE
                  cycles_per_packet``, fails above 4.0 and gives the activity
                  for power
-``peak``         512 packets whose label numbering sends each half packet to 8
-                 distinct banks. It prints ``FIGURE peak_cycles_per_packet``
-                 and fails above 2.0
+``peak``         2,048 packets whose label numbering sends each half packet to
+                 8 distinct banks. It prints ``FIGURE peak_cycles_per_packet``
+                 and fails above 2.0 or with a rate window of fewer than 1,500
+                 results
 ``matches``      packets with 6 to 16 matches, five two-ID records for one
                  packet, overflow packets checked against ``matchset.hex``,
                  the rate with many matches, then the same packets with random
