@@ -7,7 +7,7 @@ include flow/common/stage.mk
 CL        := $(BUILD)/classifier
 CL_FLOW   := flow/classifier
 CL_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/kit.mk flow/common/stage.mk \
-             $(CL_FLOW)/settings.tcl $(CL_FLOW)/regions.tcl flow/classifier.mk tools/tools.mk tools/layout_options.tcl \
+             $(CL_FLOW)/settings.tcl flow/common/regions.tcl flow/classifier.mk tools/tools.mk tools/layout_options.tcl \
              tools/classifier_layout.tcl
 
 # The top reads its RTL from the design description, less the partition,
@@ -154,15 +154,13 @@ $(CL)/8_clock_tree.odb: $(CL)/clock_tree.sum
 	$(call layout_stage,$(CL_FLOW)/clock_tree.tcl,$(CL)/logs/8_clock_tree.log,$@)
 
 $(CL)/tree_repair.sum: $(CL)/8_clock_tree.odb $(CL)/views/bloom_bank_FF.lib FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
-	  $(CL_FLOW)/tree_repair.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/tree_repair.tcl)
 
 $(CL)/9_tree_repair.odb: $(CL)/tree_repair.sum
 	$(call layout_stage,$(CL_FLOW)/tree_repair.tcl,$(CL)/logs/9_tree_repair.log,$@)
 
 $(CL)/global_route.sum: $(CL)/9_tree_repair.odb FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
-	  $(CL_FLOW)/global_route.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/global_route.tcl)
 
 $(CL)/10_global_route.odb: $(CL)/global_route.sum
 	$(call layout_stage,$(CL_FLOW)/global_route.tcl,$(CL)/logs/10_global_route.log,$@)
@@ -182,7 +180,7 @@ $(CL)/12_fill.odb $(CL)/12_fill.spef &: $(CL)/fill.sum
 
 $(CL)/eco.sum: $(CL)/12_fill.odb FORCE
 	$(call content_stamp,$< $(CL)/12_fill.spef $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) \
-	  $(CL_FLOW)/corners.tcl $(CL_FLOW)/eco.tcl)
+	  $(CL_FLOW)/eco.tcl)
 
 $(CL)/13_eco.odb: $(CL)/eco.sum
 	$(call layout_stage,$(CL_FLOW)/eco.tcl,$(CL)/logs/13_eco.log,$@)
@@ -193,8 +191,7 @@ $(CL)/13_eco.odb: $(CL)/eco.sum
 CL_FINAL_FROM ?= 13_eco
 
 $(CL)/final.sum: $(CL)/$(CL_FINAL_FROM).odb FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/corners.tcl \
-	  $(CL_FLOW)/final.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/final.tcl)
 
 $(CL)/final.odb $(CL)/final.def $(CL)/final.v: export FLOW_FINAL_FROM := $(CL_FINAL_FROM)
 $(CL)/final.odb $(CL)/final.def $(CL)/final.v &: $(CL)/final.sum

@@ -4,7 +4,7 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/classifier/settings.tcl
-source flow/classifier/regions.tcl
+source flow/common/regions.tcl
 
 load_checkpoint 7_placed
 read_checked_constraints [flow_setting FLOW_SDC]

@@ -4,7 +4,7 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/classifier/settings.tcl
-source flow/classifier/regions.tcl
+source flow/common/regions.tcl
 
 load_checkpoint 6_scan_stitch
 source [flow_setting FLOW_TOP_SETTINGS]

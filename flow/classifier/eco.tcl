@@ -4,10 +4,9 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/classifier/settings.tcl
-source flow/classifier/regions.tcl
-source flow/classifier/corners.tcl
+source flow/common/regions.tcl
 
-load_checkpoint_top_corners 12_fill
+load_checkpoint_corners 12_fill
 source [flow_setting FLOW_TOP_SETTINGS]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1

@@ -4,9 +4,8 @@
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/classifier/settings.tcl
-source flow/classifier/corners.tcl
 
-load_checkpoint_top_corners [flow_setting FLOW_FINAL_FROM]
+load_checkpoint_corners [flow_setting FLOW_FINAL_FROM]
 set ::clock_tree_built 1
 read_checked_constraints [flow_setting FLOW_SDC]
 

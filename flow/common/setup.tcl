@@ -32,14 +32,16 @@ proc load_kit {} {
 }
 
 # Slow and fast corners in one session, for repair after the clock tree. The
-# SRAM views are typical only and serve both corners.
+# SRAM views are typical only and serve both corners. Macros that have a fast
+# view of their own (the top's partitions) are read from FLOW_FAST_MACRO_LIBS.
 proc load_kit_corners {} {
   load_lefs
   define_corners slow fast
   foreach lib [flow_setting FLOW_LIBS] { read_liberty -corner slow $lib }
   foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty -corner slow $lib }
   foreach lib [flow_setting FLOW_FAST_LIBS] { read_liberty -corner fast $lib }
-  foreach lib [flow_setting FLOW_MACRO_LIBS] { read_liberty -corner fast $lib }
+  set fast_macro_libs [flow_setting FLOW_FAST_MACRO_LIBS [flow_setting FLOW_MACRO_LIBS]]
+  foreach lib $fast_macro_libs { read_liberty -corner fast $lib }
 }
 
 proc set_wire_values {} {
