@@ -71,10 +71,10 @@ $(BB)/6_scan_stitch.odb $(BB)/6_scan_stitch.def $(BB)/6_scan_stitch.v &: $(BB)/s
 	$(call layout_stage,$(BB_FLOW)/scan_stitch.tcl,$(BB)/logs/6_scan_stitch.log,$(BB)/6_scan_stitch.odb $(BB)/6_scan_stitch.v)
 
 $(BB)/detail_place.sum: $(BB)/6_scan_stitch.odb FORCE
-	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/detail_place.tcl)
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/detail_place.tcl)
 
 $(BB)/7_placed.odb $(BB)/7_placed.def $(BB)/7_placed.v &: $(BB)/detail_place.sum
-	$(call layout_stage,$(BB_FLOW)/detail_place.tcl,$(BB)/logs/7_placed.log,$(BB)/7_placed.odb $(BB)/7_placed.v)
+	$(call layout_stage,flow/common/detail_place.tcl,$(BB)/logs/7_placed.log,$(BB)/7_placed.odb $(BB)/7_placed.v)
 
 $(BB)/placed.png: $(BB)/7_placed.def flow/common/picture.tcl
 	$(call picture,$(abspath $<),$(abspath $@))
@@ -86,34 +86,34 @@ $(BB)/8_clock_tree.odb: $(BB)/clock_tree.sum
 	$(call layout_stage,$(BB_FLOW)/clock_tree.tcl,$(BB)/logs/8_clock_tree.log,$@)
 
 $(BB)/tree_repair.sum: $(BB)/8_clock_tree.odb FORCE
-	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/tree_repair.tcl)
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/tree_repair.tcl)
 
 $(BB)/9_tree_repair.odb: $(BB)/tree_repair.sum
-	$(call layout_stage,$(BB_FLOW)/tree_repair.tcl,$(BB)/logs/9_tree_repair.log,$@)
+	$(call layout_stage,flow/common/tree_repair.tcl,$(BB)/logs/9_tree_repair.log,$@)
 
 $(BB)/global_route.sum: $(BB)/9_tree_repair.odb FORCE
-	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/global_route.tcl)
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/global_route.tcl)
 
 $(BB)/10_global_route.odb: $(BB)/global_route.sum
-	$(call layout_stage,$(BB_FLOW)/global_route.tcl,$(BB)/logs/10_global_route.log,$@)
+	$(call layout_stage,flow/common/global_route.tcl,$(BB)/logs/10_global_route.log,$@)
 
 $(BB)/detail_route.sum: $(BB)/10_global_route.odb FORCE
-	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/detail_route.tcl)
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/detail_route.tcl)
 
 $(BB)/11_detail_route.odb: $(BB)/detail_route.sum
-	$(call layout_stage,$(BB_FLOW)/detail_route.tcl,$(BB)/logs/11_detail_route.log,$@)
+	$(call layout_stage,flow/common/detail_route.tcl,$(BB)/logs/11_detail_route.log,$@)
 
 $(BB)/fill.sum: $(BB)/11_detail_route.odb FORCE
-	$(call content_stamp,$< $(BB_COMMON) $(BB_FLOW)/fill.tcl)
+	$(call content_stamp,$< $(BB_COMMON) flow/common/fill.tcl)
 
 $(BB)/12_fill.odb $(BB)/12_fill.spef &: $(BB)/fill.sum
-	$(call layout_stage,$(BB_FLOW)/fill.tcl,$(BB)/logs/12_fill.log,$(BB)/12_fill.odb $(BB)/12_fill.spef)
+	$(call layout_stage,flow/common/fill.tcl,$(BB)/logs/12_fill.log,$(BB)/12_fill.odb $(BB)/12_fill.spef)
 
 $(BB)/eco.sum: $(BB)/12_fill.odb FORCE
-	$(call content_stamp,$< $(BB)/12_fill.spef $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/eco.tcl)
+	$(call content_stamp,$< $(BB)/12_fill.spef $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/eco.tcl)
 
 $(BB)/13_eco.odb: $(BB)/eco.sum
-	$(call layout_stage,$(BB_FLOW)/eco.tcl,$(BB)/logs/13_eco.log,$@)
+	$(call layout_stage,flow/common/eco.tcl,$(BB)/logs/13_eco.log,$@)
 	@grep -h "^SLACK\|^ROUTE" $(BB)/logs/13_eco.log
 
 # The final files come from the ECO stage, which repairs what the extracted
@@ -121,11 +121,11 @@ $(BB)/13_eco.odb: $(BB)/eco.sum
 BB_FINAL_FROM ?= 13_eco
 
 $(BB)/final.sum: $(BB)/$(BB_FINAL_FROM).odb FORCE
-	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) $(BB_FLOW)/final.tcl)
+	$(call content_stamp,$< $(BB_SDC) $(BB_COMMON) flow/common/final.tcl)
 
 $(BB)/final.odb $(BB)/final.def $(BB)/final.v: export FLOW_FINAL_FROM := $(BB_FINAL_FROM)
 $(BB)/final.odb $(BB)/final.def $(BB)/final.v &: $(BB)/final.sum
-	$(call layout_stage,$(BB_FLOW)/final.tcl,$(BB)/logs/final.log,$(BB)/final.odb $(BB)/final.def $(BB)/final.v)
+	$(call layout_stage,flow/common/final.tcl,$(BB)/logs/final.log,$(BB)/final.odb $(BB)/final.def $(BB)/final.v)
 	@grep -h "^SLACK" $(BB)/logs/final.log
 
 # ----------------------------------------------------------------------------

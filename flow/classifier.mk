@@ -140,10 +140,10 @@ $(CL)/6_scan_stitch.odb: $(CL)/scan_stitch.sum
 $(CL)/6_scan_stitch.v: $(CL)/6_scan_stitch.odb
 
 $(CL)/detail_place.sum: $(CL)/6_scan_stitch.odb FORCE
-	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/detail_place.tcl)
+	$(call content_stamp,$< $(CL_SDC) $(CL_COMMON) flow/common/detail_place.tcl)
 
 $(CL)/7_placed.odb: $(CL)/detail_place.sum
-	$(call layout_stage,$(CL_FLOW)/detail_place.tcl,$(CL)/logs/7_placed.log,$@)
+	$(call layout_stage,flow/common/detail_place.tcl,$(CL)/logs/7_placed.log,$@)
 
 $(CL)/7_placed.def: $(CL)/7_placed.odb
 
@@ -154,36 +154,36 @@ $(CL)/8_clock_tree.odb: $(CL)/clock_tree.sum
 	$(call layout_stage,$(CL_FLOW)/clock_tree.tcl,$(CL)/logs/8_clock_tree.log,$@)
 
 $(CL)/tree_repair.sum: $(CL)/8_clock_tree.odb $(CL)/views/bloom_bank_FF.lib FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/tree_repair.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) flow/common/tree_repair.tcl)
 
 $(CL)/9_tree_repair.odb: $(CL)/tree_repair.sum
-	$(call layout_stage,$(CL_FLOW)/tree_repair.tcl,$(CL)/logs/9_tree_repair.log,$@)
+	$(call layout_stage,flow/common/tree_repair.tcl,$(CL)/logs/9_tree_repair.log,$@)
 
 $(CL)/global_route.sum: $(CL)/9_tree_repair.odb FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/global_route.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) flow/common/global_route.tcl)
 
 $(CL)/10_global_route.odb: $(CL)/global_route.sum
-	$(call layout_stage,$(CL_FLOW)/global_route.tcl,$(CL)/logs/10_global_route.log,$@)
+	$(call layout_stage,flow/common/global_route.tcl,$(CL)/logs/10_global_route.log,$@)
 
 $(CL)/detail_route.sum: $(CL)/10_global_route.odb FORCE
-	$(call content_stamp,$< $(CL_COMMON) $(CL_FLOW)/detail_route.tcl)
+	$(call content_stamp,$< $(CL_COMMON) flow/common/detail_route.tcl)
 
 $(CL)/11_detail_route.odb: $(CL)/detail_route.sum
-	$(call layout_stage,$(CL_FLOW)/detail_route.tcl,$(CL)/logs/11_detail_route.log,$@)
+	$(call layout_stage,flow/common/detail_route.tcl,$(CL)/logs/11_detail_route.log,$@)
 	@grep -h "^ROUTE" $(CL)/logs/11_detail_route.log
 
 $(CL)/fill.sum: $(CL)/11_detail_route.odb FORCE
-	$(call content_stamp,$< $(CL_COMMON) $(CL_FLOW)/fill.tcl)
+	$(call content_stamp,$< $(CL_COMMON) flow/common/fill.tcl)
 
 $(CL)/12_fill.odb $(CL)/12_fill.spef &: $(CL)/fill.sum
-	$(call layout_stage,$(CL_FLOW)/fill.tcl,$(CL)/logs/12_fill.log,$(CL)/12_fill.odb $(CL)/12_fill.spef)
+	$(call layout_stage,flow/common/fill.tcl,$(CL)/logs/12_fill.log,$(CL)/12_fill.odb $(CL)/12_fill.spef)
 
 $(CL)/eco.sum: $(CL)/12_fill.odb FORCE
 	$(call content_stamp,$< $(CL)/12_fill.spef $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) \
-	  $(CL_FLOW)/eco.tcl)
+	  flow/common/eco.tcl)
 
 $(CL)/13_eco.odb: $(CL)/eco.sum
-	$(call layout_stage,$(CL_FLOW)/eco.tcl,$(CL)/logs/13_eco.log,$@)
+	$(call layout_stage,flow/common/eco.tcl,$(CL)/logs/13_eco.log,$@)
 	@grep -h "^SLACK\|^ROUTE" $(CL)/logs/13_eco.log
 
 # The final files come from the ECO stage, which repairs what the extracted
@@ -191,11 +191,11 @@ $(CL)/13_eco.odb: $(CL)/eco.sum
 CL_FINAL_FROM ?= 13_eco
 
 $(CL)/final.sum: $(CL)/$(CL_FINAL_FROM).odb FORCE
-	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) $(CL_FLOW)/final.tcl)
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) flow/common/final.tcl)
 
 $(CL)/final.odb $(CL)/final.def $(CL)/final.v: export FLOW_FINAL_FROM := $(CL_FINAL_FROM)
 $(CL)/final.odb $(CL)/final.def $(CL)/final.v &: $(CL)/final.sum
-	$(call layout_stage,$(CL_FLOW)/final.tcl,$(CL)/logs/final.log,$(CL)/final.odb $(CL)/final.def $(CL)/final.v)
+	$(call layout_stage,flow/common/final.tcl,$(CL)/logs/final.log,$(CL)/final.odb $(CL)/final.def $(CL)/final.v)
 	@grep -h "^SLACK" $(CL)/logs/final.log
 
 # ----------------------------------------------------------------------------

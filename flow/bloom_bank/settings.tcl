@@ -59,6 +59,9 @@ set top_routing_layer   M5
 set route_adjustments   {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
 set route_congestion_iterations 100
 
+# the detailed route runs with the constraints read
+set route_with_constraints 1
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -70,6 +73,12 @@ set scan_chain_spread    0.02
 # ----------------------------------------------------------------------------
 set place_density        0.75
 set utilization_window  {35.0 52.0}
+set wire_repair_options  {}
+
+# The placed netlist serves the equivalence check, and a trial global route
+# after placement gives a first congestion map.
+set placed_netlist       1
+set trial_route          1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -93,15 +102,20 @@ set hold_margin          15
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# percent of the slew and load limits, and ps of setup
+# Routed wires come out longer than their global routes in the channels, so
+# slew, load (percent of their limits) and setup (ps) keep a margin here.
+# The nets that repair touched are then routed again, the rest kept.
 set route_slew_margin    30
 set route_setup_margin   40
+set route_repair_options [list -slew_margin $route_slew_margin -cap_margin $route_slew_margin]
+set reroute_whole_die    0
 
 # ----------------------------------------------------------------------------
 # ECO on the routed layout
 # ----------------------------------------------------------------------------
 set eco_setup_margin      5
 set eco_hold_margin       5
+set eco_repair_options   {}
 
 # ----------------------------------------------------------------------------
 # Macro names
@@ -109,3 +123,13 @@ set eco_hold_margin       5
 set counter_sram_pattern  {*counter*}
 set index_sram_pattern    {*index*}
 set rule_sram_pattern     {*rule*}
+
+# ----------------------------------------------------------------------------
+# Stage hooks
+# ----------------------------------------------------------------------------
+# The shared stage scripts call these at fixed points of repair, where the
+# top adds steps of its own. The partition adds none.
+proc load_repair_settings {} {}
+proc repair_scan_controls {args} {}
+proc repair_shift_hold {margin} {}
+proc delay_reset_clears {} {}

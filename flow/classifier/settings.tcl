@@ -144,9 +144,17 @@ set hold_margin          15
 set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN u_core_reset.catch_n$_DFF_PN0_/RESETN}
 set removal_delay_cell   HB3xp67_ASAP7_75t_R
 
-# on the extracted wires of the routed layout
+# on global routes, with no margin on slew or load
+set route_setup_margin   $setup_margin
+set route_repair_options {}
+
+# On the extracted wires of the routed layout. Sign-off's extraction put one
+# net 2% over its slew limit where the flow's had it under, so the ECO keeps
+# a margin on slew.
 set eco_setup_margin     40
 set eco_hold_margin      10
+set eco_slew_margin      25
+set eco_repair_options   [list -slew_margin $eco_slew_margin]
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -155,7 +163,14 @@ set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_routing_layer    M7
 set top_supply_layer     M9
+set route_adjustments    {}
 set route_congestion_iterations 100
+set route_with_constraints 0
+
+# The repairs on the global routes leave the routes in memory over capacity
+# in places, which an incremental route keeps, so the whole die is routed
+# again.
+set reroute_whole_die    1
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -189,10 +204,56 @@ set partition_reset_buffer BUFx12f_ASAP7_75t_L
 set apb_patterns         {u_apb.* u_apb_reset.*}
 set link_prefix          u_link
 
-# longest wire that repair leaves without a buffer
+# Wires between the spine's ends and the centre run up to 450 um, so repair
+# at placement and after the tree cuts long wires before it repairs timing.
 set max_wire_length    120
+set wire_repair_options  [list -max_wire_length $max_wire_length]
+
+# The placed stage writes no netlist and leaves the first global route to
+# its own stage.
+set placed_netlist       0
+set trial_route          0
 
 # Standard cells and taps over the logic column after placement repair. The
 # column's width follows from the outline, so the lower bound only catches a
 # placement that left the column.
 set logic_utilization_window {5.0 65.0}
+
+# ----------------------------------------------------------------------------
+# Stage hooks
+# ----------------------------------------------------------------------------
+# Steps of the top that the shared stage scripts call at fixed points of
+# repair. The router's settings of the top are kept by the session, not in
+# the database, so every stage that repairs reads them again.
+proc load_repair_settings {} {
+  source [flow_setting FLOW_TOP_SETTINGS]
+}
+
+# Under their case analysis the timer checks no slew on the scan controls'
+# nets, which left a partition's scan_en pin at 312 ps against its 221, so
+# their limits are repaired once more with the case analysis lifted.
+proc repair_scan_controls {args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$args {*}[tool_options repair_design]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# The shift mode differs from the functional one, for hold, only in its case
+# analysis: scan_en opens the chains and scan_mode the reset bypass. Their
+# hold is repaired with both set, then the functional values come back.
+proc repair_shift_hold {margin} {
+  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# In shift mode the raw resets are ordinary inputs, and their removal checks
+# at the synchronizers' first flops missed by up to 16 ps at FF. The
+# functional constraints hide these checks behind the asynchronous resets'
+# false path, so the clear pins get a delay cell by name.
+proc delay_reset_clears {} {
+  foreach pin $::removal_delay_pins {
+    set_dont_touch [insert_buffer -buffer_cell $::removal_delay_cell -load_pins [get_pins $pin] \
+      -buffer_name removal_delay -net_name removal_delay]
+  }
+}

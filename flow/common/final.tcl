@@ -1,9 +1,9 @@
 # ============================================================================
-# final.tcl -- bloom_bank final database, netlist and timing
+# final.tcl -- final database, netlist and extracted timing
 # ============================================================================
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/bloom_bank/settings.tcl
+source flow/$flow_design/settings.tcl
 
 load_checkpoint_corners [flow_setting FLOW_FINAL_FROM]
 set ::clock_tree_built 1
@@ -31,10 +31,10 @@ foreach corner {slow fast} {
     > $flow_reports/final_setup_$corner.txt
   report_checks -path_delay min -corner $corner -group_path_count 20 -format full_clock_expanded \
     > $flow_reports/final_hold_$corner.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_reports/final_limits_$corner.txt
   puts "SLACK $corner setup [format %.1f [worst_slack -max -corner $corner]] ps\
         hold [format %.1f [worst_slack -min -corner $corner]] ps\
         TNS [format %.1f [total_negative_slack -max -corner $corner]] ps"
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_reports/final_limits.txt
 report_clock_skew > $flow_reports/final_clock_skew.txt
 report_figures final

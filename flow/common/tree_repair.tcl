@@ -1,11 +1,13 @@
 # ============================================================================
-# tree_repair.tcl -- bloom_bank setup and hold repair on the built tree
+# tree_repair.tcl -- setup and hold repair on the built tree
 # ============================================================================
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/bloom_bank/settings.tcl
+source flow/common/regions.tcl
+source flow/$flow_design/settings.tcl
 
 load_checkpoint_corners 8_clock_tree
+load_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -20,10 +22,14 @@ report_figures before_tree_repair
 # Repair
 # ----------------------------------------------------------------------------
 # Setup binds at the slow corner and hold at the fast one, both loaded.
-repair_design {*}[tool_options repair_design]
+repair_design {*}$wire_repair_options {*}[tool_options repair_design]
+repair_scan_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
+delay_reset_clears
 
+regions_to_registers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

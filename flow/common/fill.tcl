@@ -1,9 +1,9 @@
 # ============================================================================
-# fill.tcl -- classifier filler cells and extracted wires
+# fill.tcl -- filler cells and extracted wires
 # ============================================================================
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/classifier/settings.tcl
+source flow/$flow_design/settings.tcl
 
 load_checkpoint 11_detail_route
 
@@ -18,8 +18,8 @@ check_supplies
 report_figures fill
 save_checkpoint 12_fill
 
-# Extraction comes last, since it drops the router's patches from the
-# database in memory.
+# Wires of the filled layout for the ECO stage. Extraction comes last, since
+# it drops the router's patches from the database in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
 write_spef $flow_build/12_fill.spef

@@ -1,11 +1,13 @@
 # ============================================================================
-# global_route.tcl -- bloom_bank global route and its timing
+# global_route.tcl -- global route and repair on its wires
 # ============================================================================
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/bloom_bank/settings.tcl
+source flow/common/regions.tcl
+source flow/$flow_design/settings.tcl
 
 load_checkpoint_corners 9_tree_repair
+load_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
@@ -26,15 +28,21 @@ global_route -congestion_iterations $route_congestion_iterations \
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_figures global_route_before_repair
-# Routed wires come out longer than their global routes in the channels, so
-# slew, load and setup keep a margin here.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin {*}[tool_options repair_design]
+repair_design {*}$route_repair_options {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
+
+regions_to_registers
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+if {$reroute_whole_die} {
+  global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $flow_reports/congestion.rpt -verbose
+} else {
+  global_route -start_incremental
+  global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
