@@ -303,37 +303,39 @@ and M7.
 
 The stages of the following table each read the previous checkpoint and write
 their own ``.odb`` and ``.def`` under ``build/classifier/``. A stage reruns
-when the contents of its inputs change. ``make classifier_routed`` runs them
+when the contents of its inputs change. Scripts marked (c) lie in
+``flow/common/`` and are shared with the partition, whose differences stand
+in each level's ``settings.tcl``, and the others lie in ``flow/classifier/``. ``make classifier_routed`` runs them
 all in about four minutes, and the times are those of the run of section 9
 on six threads.
 
-===================== ===================== ====================================================== ======
-Stage                 Script                Work                                                   Time
-===================== ===================== ====================================================== ======
-views                 ``flow/views/*.tcl``  partition abstract LEF, and Liberty at SS, TT and FF,  5 s
-                                            each corner in a session of its own
-synthesis             ``tools/``            top with the partition as a macro by its views         6 s
-``2_floorplan``       ``floorplan.tcl``     outline, macros, keep-outs, pins                       2 s
-``3_power_grid``      ``power_grid.tcl``    taps, rails, straps, mesh, macro joins                 2 s
-``4_scan_swap``       ``scan_swap.tcl``     scan flops in place of plain flops                     1 s
-``5_global_place``    ``global_place.tcl``  spine regions, partition reset net, global placement   11 s
-``6_scan_stitch``     ``scan_stitch.tcl``   chains 4 to 8 by location and clock domain             2 s
-``7_placed``          ``detail_place.tcl``  port buffers, repair, legal placement                  9 s
-``8_clock_tree``      ``clock_tree.tcl``    clock trees, SRAM clock buffers, early reset flop,     7 s
-                                            chains by leaf
-``9_tree_repair``     ``tree_repair.tcl``   setup at SS, hold at FF in both modes                  98 s
-``10_global_route``   ``global_route.tcl``  global route, repair on its wires, route again         35 s
-``11_detail_route``   ``detail_route.tcl``  detailed route, stops on any violation left            22 s
-``12_fill``           ``fill.tcl``          fillers and decap cells, extraction                    5 s
-``13_eco``            ``eco.tcl``           repair on the extracted wires, routed again, fillers   23 s
-final                 ``final.tcl``         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
-                                            extracted timing at both corners
-GDS and picture       ``flow/common/``,     final DEF with the cells' and the partition's          22 s
-                      ``picture.tcl``       layouts, ``routed.png``
-IR estimate           ``ir_estimate.tcl``   section 5.3                                            4 s
-floorplan check       ``scripts/``          outline, macros, regions, keep-outs, pins, layers,     3 s
-                                            chains
-===================== ===================== ====================================================== ======
+===================== ========================= ====================================================== ======
+Stage                 Script                    Work                                                   Time
+===================== ========================= ====================================================== ======
+views                 ``flow/views/*.tcl``      partition abstract LEF, and Liberty at SS, TT and FF,  5 s
+                                                each corner in a session of its own
+synthesis             ``tools/``                top with the partition as a macro by its views         6 s
+``2_floorplan``       ``floorplan.tcl``         outline, macros, keep-outs, pins                       2 s
+``3_power_grid``      ``power_grid.tcl``        taps, rails, straps, mesh, macro joins                 2 s
+``4_scan_swap``       ``scan_swap.tcl``         scan flops in place of plain flops                     1 s
+``5_global_place``    ``global_place.tcl``      spine regions, partition reset net, global placement   11 s
+``6_scan_stitch``     ``scan_stitch.tcl``       chains 4 to 8 by location and clock domain             2 s
+``7_placed``          ``detail_place.tcl`` (c)  port buffers, repair, legal placement                  9 s
+``8_clock_tree``      ``clock_tree.tcl``        clock trees, SRAM clock buffers, early reset flop,     7 s
+                                                chains by leaf
+``9_tree_repair``     ``tree_repair.tcl`` (c)   setup at SS, hold at FF in both modes                  98 s
+``10_global_route``   ``global_route.tcl`` (c)  global route, repair on its wires, route again         35 s
+``11_detail_route``   ``detail_route.tcl`` (c)  detailed route, stops on any violation left            22 s
+``12_fill``           ``fill.tcl`` (c)          fillers and decap cells, extraction                    5 s
+``13_eco``            ``eco.tcl`` (c)           repair on the extracted wires, routed again, fillers   23 s
+final                 ``final.tcl`` (c)         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
+                                                extracted timing at both corners
+GDS and picture       ``flow/common/``,         final DEF with the cells' and the partition's          22 s
+                      ``picture.tcl``           layouts, ``routed.png``
+IR estimate           ``ir_estimate.tcl``       section 5.3                                            4 s
+floorplan check       ``scripts/``              outline, macros, regions, keep-outs, pins, layers,     3 s
+                                                chains
+===================== ========================= ====================================================== ======
 
 The flow stops on an SDC line that warns (a name that matches nothing or an
 empty exception), on an unconstrained endpoint, on a macro that is not fixed,
