@@ -58,17 +58,28 @@ set_load 10 [all_outputs]
 # and 5% derate, about 410 ps in all. The top gets 60% of the period
 # (565 ps) on both sides, and the partition keeps 40% (376 ps) from a pin to
 # its register, or from a register to its pin, less setup and uncertainty.
-# The early side assumes at least 5% of the period outside for inputs and
-# none for outputs, which the shortest spine connection exceeds. rst_n comes
-# from the top's reset synchronizer over a like distance and keeps the same
-# budget.
+# The early side assumes at least 5% of the functional period outside for
+# inputs and none for outputs, which the shortest spine connection exceeds.
+# The shift mode keeps that early bound in absolute time (47.05 ps), since
+# the same wires and registers set it at any period. rst_n comes from the
+# top's reset synchronizer over a like distance and keeps the same budget.
+#
+# The scan chain runs from bank to bank across the die, up to about 570 um
+# between two banks' edges, where the hop needs about 750 ps in all. The
+# scan_in to SI and flop to scan_out paths are short, so in func the top
+# takes 80% of the period at scan inputs and 72% at scan outputs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+set functional_period 941.0
+
 set input_late   [expr {0.60 * $period}]
-set input_early  [expr {0.05 * $period}]
+set input_early  [expr {0.05 * $functional_period}]
 set output_late  [expr {0.60 * $period}]
 set output_early 0.0
+
+set scan_input_late  [expr {$mode eq "func" ? 0.80 * $period : $input_late}]
+set scan_output_late [expr {$mode eq "func" ? 0.72 * $period : $output_late}]
 
 # probe and filter
 set probe_inputs  [get_ports {probe_valid probe_data[*]}]
@@ -85,15 +96,20 @@ set ctl_outputs [get_ports {ctl_done ctl_rdata[*]}]
 # synchronous reset
 set reset_inputs [get_ports rst_n]
 
+foreach inputs [list $probe_inputs $hit_inputs $ctl_inputs $reset_inputs] {
+  set_input_delay {*}$outside -max $input_late  $inputs
+  set_input_delay {*}$outside -min $input_early $inputs
+}
+foreach outputs [list $probe_outputs $hit_outputs $ctl_outputs] {
+  set_output_delay {*}$outside -max $output_late  $outputs
+  set_output_delay {*}$outside -min $output_early $outputs
+}
+
 # scan
 set scan_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-foreach inputs [list $probe_inputs $hit_inputs $ctl_inputs $reset_inputs $scan_inputs] {
-  set_input_delay {*}$outside -max $input_late  $inputs
-  set_input_delay {*}$outside -min $input_early $inputs
-}
-foreach outputs [list $probe_outputs $hit_outputs $ctl_outputs $scan_outputs] {
-  set_output_delay {*}$outside -max $output_late  $outputs
-  set_output_delay {*}$outside -min $output_early $outputs
-}
+set_input_delay  {*}$outside -max $scan_input_late  $scan_inputs
+set_input_delay  {*}$outside -min $input_early      $scan_inputs
+set_output_delay {*}$outside -max $scan_output_late $scan_outputs
+set_output_delay {*}$outside -min $output_early     $scan_outputs

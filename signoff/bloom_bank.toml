@@ -23,6 +23,15 @@ sdc  = ["constraints/bloom_bank.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# The shift mode keeps the functional early bound of inputs, 5% of 0.941 ns.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0.04705, 6.0]
+output_ns  = [0.0, 6.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
 # Every pin meets a bank_link register in the spine, so the top takes 60% of
 # the period on both sides and the partition keeps 40%.
 [[timing.port]]
@@ -31,6 +40,18 @@ input_pct  = [5.0, 60.0]
 output_pct = [0.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10.0
+
+# The scan chain hops from bank to bank across the die, so in func the top
+# takes 80% of the period at scan inputs and 72% at scan outputs.
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [5.0, 80.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0.0, 72.0]
 
 # ----------------------------------------------------------------------------
 # Macros
