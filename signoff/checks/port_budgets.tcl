@@ -175,6 +175,45 @@ proc pin_times {command pin {others 0}} {
 }
 
 # ----------------------------------------------------------------------------
+# Reconvergence credit
+# ----------------------------------------------------------------------------
+# The timer takes the derate off the clock path that a path's launch and
+# capture registers share, and the check does the same: each path through
+# the pin keeps its own credit (crpr, positive for setup and negative for
+# hold) and the worst path sets the share. The shared path lies in the top's
+# tree above the instance's clk pin, and the partition's own timing starts
+# its clock at that pin with no such derate, so the credit belongs to the
+# top's share. Without it a top register and a partition register on the
+# same branch would be charged the derate twice.
+proc credited_times {pin side} {
+  set instance [get_full_name [get_property $pin instance]]
+  set entering [expr {[get_property $pin direction] eq "input"}]
+  set times {}
+  foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 16 -endpoint_path_count 2] {
+    # A hierarchical pin is no point of the path and takes its driver's
+    # times, the last point before the path crosses the boundary.
+    set at {}
+    set before {}
+    foreach point [$end points] {
+      set inside [string match $instance/* [get_full_name [$point pin]]]
+      if {$before ne "" && $inside == $entering && [lindex $before 1] != $entering} {
+        set at [[lindex $before 0] arrival]
+        break
+      }
+      set before [list $point $inside]
+    }
+    if {$at eq ""} { error "a path through [get_full_name $pin] does not pass it" }
+    set offset [expr {[$end data_arrival_time] - $at}]
+    # arrival with the credit, and the required time at the pin, which
+    # already holds it
+    lappend times [list [expr {($at - [$end crpr]) * 1e12}] \
+                        [expr {([$end data_required_time] - $offset) * 1e12}]]
+  }
+  if {![llength $times]} { error "no $side path through [get_full_name $pin]" }
+  return $times
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival
 # ----------------------------------------------------------------------------
 # The budgets are set against the mean clock arrival over the partition's
@@ -196,10 +235,12 @@ foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] 
 # ----------------------------------------------------------------------------
 # Shares
 # ----------------------------------------------------------------------------
-# Shares are measured from the mean arrival. An input's late share is its
-# latest arrival and its early share its earliest. An output's late share is
-# the period less its setup required time, and its early share the negative
-# of its hold required time. Every bound is the port delay of the SDC.
+# Shares are measured from the mean arrival, path by path with the credit
+# above. An input's late share is its latest arrival and its early share its
+# earliest. An output's late share is the period less its setup required
+# time, and its early share the negative of its hold required time. Every
+# bound is the port delay of the SDC. report_arrival and report_required
+# still decide whether a pin is timed at all.
 set rows {}
 foreach instance $instances {
   if {![dict exists $arrivals $instance]} { error "no register found in $instance" }
@@ -233,12 +274,12 @@ foreach instance $instances {
         set status untimed
       } elseif {$direction eq "input"} {
         set status      timed
-        set late_share  [expr {[tcl::mathfunc::max {*}$late] - $mean}]
-        set early_share [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+        set late_share  [expr {[tcl::mathfunc::max {*}[lmap pair [credited_times $pin max] {lindex $pair 0}]] - $mean}]
+        set early_share [expr {[tcl::mathfunc::min {*}[lmap pair [credited_times $pin min] {lindex $pair 0}]] - $mean}]
       } else {
         set status      timed
-        set late_share  [expr {$mean + $period - [tcl::mathfunc::min {*}$late]}]
-        set early_share [expr {$mean - [tcl::mathfunc::max {*}$early]}]
+        set late_share  [expr {$mean + $period - [tcl::mathfunc::min {*}[lmap pair [credited_times $pin max] {lindex $pair 1}]]}]
+        set early_share [expr {$mean - [tcl::mathfunc::max {*}[lmap pair [credited_times $pin min] {lindex $pair 1}]]}]
       }
     }
     set bounds [lmap side {max min} { expr {[dict exists $budget $side] ? [dict get $budget $side] : "-"} }]
