@@ -108,7 +108,69 @@ FAIL line (200 of 3,264 bounds missed).
 - ``probe_data[3:0]`` have no connection inside the partition, and
   ``scan_en`` and ``scan_mode`` are held by case analysis, so none of them is
   timed.
-- The reconvergence credit on the shared clock path is not applied, so the
-  hold-side figures are pessimistic by up to about 25 ps.
 - The top's reset ports are cut in ``func``, where the top bounds them as
   asynchronous inputs, and only the synchronized reset is judged there.
+
+5 Revised budgets
+=================
+
+The partition's budgets were revised in both its constraints and its sign-off
+settings, and the check now reads each share path by path with the timer's
+reconvergence credit. In ``shift`` the early bound of inputs is the
+functional one in absolute time (47.05 ps). In ``func`` the top takes 80% of
+the period at scan inputs (752.8 ps) and 72% at scan outputs (677.5 ps).
+The partition's own scan paths on its reference layout had 207.1 ps of setup
+slack from ``scan_in`` and 129.3 ps to ``scan_out`` at SS against 60%, so
+they keep 18.9 ps and 16.4 ps against the split. In ``shift`` its worst hold
+slack from ``scan_in`` was 489.5 ps at FF against 500 ps, which is 36.5 ps
+against 47.05 ps.
+
+Lines from the check on the same layout::
+
+   check_port_budgets func R0: FAIL (worst margin -36.8 ps at u_bank0/scan_in[3], scan input early, FF; u_bank0 u_bank1 u_bank2 u_bank3)
+   check_port_budgets func MX: FAIL (worst margin -24.7 ps at u_bank5/ctl_rdata[7], ctl output early, SS; u_bank4 u_bank5 u_bank6 u_bank7)
+   check_port_budgets: FAIL (728 of 13056 bounds missed, worst margin -36.8 ps at u_bank0/scan_in[3] input early, func FF; 4 pins unconnected inside and 2 held by case analysis left untimed)
+
+The worst margins before and after are compared in the following table. The
+``shift`` figures equal those of ``func`` except where given.
+
+================ ========== ========== ========== ==========
+Group            R0 before  R0 after   MX before  MX after
+================ ========== ========== ========== ==========
+probe            -4.6       -4.6       -7.0       -7.0
+hit              -21.6      -21.6      -22.6      -22.6
+credit           +6.7       +26.3      -1.4       +18.3
+ctl              -23.3      -23.3      -24.7      -24.7
+rst_n            +1.1       +31.9      +2.1       +32.3
+scan, func       -122.4     -36.8      -177.8     +1.6
+scan, shift      -489.7     -36.8      -455.3     +21.2
+probe, shift     -456.6     -4.6       -455.4     -7.0
+ctl, shift       -463.6     -23.3      -463.4     -24.7
+Bounds missed    2,971      728
+================ ========== ========== ========== ==========
+
+The credit moved only inputs. The output hold misses (``ctl_rdata``,
+``hit_data``, ``probe_hold``) are unchanged, because the required time at a
+pin already holds the credit. They come from the top's spine registers,
+clocked 30 to 40 ps after the mean of the partition's registers (for
+example ``u_link5`` at 352.8 ps late against a mean of 310.7 ps at FF), a
+skew of the top's own tree. The ``scan_in`` misses at ``u_bank0`` come from
+the top's ``scan_in`` ports, which the top's constraints bound with
+``-min 0`` in both modes, so only some 10 ps of wire lie outside the
+partition. The partition cannot take that bound, since its own hold slack
+from ``scan_in`` is only 36.5 ps at FF, so the top must supply the 47.05 ps.
+
+The check was cut by 20% again on the ``func`` SS table and failed (193 of
+3,264 bounds missed, worst -133.9 ps at ``u_bank5/scan_out[1]``).
+
+6 Left open
+===========
+
+- The output hold misses need the top's spine clock moved toward the banks'
+  mean, or a hold bound on those outputs below zero.
+- The top's ``scan_in`` ports need an early delay of at least 47.05 ps or a
+  hold delay inside the top.
+- The scan split leaves 1.6 ps on the top's side at ``u_bank5/scan_out[1]``
+  and 10.4 ps at ``u_bank6/scan_in[3]``.
+- The partition's sign-off timing with the revised budgets was started but
+  not seen to finish within this work.
