@@ -171,6 +171,6 @@ The check was cut by 20% again on the ``func`` SS table and failed (193 of
 - The top's ``scan_in`` ports need an early delay of at least 47.05 ps or a
   hold delay inside the top.
 - The scan split leaves 1.6 ps on the top's side at ``u_bank5/scan_out[1]``
-  and 10.4 ps at ``u_bank6/scan_in[3]``.
+  and 21.8 ps at ``u_bank6/scan_in[3]`` (731.0 ps with the credit).
 - The partition's sign-off timing with the revised budgets was started but
   not seen to finish within this work.
