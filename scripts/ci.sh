@@ -50,6 +50,9 @@ step top_synth make classifier_synth
 step top_early signoff run signoff/classifier.toml --early build/classifier/synth.v \
   --out build/signoff/early_classifier
 
+# the hand-off check seen to fail on bad views
+step handoff_check make handoff_check_bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
