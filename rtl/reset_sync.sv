@@ -11,6 +11,7 @@ module reset_sync (
   logic catch_n;
   logic middle_n;
   logic last_n;
+  logic scan_mode_n;
 
   // asynchronous catch
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -29,6 +30,20 @@ module reset_sync (
   end
 
   // scan bypass
-  assign rst_out_n = scan_mode ? rst_in_n : last_n;
+  // Built from kit cells that synthesis keeps, so that scan_mode at 0 cuts
+  // the arc from rst_in_n. Written as logic, it was merged with a consensus
+  // term on rst_in_n that case analysis can't cut.
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (scan_mode_n),
+    .B2 (last_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
