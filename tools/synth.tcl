@@ -50,6 +50,12 @@ set gates [get_cells -hierarchical -filter "is_hierarchical == false && ref_name
 if {[llength $gates]} { set_dont_touch $gates }
 puts "clock gates kept: [llength $gates]"
 
+# The reset synchronizers' bypass cells stay as written. Merged into other
+# logic, they give the raw reset a path that case analysis can't cut.
+set bypass [get_cells -hierarchical -filter "is_hierarchical == false" *u_bypass*]
+if {[llength $bypass]} { set_dont_touch $bypass }
+puts "reset bypass cells kept: [llength $bypass]"
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
