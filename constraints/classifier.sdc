@@ -151,16 +151,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# In functional mode scan_mode holds the reset synchronizer bypass off, so
-# rst_n and presetn act only on the clear pins of the synchronizers' first
-# flops (rst_n also on that of the core reset catcher in the APB port). The
-# bypass still leaves gates from rst_n and presetn to every register, since
-# synthesis merges it into the reset logic where case analysis can't cut it.
-# In shift mode the bypass is on, and they are ordinary inputs with budgets
-# and hold checks.
+# In functional mode scan_mode holds the reset synchronizers' bypass cells
+# off, so rst_n and presetn reach only the clear pins of the synchronizers'
+# first flops (rst_n also that of the core reset catcher in the APB port),
+# and the bound below covers these pins alone. rst_n still needs it at the
+# pclk catcher, where the handshake's one core period would count from an
+# input delay that already holds the clock tree's latency. In shift mode the
+# bypass is on, and they are ordinary inputs with budgets and hold checks.
 if {$mode eq "func"} {
     # asynchronous to both clocks, bounded to two core periods
     set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
-    # no hold relation for an asynchronous assertion
+    # no removal check on an asynchronous release
     set_false_path -hold -from [get_ports {rst_n presetn}]
 }
