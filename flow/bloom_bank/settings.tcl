@@ -115,7 +115,12 @@ set reroute_whole_die    0
 # ----------------------------------------------------------------------------
 set eco_setup_margin      5
 set eco_hold_margin       5
-set eco_repair_options   {}
+
+# Sign-off's extraction read rebuffer15/A at 259 ps against the 250 ps limit
+# where the flow's had it under, so the ECO keeps a margin on slew, as the
+# top's does.
+set eco_slew_margin      25
+set eco_repair_options   [list -slew_margin $eco_slew_margin]
 
 # ----------------------------------------------------------------------------
 # Macro names
