@@ -430,19 +430,21 @@ BUFx12f at the middle of the spine, which repair buffers along the band apart
 from the 9,000 register loads of the core reset. On the shared net the reset
 missed the farthest partitions by 160 ps.
 
-Synthesis maps the core reset synchronizer's scan bypass
-(``rst_out_n = scan_mode ? rst_in_n : last_n``) into an AO222 with the
+Synthesis merged the core reset synchronizer's scan bypass, written as
+``rst_out_n = scan_mode ? rst_in_n : last_n``, into an AO222 with the
 consensus term ``rst_in_n & last_n``, which case analysis can't cut. The timer
-therefore sees paths from ``rst_n`` to every register in the functional mode,
-and the constraints bound the raw resets to two core periods. In the netlist
-of the run of section 9 the gate is ``_27508_`` (AO222x2_ASAP7_75t_L, A1
-``scan_mode``, A2 and C1 ``rst_n``, B1 the inverted ``scan_mode``, B2 and C2
-``last_n`` through an inverter), while the APB one came out as a plain AO32.
-Keeping the hierarchy of ``reset_sync``, a don't-touch on its instances, on its
-output net or on ``last_n``, both settings of the rule on unknown values and
-an AND-OR form of the bypass all gave the same cell. The bypass needs a kit
-cell in the ``reset_sync`` wrapper, kept through synthesis, before the bound
-can go.
+therefore saw paths from ``rst_n`` to every register in the functional mode,
+and the constraints bounded the raw resets to two core periods. Keeping the
+hierarchy of ``reset_sync``, a don't-touch on its instances, on its output net
+or on ``last_n``, both settings of the rule on unknown values and an AND-OR
+form of the bypass all gave the same cell. The ``reset_sync`` wrapper
+therefore instantiates the bypass as kit cells (an ``AO22x2`` with an
+``INVx1`` on ``scan_mode``), as the clock gate wrapper does. With
+``scan_mode`` at 0 the timer disables the arc from ``rst_in_n``, and ``rst_n``
+reaches only the clear pins of the first flops of the core reset synchronizer
+and of the core reset catcher in the APB port. The two-period bound stays on
+those clear pins alone, because the catcher is clocked by ``pclk`` and its
+recovery check is otherwise timed within one core period.
 
 The scan controls are held by case analysis, under which the timer checks no
 slew on their nets, and a partition's ``scan_en`` pin was left at 312 ps

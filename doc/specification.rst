@@ -168,7 +168,9 @@ Wrapper                Ports                                         Contents
                        ``RESET_VALUE`` (default 0)                   to ``RESET_VALUE``
 ``reset_sync``         ``clk``, ``rst_in_n``, ``scan_mode``,         one flop cleared
                        ``rst_out_n``                                 asynchronously, two plain
-                                                                     flops, scan bypass
+                                                                     flops, scan bypass in
+                                                                     ``AO22x2_ASAP7_75t_R``
+                                                                     and ``INVx1_ASAP7_75t_R``
 ====================== ============================================= ===========================
 
 The SRAM wrappers force the chip enable low when ``scan_mode`` is 1, and the
