@@ -21,6 +21,10 @@ R04  classifier     75f20bb    gatesim alone       --         --       --       
 R05  classifier     95ffb0d    sign-off, ir alone  +0.4       0        +14.5    --        --     --          ``r05_classifier_grid.rst``
 R06  classifier     4e5f6c3    sign-off (FAIL)     +19.0      0        +14.3    0         0      6,781       ``r06_classifier_eco_slew.rst``
 R07  classifier     fdc980d    routed, extracted   +8.0       0        +8.8     0         --     --          ``r07_classifier_sram_clock.rst``
+R08  both levels    f34999c    final, rebuilt      +15.0      0        +14.8    0         --     --          ``r08_flow_refactor.rst``
+R09  classifier     613f78e    port budgets        +1.6       --       -36.8    --        --     --          ``r09_port_budgets.rst``
+R10  classifier     7b02aeb    bench, peak         --         --       --       --        --     --          ``r10_peak_rate.rst``
+R11  classifier     69e711d    sign-off, partial   +15.7      0        +9.2     0         --     --          ``r11_reset_bypass.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -32,3 +36,10 @@ which that run did not judge. R07 is the flow's run whose clock tree first
 fed the SRAMs from the free-running tree, timed on the flow's extraction
 before its ECO, and R06 is the whole sign-off run of the layout that
 followed from it.
+
+R09 gives the worst late and early margins of the partition's port budgets
+at the eight instances, measured on the layout of commit ``04e44e9`` with the
+budgets revised in commit ``ec4c22a``. R11 is the top's layout with the reset
+bypass in kept cells on the partition of R02, judged by sign-off's
+crossings, slack and electrical checks only.
+

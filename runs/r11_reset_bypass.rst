@@ -1,12 +1,12 @@
-==========================================
-Reset synchronizer bypass in kept cells
-==========================================
+=============================================
+R11 Reset synchronizer bypass in kept cells
+=============================================
 
 The scan bypass of ``reset_sync`` is now an ``AO22x2_ASAP7_75t_R`` fed by an
 ``INVx1_ASAP7_75t_R`` on ``scan_mode``, both instantiated by name in the
-wrapper (commit ``c1ac9b9``). The top was synthesized, laid out to its final
+wrapper (commit ``dc93b48``). The top was synthesized, laid out to its final
 stage on the partition's finished build and views, and checked on commit
-``1ef95d5``. The reason for the change after the RTL freeze is given in
+``69e711d``. The reason for the change after the RTL freeze is given in
 *Header-rule stage: top floorplan and flow*, section 8.3.
 
 1 Cause
@@ -57,7 +57,7 @@ reset bound taken out, to list the endpoints that each raw reset reaches. The
 counts are given in the following table.
 
 ==========================  ==========================  ==========================
-Port                        Before (``374cca6``)        After (``1ef95d5``)
+Port                        Before (``374cca6``)        After (``69e711d``)
 ==========================  ==========================  ==========================
 ``rst_n``, max paths        9,247                       2 (both catchers' clear pins)
 ``presetn``, max paths      1                           1
@@ -93,7 +93,7 @@ check::
 
 The figures before and after are compared in the following table. Before is
 the whole sign-off run of the final layout in the main build, and after is
-``--only crossings,slack,electrical`` on the final layout of ``1ef95d5``.
+``--only crossings,slack,electrical`` on the final layout of ``69e711d``.
 Slack is in ps.
 
 ================================  ================  ================

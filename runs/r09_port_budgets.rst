@@ -1,6 +1,6 @@
-======================================
-Port budgets at the eight instances
-======================================
+=========================================
+R09 Port budgets at the eight instances
+=========================================
 
 The partition's port budgets were measured at every pin of the eight
 ``bloom_bank`` instances of the routed top with ``make check_port_budgets``,

@@ -1,17 +1,17 @@
 ==========================================
-Peak rate measured to three decimals
+R10 Peak rate measured to three decimals
 ==========================================
 
 The peak run of the top testbench printed ``FIGURE peak_cycles_per_packet
 2.00`` from a least-squares slope of 2.0016 over 297 results, which met the
 limit of 2.0 only by rounding. The peak case was lengthened from 512 to 2,048
-packets (commit ``509b431``), and the bench now prints every rate to three
+packets (commit ``256c36b``), and the bench now prints every rate to three
 decimals, judges the limit on that figure and fails the peak run when its
-window holds fewer than 1,500 results (commit ``d40039c``). The RTL is that
+window holds fewer than 1,500 results (commit ``7b02aeb``). The RTL is that
 of commit ``0dc8dbb``, unchanged.
 
 Sign-off's bench check was run as continuous integration runs it, on commit
-``2b414b2`` (``signoff run signoff/classifier.toml --only lock,design,bench
+``7a896ea`` (``signoff run signoff/classifier.toml --only lock,design,bench
 --out build/signoff/peak -j 2``)::
 
    PASS  design       14 of 14 items passed, 6 s
