@@ -760,7 +760,7 @@ peak run needs a window of at least 1,500 results and fails with a shorter
 one.
 
 The rates of the following table were measured on the RTL of commit
-``0dc8dbb`` with the testbench of commit ``d40039c``, and the partition's on
+``0dc8dbb`` with the testbench of commit ``7b02aeb``, and the partition's on
 the RTL of commit ``6b40119``.
 
 ============================= ============================= ======= =========
