@@ -135,6 +135,5 @@ set rule_sram_pattern     {*rule*}
 # The shared stage scripts call these at fixed points of repair, where the
 # top adds steps of its own. The partition adds none.
 proc load_repair_settings {} {}
-proc repair_scan_controls {args} {}
 proc repair_shift_hold {margin} {}
 proc delay_reset_clears {} {}

@@ -229,15 +229,6 @@ proc load_repair_settings {} {
   source [flow_setting FLOW_TOP_SETTINGS]
 }
 
-# Under their case analysis the timer checks no slew on the scan controls'
-# nets, which left a partition's scan_en pin at 312 ps against its 221, so
-# their limits are repaired once more with the case analysis lifted.
-proc repair_scan_controls {args} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design {*}$args {*}[tool_options repair_design]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
-
 # The shift mode differs from the functional one, for hold, only in its case
 # analysis: scan_en opens the chains and scan_mode the reset bypass. Their
 # hold is repaired with both set, then the functional values come back.

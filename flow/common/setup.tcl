@@ -123,3 +123,13 @@ proc report_figures {stage} {
   puts $out $line
   close $out
 }
+
+# Under their case analysis the timer checks no slew on the scan controls'
+# nets, which left a partition's scan_en pin at 312 ps against its 221 and
+# the partition's own scan_en tree at 259 ps against 250, so both levels
+# repair their limits once more with the case analysis lifted.
+proc repair_scan_controls {args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$args {*}[tool_options repair_design]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
