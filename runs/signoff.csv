@@ -1,0 +1,14 @@
+name,figure,value
+bloom_bank,bench_bank_probes_per_cycle,1
+bloom_bank,cell_area_um2,2198.75
+bloom_bank,core_area_um2,9927.49
+bloom_bank,die_area_um2,10364.1
+bloom_bank,excepted_endpoints,0
+bloom_bank,exceptions,2
+bloom_bank,hold_slack_ns,0.014611
+bloom_bank,period_ns,0.941
+bloom_bank,power_mw,57.9577
+bloom_bank,setup_slack_ns,0.016695
+bloom_bank,synth_cells,8493
+bloom_bank,timed_endpoints,16438
+bloom_bank,wire_length_um,137530
