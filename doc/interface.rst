@@ -48,18 +48,33 @@ stays high with ``res_data`` and ``res_last`` unchanged until the beat is
 taken, unless a core reset intervenes. Packets leave in header arrival order,
 and every accepted header returns at least beat 0.
 
+The probes of a packet wait in eight lanes for the bank of their pair, pair p
+in lane p mod 8, and each bank grants one lane head a cycle. A bank grants in
+round-robin order. After lane l it grants the next requesting lane above l,
+or else the lowest requesting lane, so a waiting lane head is granted before
+any other lane is granted twice. This shows at the result port when one bank
+is the bottleneck. For example, when lanes 0, 1, 2, 4, 5 and 6 send both
+probes of every packet to one bank and every probe is negative, a packet
+completes every 12 cycles once the lanes have filled.
+
 The APB port follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr``. ``apb_port`` takes an access in its access phase, when
 ``apb_psel`` and ``apb_penable`` are high, and holds ``apb_pready`` low until
 the core has answered through the handshake of the specification, section
-7.3. A register access therefore lasts a few ``pclk`` cycles, and a write to
-``CMD`` lasts until its command has completed. ``apb_prdata`` is valid on the
+7.3. An access other than a write to ``CMD`` has exactly four wait states, so
+``apb_pready`` is high in the fifth cycle of its access phase. This holds for
+every access phase that begins after the fourth ``pclk`` edge since
+``presetn`` and ``rst_n`` last rose, because the core answers within three
+``clk`` cycles. A write to ``CMD``
+lasts until its command has completed. ``apb_prdata`` is valid on the
 completing cycle of a read. ``apb_pslverr`` is high on the completing cycle of
 an access to an unmapped address, a command with a bad op or target (section
 4), and any access while the core is in reset. Such an access has no effect.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run
-at 10 ns. The nine chains are given in the specification, section 7.2.
+at 10 ns. The nine chains are given in the specification, section 7.2. While
+``scan_mode`` is 1, every SRAM chip enable and both enables of the hit store
+are held low, so no table or hit store word is read or written.
 
 2 Partition ports
 =================
@@ -310,7 +325,10 @@ APB             ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 during 
                 in the first ``pclk`` cycle after the reset ends is held with
                 ``apb_pready`` low and served once ``apb_port`` leaves reset. If the core
                 is still finishing the abandoned command, the new access waits until it
-                has finished.
+                has finished. Otherwise an access phase that begins after the fourth
+                ``pclk`` edge since ``presetn`` rose has the usual four wait states,
+                even when the reset cut an access that the core had already
+                acknowledged.
 core            A command or register access that the core has already taken completes
                 in the core and changes the tables or registers as it would have. It is
                 not reported on the APB and its read data is lost. Its acknowledge cannot

@@ -355,6 +355,21 @@ module classifier_tb;
     bit          checked;
   } apb_request_t;
 
+  // An access other than a command has exactly four wait states once both
+  // resets have been released for four pclk edges, because the core answers
+  // in three clk cycles, well inside one pclk cycle.
+  localparam int REGISTER_WAITS = 4;
+
+  int pclk_settled = 0;
+  bit command_cut  = 1'b0;
+
+  always @(posedge pclk or negedge presetn or negedge rst_n) begin
+    if (!presetn || !rst_n)
+      pclk_settled = 0;
+    else
+      pclk_settled++;
+  end
+
   apb_request_t apb_queue [$];
   bit           apb_abort    = 1'b0;
   int           apb_accesses = 0;
@@ -368,6 +383,7 @@ module classifier_tb;
   initial begin : apb_engine
     apb_request_t request;
     int           waited;
+    int           settled;
     logic [31:0]  expected;
     bit           error;
     forever begin
@@ -383,6 +399,7 @@ module classifier_tb;
         apb_pwdata  = request.write ? request.wdata : $urandom;
         @(negedge pclk);
         apb_penable = 1'b1;
+        settled     = pclk_settled;
         waited      = 0;
         apb_status  = APB_TIMEOUT;
         apb_rdata   = '0;
@@ -406,6 +423,16 @@ module classifier_tb;
         end
         if (apb_status == APB_TIMEOUT)
           fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
+
+        // wait states, unless a reset came near or a cut command may still run
+        if (request.write && request.address == REG_CMD) begin
+          command_cut = (apb_status == APB_ABORTED);
+        end else if (apb_status inside {APB_OK, APB_ERROR}) begin
+          if (!command_cut && settled >= 4 && pclk_settled == settled + waited && waited != REGISTER_WAITS)
+            fail($sformatf("APB %s of %04h had %0d wait states, expected %0d", request.write ? "write" : "read",
+                           request.address, waited, REGISTER_WAITS));
+          command_cut = 1'b0;
+        end
         if (apb_status != APB_ABORTED) begin
           @(posedge pclk);
           #1.0;
@@ -1058,18 +1085,29 @@ module classifier_tb;
   endtask
 
   // Counter read-modify-write in every counter SRAM of every bank. The other
-  // fifteen counters of the word must come back unchanged, all ones in one
-  // pass and all zeros in the other.
+  // fifteen counters of the word must come back unchanged, all ones in the
+  // first and last pass and all zeros in the middle one. The last pass picks
+  // a key whose counters lie in other nibbles than the first pass's, so every
+  // nibble is kept unchanged in some pass.
   task automatic counter_words_check();
     for (int bank = 0; bank < 8; bank++) begin
-      for (int fill = 0; fill < 2; fill++) begin
+      logic [KEY_W-1:0] first_key;
+      for (int fill = 0; fill < 3; fill++) begin
         logic [KEY_W-1:0] key;
-        key = KEY_W'($urandom);
+        bit               same;
+        do begin
+          key  = KEY_W'($urandom);
+          same = 1'b0;
+          for (int k = 0; k < 3; k++)
+            same |= filter_hash(k, key) % 16 == filter_hash(k, first_key) % 16;
+        end while (fill == 2 && same);
+        if (fill == 0)
+          first_key = key;
         for (int k = 0; k < 3; k++) begin
           logic [11:0] hash;
           logic [63:0] word;
           hash = filter_hash(k, key);
-          word = (fill == 0) ? '1 : '0;
+          word = (fill == 1) ? '0 : '1;
           word[4*hash[3:0] +: 4] = 4'($urandom_range(14, 1));
           apb_write(REG_ADDR, {17'd0, 3'(k), 4'd0, hash[11:4]});
           apb_write(REG_DATA0, word[31:0]);
@@ -1077,7 +1115,7 @@ module classifier_tb;
           apb_write(REG_CMD, {25'(bank), CMD_BANK_WRITE});
         end
         apb_write(REG_DATA0, {6'($urandom), key});
-        apb_write(REG_CMD, {25'(bank), fill == 0 ? CMD_COUNTER_ADD : CMD_COUNTER_REMOVE});
+        apb_write(REG_CMD, {25'(bank), fill == 1 ? CMD_COUNTER_REMOVE : CMD_COUNTER_ADD});
         for (int k = 0; k < 3; k++) begin
           logic [11:0] hash;
           hash = filter_hash(k, key);
@@ -1311,6 +1349,64 @@ module classifier_tb;
     ready_percent = 60;
     wait_done(400000);
     $display("most packets in flight: %0d", max_in_flight);
+    one_bank_traffic();
+  endtask
+
+  // Lane arbitration seen at the result port. Destination labels of groups
+  // 0 to 2 end in binary 011 and that of group 3 in 100, and all source
+  // labels end alike, so lanes 0, 1, 2, 4, 5 and 6 send both their probes of
+  // a packet to one bank and lanes 3 and 7 to the next. With the counters
+  // cleared every probe is negative. Round robin keeps the six lanes in step,
+  // so a packet completes every 12 cycles once the lanes have filled.
+  localparam int ONE_BANK_PACKETS = 24;
+  localparam int ONE_BANK_PERIOD  = 12;
+
+  task automatic trie_path(input int field, input int level, input int number);
+    logic [38:0] word;
+    word = {21'd0, 1'(level < 3), 5'd0, 1'b1, 11'(number)};
+    apb_write(REG_ADDR, 32'(field << 15 | level << 12));
+    apb_write(REG_DATA0, word[31:0]);
+    apb_write(REG_DATA0 + 4, {25'd0, word[38:32]});
+    apb_write(REG_CMD, {28'd0, CMD_TRIE_WRITE});
+  endtask
+
+  task automatic one_bank_traffic();
+    pulse_core_reset(0.4 * period_ns, 3.0);
+    wait_core_reset_seen();
+    expect_registers_after_reset();
+    wait_clear(1'b1);
+    for (int level = 0; level < 4; level++)
+      trie_path(1, level, 8 * level + (level == 3 ? 4 : 3));
+    has_new       = 1'b0;
+    has_matchset  = 1'b0;
+    send_hold     = 1'b1;
+    ready_percent = 100;
+    allow_headers();
+    apb_write(REG_CTRL, 32'h1);
+
+    for (int bank = 0; bank < 8; bank++) begin
+      int first;
+      for (int level = 0; level < 4; level++)
+        trie_path(0, level, 8 * level + (bank + 5) % 8);
+      case_name    = $sformatf("one_bank_%0d", bank);
+      packet_count = ONE_BANK_PACKETS;
+      for (int i = 0; i < packet_count; i++) begin
+        case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
+        case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
+      end
+      first = completion_cycle.size();
+      send(packet_count, 0);
+      wait_done(20000);
+      for (int i = first + 4; i < completion_cycle.size(); i++) begin
+        int gap;
+        gap = completion_cycle[i] - completion_cycle[i - 1];
+        if (gap < ONE_BANK_PERIOD - 1 || gap > ONE_BANK_PERIOD + 1) begin
+          fail($sformatf("bank %0d loaded from six lanes: packet %0d completed %0d cycles after the one before, expected %0d",
+                         bank, i - first, gap, ONE_BANK_PERIOD));
+          break;
+        end
+      end
+    end
   endtask
 
   // Access started in the first pclk cycle after rst_n rises
@@ -1420,6 +1516,33 @@ module classifier_tb;
     wait_done(200000);
   endtask
 
+  // A presetn pulse between two pclk edges resets apb_port at one edge only.
+  // Given in the setup phase of a read, that edge comes after the core has
+  // acknowledged the read, while its acknowledge is still high. The
+  // synchronizer must forget it, so the next access has four wait states.
+  task automatic short_reset_at_acknowledge();
+    logic [31:0] rdata;
+    int          status;
+    apb_write(REG_DATA0 + 12, 32'h6b43_a9b5);
+    fork
+      begin
+        apb_access(1'b0, REG_DATA0 + 12, 32'd0, rdata, status);
+      end
+      begin
+        @(posedge apb_psel);
+        #1.0 presetn = 1'b0;
+        #2.0 presetn = 1'b1;
+        repeat (2) @(posedge pclk);
+        #0.5 apb_abort = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
+    if (status != APB_ABORTED)
+      fail($sformatf("read cut by a one-edge APB reset ended with status %0d", status));
+    apb_read_check(REG_DATA0 + 12);
+    apb_write(REG_DATA0 + 12, 32'h0);
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] rdata;
     int          status;
@@ -1467,6 +1590,7 @@ module classifier_tb;
       apb_read_check(REG_CTRL);
       wait_cycles(200);
     end
+    short_reset_at_acknowledge();
     wait_done(200000);
 
     // APB reset while a BANK_WRITE waits for the table clear
