@@ -140,9 +140,12 @@ set setup_margin         20
 set hold_margin          15
 
 # clear pins of synchronizers that the shift mode's removal check needs
-# delayed, and the cell that does it (12 ps to spare at FF)
+# delayed, and the cells that do it. One cell left the core's first flop
+# 20.6 ps short at FF once its leaf clock came 48 ps after the port budget's
+# reference, so each pin gets two in series (about 43 ps each at FF).
 set removal_delay_pins   {u_apb_reset.catch_n$_DFF_PN0_/RESETN u_core_reset.catch_n$_DFF_PN0_/RESETN}
 set removal_delay_cell   HB3xp67_ASAP7_75t_R
+set removal_delay_stages 2
 
 # on global routes, with no margin on slew or load
 set route_setup_margin   $setup_margin
@@ -239,12 +242,18 @@ proc repair_shift_hold {margin} {
 }
 
 # In shift mode the raw resets are ordinary inputs, and their removal checks
-# at the synchronizers' first flops missed by up to 16 ps at FF. The
+# at the synchronizers' first flops missed by up to 21 ps at FF. The
 # functional constraints hide these checks behind the asynchronous resets'
-# false path, so the clear pins get a delay cell by name.
+# false path, so the clear pins get delay cells by name.
 proc delay_reset_clears {} {
+  set delay_cells {}
   foreach pin $::removal_delay_pins {
-    set_dont_touch [insert_buffer -buffer_cell $::removal_delay_cell -load_pins [get_pins $pin] \
-      -buffer_name removal_delay -net_name removal_delay]
+    for {set stage 0} {$stage < $::removal_delay_stages} {incr stage} {
+      lappend delay_cells [insert_buffer -buffer_cell $::removal_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name removal_delay -net_name removal_delay]
+    }
+  }
+  foreach cell $delay_cells {
+    set_dont_touch $cell
   }
 }
