@@ -1,6 +1,6 @@
-==========================================
-Top mutants: better bench checks
-==========================================
+======================================
+R12 Top mutants: better bench checks
+======================================
 
 The top's mutant check caught 25 of 30 drawn mutants (26 needed) and 19 of
 20 in control logic (14 needed). Of the five survivors, two are now caught
