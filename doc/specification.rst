@@ -1098,13 +1098,14 @@ fills all 2,048 level-0 words, so its load takes 4,472 writes.
 9.2 Testbench runs
 ------------------
 
-The top testbench ``classifier_tb`` is written from this specification by an
-engineer other than the RTL's author. It loads the tables through APB, checks
+The top testbench ``classifier_tb`` is written from this specification and
+the interface description, not from the RTL. It loads the tables through APB, checks
 every result, compares the IDs of a packet as a set, and measures throughput
 as section 6.5 describes. In every run it also checks that ``hdr_ready`` and
 ``res_valid`` change only on ``clk`` edges, that no header is taken before
 ``CTRL.ENABLE`` or with 32 packets in flight, that ``res_valid`` holds its
-beat until it is taken, and that the APB outputs are 0 during an APB reset.
+beat until it is taken, that the APB outputs are 0 during an APB reset, and
+that every access other than a ``CMD`` write has exactly four wait states.
 Its runs are selected by ``+test=NAME`` and listed below.
 
 ================ =================================================================
@@ -1132,7 +1133,9 @@ Run              Behaviour covered
 ``update``       counter, index and rule updates on entries in use while
                  traffic runs, checked against both expected files
 ``backpressure`` result back-pressure until 32 packets are in flight, with
-                 ``hdr_ready`` low while they are
+                 ``hdr_ready`` low while they are, then six lanes loading one
+                 bank at a time, where round robin must complete a packet
+                 every 11 to 13 cycles
 ``core_reset``   core reset alone in mid-traffic and between result beats with
                  ``res_ready`` low, reset asserted between clock edges and during
                  APB accesses, an access in the first ``pclk`` cycle after it
@@ -1140,7 +1143,9 @@ Run              Behaviour covered
                  the reset, registers and tables after the reset
 ``apb_reset``    APB reset alone during a register read, a ``BANK_READ`` and a
                  ``BANK_WRITE`` that waits for the table clear, in mid-traffic,
-                 and an access in the first ``pclk`` cycle after it ends
+                 an access in the first ``pclk`` cycle after it ends, and a
+                 2 ns reset at one edge just after the core acknowledged a
+                 read
 ``reset_edges``  core resets asserted between ``clk`` edges as a header is
                  taken, no output unknown after them, and the first run's
                  traffic replayed after each and compared cycle by cycle
