@@ -230,6 +230,14 @@ $(CL)/routed.png: $(CL)/final.def $(CL_FLOW)/picture.tcl
 	  || { tail -20 $(CL)/logs/routed_picture.log; exit 1; }
 	@test -s $@
 
+# the small picture of the README, one pixel a micron
+$(CL)/routed_small.png: $(CL)/final.def $(CL_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 PICTURE_RESOLUTION=1.0 \
+	QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CL)/logs/small_picture.log 2>&1 \
+	  || { tail -20 $(CL)/logs/small_picture.log; exit 1; }
+	@test -s $@
+
 $(CL)/placed.png: $(CL)/7_placed.def $(CL_FLOW)/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CL)/logs/picture.log 2>&1 \
@@ -267,7 +275,7 @@ classifier_synth: $(CL)/synth.v
 classifier_floorplan: $(CL)/3_power_grid.odb
 classifier_global_place: $(CL)/6_scan_stitch.odb
 classifier_placed: $(CL)/7_placed.odb $(CL)/placed.png
-classifier_routed: $(CL)/final.odb $(CL)/final.gds $(CL)/routed.png
+classifier_routed: $(CL)/final.odb $(CL)/final.gds $(CL)/routed.png $(CL)/routed_small.png
 classifier_ir: $(CL)/reports/ir_estimate.txt
 classifier_ci: $(CL)/6_scan_stitch.odb $(CL)/floorplan_check.pass
 

@@ -19,4 +19,4 @@ if {[flow_setting PICTURE_WIRES 0] == 0} {
 foreach layer $layers {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden [flow_setting PICTURE_PNG]
+save_image -resolution [flow_setting PICTURE_RESOLUTION 0.25] {*}$hidden [flow_setting PICTURE_PNG]
