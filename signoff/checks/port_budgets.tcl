@@ -90,37 +90,8 @@ proc port_held {port} {
   return 0
 }
 
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-foreach lib [setting CHECK_LIBS] { read_liberty $lib }
-foreach lib [setting CHECK_MACRO_LIBS] { read_liberty $lib }
-
-read_verilog [setting CHECK_BANK_NETLIST]
-read_verilog [setting CHECK_TOP_NETLIST]
-link_design classifier
-
-# ----------------------------------------------------------------------------
-# Parasitics and constraints
-# ----------------------------------------------------------------------------
-# As in the flat timing check, the parasitics are read on both sides of the
-# SDC, whose port loads would otherwise be timed wrongly.
-proc read_parasitics {top bank instances} {
-  if {$top ne ""} { read_spef $top }
-  if {$bank ne ""} {
-    foreach instance $instances { read_spef -path $instance $bank }
-  }
-}
-
-set trees [expr {[setting CHECK_TREES 0] == 1}]
-if {$trees} { set ::clock_tree_built 1 }
-read_parasitics $top_spef $bank_spef $instances
-
-set ::SIGNOFF_MODE $mode
-read_sdc [setting CHECK_SDC]
-
-if {$trees} { set_propagated_clock [all_clocks] }
-read_parasitics $top_spef $bank_spef $instances
+# design, parasitics and constraints
+source signoff/checks/flat_design.tcl
 
 # The partition's own timing subtracts the uncertainty at every port, so the
 # top's required times are read without it to avoid counting it twice.
