@@ -8,7 +8,7 @@ Header-rule stage: runs
 Each run that decided something is listed below with its record. Figures
 are the flow's own at the stage reached, or sign-off's where the stage is
 sign-off. Setup and hold slack are at SS and FF, 5% derates and 30 ps and
-10 ps of uncertainty. Area is the standard-cell area, taps included.
+10 ps of uncertainty. Area is the standard-cell area, taps included in the flow's figures and left out of sign-off's.
 
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 Run  Level          Commit     Stage reached       WNS (ps)   TNS      Hold     Overflow  DRC    Area (um2)  Record
@@ -25,6 +25,9 @@ R08  both levels    f34999c    final, rebuilt      +15.0      0        +14.8    
 R09  classifier     613f78e    port budgets        +1.6       --       -36.8    --        --     --          ``r09_port_budgets.rst``
 R10  classifier     7b02aeb    bench, peak         --         --       --       --        --     --          ``r10_peak_rate.rst``
 R11  classifier     69e711d    sign-off, partial   +15.7      0        +9.2     0         --     --          ``r11_reset_bypass.rst``
+R12  classifier     3bd6aa7    mutants             --         --       --       --        --     --          ``r12_mutant_bench.rst``
+R13  bloom_bank     dbd61e8    sign-off (PASS)     +16.7      0        +14.6    0         0      2,199       ``r13_recorded_signoff.rst``
+R13  classifier     4f2d18f    sign-off (PASS)     +42.5      0        +8.8     0         0      6,933       ``r13_recorded_signoff.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global

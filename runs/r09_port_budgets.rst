@@ -174,3 +174,39 @@ The check was cut by 20% again on the ``func`` SS table and failed (193 of
   and 21.8 ps at ``u_bank6/scan_in[3]`` (731.0 ps with the credit).
 - The partition's sign-off timing with the revised budgets was started but
   not seen to finish within this work.
+
+7 Final layouts
+===============
+
+Both levels were then rebuilt and closed against the revised budgets, and
+the partition's sign-off timing passed with them in run R13 (setup
++16.7 ps, hold +14.6 ps). ``make check_port_budgets`` on the final layouts,
+with the parasitics of both levels from that run, gave the worst margins in
+``func`` of the following table. Shift mode gives the same early figures.
+
+============================ ============================ ============================
+Group, direction, bound      R0 (``u_bank0`` to 3), ps    MX (``u_bank4`` to 7), ps
+============================ ============================ ============================
+probe in, early              +1.1                         -1.1
+credit in, early             -2.7                         +5.9
+ctl in, early                -8.3                         -9.0
+scan in, early               -14.6                        +5.4
+scan in, late                +129.7                       +188.1
+scan out, late               +115.8                       +81.4
+ctl out, early (hold)        +2.9                         +1.6
+hit out, early (hold)        +5.9                         +3.0
+rst_n in, late               +132.5                       +131.4
+============================ ============================ ============================
+
+Every late bound is met, and so are the output hold bounds that the earlier
+layout missed. The check still fails::
+
+   check_port_budgets: FAIL (256 of 13056 bounds missed, worst margin -14.6 ps at u_bank0/scan_in[3] input early, func FF; 4 pins unconnected inside and 2 held by case analysis left untimed)
+
+All 256 misses are early bounds of inputs at FF. The top's hold repair works
+on the partitions' timing views, which carry the partition's real input hold
+needs rather than the 47.05 ps of the budget, so a few short spine
+connections and the top's own ``scan_in`` ports arrive up to 14.6 ps before
+the bound. Flat timing of both levels passes (hold +13.0 ps at FF in
+``func`` and +1.4 ps in ``shift``), so the partition's own margin covers the
+difference. The row ``port_budgets`` stays in ``signoff/pending``.
