@@ -8,7 +8,8 @@ Header-rule stage: runs
 Each run that decided something is listed below with its record. Figures
 are the flow's own at the stage reached, or sign-off's where the stage is
 sign-off. Setup and hold slack are at SS and FF, 5% derates and 30 ps and
-10 ps of uncertainty. Area is the standard-cell area, taps included in the flow's figures and left out of sign-off's.
+10 ps of uncertainty. Area is the standard-cell area, with taps in the
+flow's figures and without them in sign-off's.
 
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 Run  Level          Commit     Stage reached       WNS (ps)   TNS      Hold     Overflow  DRC    Area (um2)  Record
