@@ -13,10 +13,9 @@ the south edge, and the APB port and scan are on the west edge. The block
 needs two clocks, two resets and one supply pair, and it is fed through
 bumps over its area.
 
-Figures of the top are taken from the routed top of commit ``04e44e9`` and
-its sign-off run. Figures of the partition are taken from run R02 at commit
-``6b40119``, whose views and GDS the top was built and signed off with. The
-top is not signed off yet (section 11).
+Figures are those of run R14 (commit ``4f2d18f``), which built and signed
+off the partition and then the top on the partition's views and GDS of the
+same run. Both levels passed sign-off (section 11).
 
 2 Outline and neighbours
 ========================
@@ -69,17 +68,17 @@ east   none assumed                  none                                      \
 -------
 
 The signal pins of the top stand in the groups of the following table. The
-allowed range is set by the floorplan, and the placed range is read from the
-final DEF of commit ``04e44e9``. Each pin is 0.024 by 0.084 um and touches
-the die edge.
+allowed range is set by the floorplan, and the placed range of pin centres
+is read from the final DEF of run R14. Each pin is 0.024 by 0.084 um and
+touches the die edge.
 
 ========== ===== ====== ===== ======================== ======================== ============================================
 Group      Pins  Edge   Layer Allowed range (um)       Placed range (um)        Ports
 ========== ===== ====== ===== ======================== ======================== ============================================
 clock      1     north  M5    x = 491.20               x = 491.196              ``clk``
-header     123   north  M5    x = 364.91 to 617.49     x = 364.908 to 516.876   ``hdr_valid``, ``hdr_ready``,
+header     123   north  M5    x = 364.91 to 617.49     x = 364.908 to 539.340   ``hdr_valid``, ``hdr_ready``,
                                                                                 ``hdr_data[119:0]``, ``rst_n``
-result     67    south  M5    x = 364.91 to 617.49     x = 474.444 to 489.516   ``res_valid``, ``res_ready``,
+result     67    south  M5    x = 364.91 to 617.49     x = 461.388 to 488.940   ``res_valid``, ``res_ready``,
                                                                                 ``res_data[63:0]``, ``res_last``
 west       107   west   M4    y = 112.43 to 133.27     y = 112.524 to 133.260   ``apb_*``, ``pclk``, ``presetn``,
                                                                                 ``scan_en``, ``scan_mode``,
@@ -89,25 +88,26 @@ west       107   west   M4    y = 112.43 to 133.27     y = 112.524 to 133.260   
 Inside a group the pin placer orders the pins for wire length, and a rerun
 of the flow can move pins within the allowed range. The chip should route
 to the pins of the delivered LEF rather than to the placed ranges above.
-``pclk`` is at y = 120.684 um and ``presetn`` at y = 120.780 um. The supply
-pins are given in section 6.1.
+``rst_n`` is at x = 368.172 um, ``pclk`` at y = 120.684 um and ``presetn``
+at y = 120.780 um. The supply pins are given in section 6.1.
 
 3.2 Partition
 -------------
 
 The partition is already placed inside the top and is listed for
 completeness. Its 211 signal pins are on its south edge on M5, in the groups
-of the following table, with x measured in the partition's R0 frame from
-the LEF of run R02. In the top the north partitions are placed R0 and
-the south ones MX, so that all pins face the spine band.
+of the following table, with the x of pin centres measured in the
+partition's R0 frame from its final DEF of run R14. In the top the north
+partitions are placed R0 and the south ones MX, so that all pins face the
+spine band.
 
 ============== ===== ======================= ======================= =====================================================
 Group          Pins  Allowed range (x, um)   Placed range (x, um)    Ports
 ============== ===== ======================= ======================= =====================================================
-probe          85    1.5 to 40.0             23.856 to 40.008        ``probe_*``, ``filter_*``, ``credit_return``
-clock and scan 12    40.5 to 46.0            40.560 to 42.696        ``clk``, ``rst_n``, ``scan_*``
-control        80    46.5 to 70.0            54.000 to 69.192        ``ctl_*``
-hit            34    70.5 to 88.5            70.704 to 77.064        ``hit_*``
+probe          85    1.5 to 40.0             23.868 to 39.996        ``probe_*``, ``filter_*``, ``credit_return``
+clock and scan 12    40.5 to 46.0            40.572 to 42.684        ``clk``, ``rst_n``, ``scan_*``
+control        80    46.5 to 70.0            54.012 to 69.180        ``ctl_*``
+hit            34    70.5 to 88.5            70.716 to 77.052        ``hit_*``
 ============== ===== ======================= ======================= =====================================================
 
 The partition's supply pins are its VDD and VSS straps on M5, 34 of each,
@@ -140,40 +140,50 @@ is synchronized inside the block. Cells and nets carry 5% of on-chip
 variation, and the typical-only SRAM arcs 10%.
 
 The port budgets of section 9 count from the mean clock arrival at the
-block's registers, not from the clock pin. The chip's tree must therefore
-clock the neighbours' port registers as late after the block's clock pin as
-the block clocks its registers, which is the insertion delay of the
-following table, from the sign-off run of commit ``04e44e9``. In ``func``
-sign-off holds the port registers within 5% of the core period (47 ps) of
-the mean. The worst ``clk`` port register sat 14 ps from it at SS and the
-worst ``pclk`` one 1.4 ps.
+block's port registers, not from the clock pin. The chip's tree must
+therefore clock the neighbours' port registers as late after the block's
+clock pin as the block clocks its own, which is the insertion delay of the
+following table, from the top's sign-off in run R14. The spread is the
+largest distance of a port register's arrival from that mean.
 
-====== ================== ===================
-Corner ``clk`` insertion  ``pclk`` insertion
-====== ================== ===================
-SS     529 ps             70 ps
-TT     404 ps             51 ps
-FF     333 ps             40 ps
-====== ================== ===================
+====== ================== =============== =================== ===============
+Corner ``clk`` insertion  ``clk`` spread  ``pclk`` insertion  ``pclk`` spread
+====== ================== =============== =================== ===============
+SS     521.2 ps           23.0 ps         68.5 ps             1.5 ps
+TT     397.4 ps           15.4 ps         49.6 ps             1.2 ps
+FF     327.3 ps           13.3 ps         39.5 ps             0.9 ps
+====== ================== =============== =================== ===============
+
+In ``func`` sign-off holds the 341 ``clk`` port registers within 5% of the
+core period (47.05 ps) of the mean, and the 84 ``pclk`` ones within 500 ps.
+It reports a clock skew of 119.1 ps for the top's tree, and the clock slew
+at the registers reaches 37.8 ps at TT, within the limit of 60 ps.
 
 The partitions are sinks of the top's tree, which takes their latency from
-their Liberty views. Their clock pins are reached at 300 to 306 ps at SS,
-ahead of the top's registers at 550 to 573 ps (Header-rule stage: top
-floorplan and flow, section 8.2).
+their Liberty views, so their clock pins are reached ahead of the top's
+registers by that latency. In the partition's own sign-off its port
+registers are clocked at a mean of 242.4 ps after its pin at SS (176.4 ps at
+TT and 139.6 ps at FF), with a spread of 14.5 ps, a clock skew of 51.1 ps
+and a clock slew of up to 55.3 ps at TT.
 
 4.2 Resets
 ----------
 
 Each clock domain has a reset of its own, as given in the following
 table. Both are active low and asserted asynchronously. Each passes through
-a synchronizer whose first flop is cleared by the pin. Assertion and release
-therefore both act on clock edges, and the chip need not align either reset
-to a clock. A short pulse still gives at least one cycle of reset.
+a synchronizer whose first flop is cleared by the pin, and ``rst_n`` also
+clears the core reset catcher in the APB port. The scan bypass of each
+synchronizer is a pair of kept kit cells (an ``AO22x2`` with an ``INVx1`` on
+``scan_mode``), which ``scan_mode`` at 0 holds off. In ``func`` the reset
+pins therefore reach these clear pins and nothing else (Header-rule stage:
+top floorplan and flow, section 8.3). Assertion and release both act on
+clock edges, and the chip need not align either reset to a clock. A short
+pulse still gives at least one cycle of reset.
 
 =========== ========================= =========== ===================================== ===================
 Reset       Pin                       Domain      Acts and releases                     Clock that must run
 =========== ========================= =========== ===================================== ===================
-``rst_n``   north, M5, x = 364.908    ``clk``     third or fourth ``clk`` edge after    ``clk``, and
+``rst_n``   north, M5, x = 368.172    ``clk``     third or fourth ``clk`` edge after    ``clk``, and
                                                   the pin falls or rises                ``pclk`` for the
                                                                                         APB port to see it
 ``presetn`` west, M4, y = 120.780     ``pclk``    third or fourth ``pclk`` edge after   ``pclk``
@@ -222,9 +232,9 @@ core has not yet taken has no effect. Software reads back what it needs.
 
 The block has nine scan chains, each with one ``scan_in`` and one
 ``scan_out`` bit, as listed in the following table. Each chain stays in one
-clock domain and needs no lockup latch. The lengths were counted on the
-final netlist of commit ``04e44e9``, with the partitions' chains of 940 and
-941 flops.
+clock domain and needs no lockup latch. The lengths were traced on the
+final netlists of both levels in run R14, with the partitions' chains of 940
+and 941 flops, and are unchanged from the layout of commit ``04e44e9``.
 
 ====== ==================== ======== ============ ===============================================
 Chain  Ports                Clock    Flops        Contents
@@ -241,7 +251,7 @@ Chain  Ports                Clock    Flops        Contents
 
 The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
 held at 0. In ``shift`` both are held at 1 and both clocks run at 10 ns.
-``scan_mode`` bypasses both reset synchronizers and holds the SRAM chip
+``scan_mode`` bypasses the reset synchronizers and holds the SRAM chip
 enables low. In that mode ``rst_n`` and ``presetn`` are ordinary inputs
 with budgets and hold checks. The three first flops of the reset synchronizers
 have an asynchronous clear and no scan twin, and stay out of the chains. A
@@ -291,7 +301,7 @@ y      13.650 + 27.300 j, j = 0 to 8 (13.650 to 232.050)    27.300
 ====== ==================================================== ========
 
 Sign-off takes each bump as an ideal source at 0.70 V, three points along
-each M9 strap under its pad. The drops of section 6.3 hold only if the chip
+each M9 strap under its pad (1,260 points on VDD and 1,413 on VSS). The drops of section 6.3 hold only if the chip
 places bumps at these positions, or feeds the M9 straps at least as well.
 The package and any chip grid above M9 are outside them.
 
@@ -300,24 +310,25 @@ The package and any chip grid above M9 are outside them.
 
 The static drop limit of 3% a rail is split into 0.6% inside the
 partition and 2.4% at the top (Header-rule stage: specification, section
-8.5). The drops of both levels are given in the following table. The top's
-run takes each partition as a load of the power of its partition run, and
-the drops of the two levels add.
+8.5). The drops of both levels in run R14 are given in the following table.
+The partition's run feeds each rail at its 34 M5 supply pins. The top's
+run takes each partition as a load of the 57.96 mW of its partition run,
+and the drops of the two levels add.
 
-========== ======================================== ========= ======== ======== =====
-Level      Run                                      Power     VDD      VSS      Limit
-========== ======================================== ========= ======== ======== =====
-partition  R02, commit ``6b40119``, sign-off        58.0 mW   0.171%   0.163%   0.6%
-top        commit ``04e44e9``, sign-off, revised    592.8 mW  2.00%    2.02%    2.4%
-           grid
-both       sum of the two worst points              \-        2.17%    2.18%    3%
-========== ======================================== ========= ======== ======== =====
+========== ============================= ========= ======== ======== =====
+Level      Run                           Power     VDD      VSS      Limit
+========== ============================= ========= ======== ======== =====
+partition  R14, sign-off                 57.96 mW  0.157%   0.163%   0.6%
+top        R14, sign-off                 592.8 mW  2.00%    2.02%    2.4%
+both       sum of the two worst points   \-        2.15%    2.18%    3%
+========== ============================= ========= ======== ======== =====
 
-The top's worst points were 14.0 mV on VDD at ``u_bank4`` and 14.1 mV on
-VSS at ``u_bank7``. The sum is an upper bound, since the worst points of the
-two levels need not coincide. The power is that of the workload run at TT,
-of which 579 mW is in macros (the partitions and the SRAMs), and it draws
-about 850 mA at 0.70 V.
+The top's worst points are 14.0 mV on VDD at ``u_bank4`` and 14.1 mV on
+VSS at ``u_bank7``, and the partition's are 1.10 mV on VDD and 1.14 mV on
+VSS, both at the counter SRAM ``u_filter.g_counter[1].u_sram``. The sum is
+an upper bound, since the worst points of the two levels need not coincide.
+The power is that of the workload run at TT, of which 579.4 mW is in macros
+(the partitions and the SRAMs), and it draws about 850 mA at 0.70 V.
 
 7 Keep-outs and layers above
 ============================
@@ -394,95 +405,153 @@ every port, shift    all signal ports                                  domain   
 ==================== ================================================= ======== ======== ======== ======== ========
 
 In ``func`` the resets carry two exceptions. Hold is not checked from
-``rst_n`` and ``presetn``, because they are asserted asynchronously. Every
-path from them is bounded to two core periods (1,882 ps), because synthesis
-merges the core reset synchronizer's scan bypass into a gate with a term
-from ``rst_n`` that case analysis cannot cut (Header-rule stage: top
-floorplan and flow, section 8.3). ``scan_en`` and ``scan_mode`` are held
-constant in each mode, and their budgets time no path.
+``rst_n`` and ``presetn``, because they are asserted asynchronously, and
+their paths are bounded to two core periods (1,882 ps). The bound covers
+only the clear pins that the raw resets reach (section 4.2): the first flop
+of the core reset synchronizer and the core reset catcher for ``rst_n``, and
+the first flop of the APB reset synchronizer for ``presetn``. The catcher is
+clocked by ``pclk``, so without the bound its recovery check would be timed
+within one core period. ``scan_en`` and ``scan_mode`` are held constant in
+each mode, and their budgets time no path.
 
 9.2 Partition
 -------------
 
 The partition was closed against ``constraints/bloom_bank.sdc``, whose
-budgets are given in the following table in ps. Every pin meets a
-``bank_link`` register in the spine 50 to 450 um away, so the top takes 60%
-of the period outside on both sides and the partition keeps 40%. The early
-side assumes 5% of the period outside for inputs and none for outputs.
+budgets are given in the following table in ps. Sign-off of the partition
+applies the same budgets. Every pin meets a ``bank_link`` register in the
+spine 50 to 450 um away, so the top takes 60% of the period outside on both
+sides and the partition keeps 40%. The scan chain hops from bank to bank
+across the die, up to about 570 um between two banks' edges, and its paths
+inside the partition are short. In ``func`` the top therefore takes 80% of
+the period at the scan inputs and 72% at ``scan_out``. The early side
+assumes 5% of the functional period outside for inputs (47.05 ps) and none
+for outputs. The shift mode keeps that early bound in absolute time, since
+the same wires and registers set it at any period.
 
 ======== ============================================ ========= ======= ======= ======= =======
 Group    Ports                                        Direction Func    Func    Shift   Shift
                                                                 late    early   late    early
 ======== ============================================ ========= ======= ======= ======= =======
-probe    ``probe_valid``, ``probe_data``              in        564.6   47.05   6,000   500
+probe    ``probe_valid``, ``probe_data``              in        564.6   47.05   6,000   47.05
 probe    ``probe_hold``                               out       564.6   0       6,000   0
 filter   ``filter_valid``, ``filter_pass``,           out       564.6   0       6,000   0
          ``filter_tag``
-credit   ``hit_credit``                               in        564.6   47.05   6,000   500
+credit   ``hit_credit``                               in        564.6   47.05   6,000   47.05
 credit   ``credit_return``                            out       564.6   0       6,000   0
 hit      ``hit_valid``, ``hit_data``                  out       564.6   0       6,000   0
-ctl      ``ctl_valid``, ``ctl_op``, ``ctl_addr``,     in        564.6   47.05   6,000   500
+ctl      ``ctl_valid``, ``ctl_op``, ``ctl_addr``,     in        564.6   47.05   6,000   47.05
          ``ctl_wdata``
 ctl      ``ctl_done``, ``ctl_rdata``                  out       564.6   0       6,000   0
-rst_n    ``rst_n``                                    in        564.6   47.05   6,000   500
-scan     ``scan_en``, ``scan_mode``, ``scan_in``      in        564.6   47.05   6,000   500
-scan     ``scan_out``                                 out       564.6   0       6,000   0
+rst_n    ``rst_n``                                    in        564.6   47.05   6,000   47.05
+scan     ``scan_en``, ``scan_mode``, ``scan_in``      in        752.8   47.05   6,000   47.05
+scan     ``scan_out``                                 out       677.5   0       6,000   0
 ======== ============================================ ========= ======= ======= ======= =======
 
 Like the top's, these budgets count from the mean clock arrival at the
-partition's registers.
+partition's port registers.
 
 9.3 Margins at sign-off
 -----------------------
 
-The worst slacks at sign-off, on its extraction in ``func``, are
-given in the following table.
+The worst slacks of both sign-off runs of R14, on sign-off's own extraction,
+are given in the following table. All are in ``func`` except the removal
+check, which only the shift mode times.
 
-=========================== =============================== ================================
-Figure                      Top, commit ``04e44e9``         Partition, R02
-=========================== =============================== ================================
-setup, SS                   +19.0 ps, between two           +84.5 ps, inside
-                            partitions' scan pins
-output setup, SS            +240.6 ps, ``hdr_ready``        +93.0 ps, ``ctl_rdata[13]``
-hold, FF                    +14.3 ps, from ``apb_pwrite``   +15.1 ps, inside
-output hold, FF             +63.6 ps, ``res_data[5]``       +45.8 ps, ``filter_tag[2]``
-recovery, SS                +455.9 ps, from ``rst_n``       \-
-removal, shift, FF          +14.5 ps, from ``presetn``      \-
-=========================== =============================== ================================
+=================== ==================================== ================================
+Figure              Top                                  Partition
+=================== ==================================== ================================
+setup, SS           +42.5 ps, from ``hdr_data[64]``      +16.7 ps, from ``scan_in[2]``
+output setup, SS    +182.5 ps, ``scan_out[1]``           +76.6 ps, ``scan_out[0]``
+hold, FF            +13.1 ps, from ``apb_pwdata[29]``    +14.6 ps, inside
+output hold, FF     +64.7 ps, ``res_data[23]``           +53.2 ps, ``filter_tag[0]``
+recovery, SS        +375.9 ps, from ``rst_n``            \-
+removal, shift, FF  +8.8 ps, from ``rst_n``              \-
+=================== ==================================== ================================
+
+The top's sign-off times the partitions by their Liberty views. The
+project's own checks also time both levels flat, with the parasitics of
+both, and measure at every pin of the eight partition instances how much of
+the period the top uses against the budgets of section 9.2. Flat timing
+passes, with +49.7 ps of setup in ``func`` at SS and +13.0 ps of hold in
+``func`` and +1.4 ps in shift at FF. The worst margins against the budgets
+on the final layouts of R14, in ``func``, are given in the following table
+in ps.
+The shift mode gives the same early margins.
+
+======================= ===================================== =====================================
+Group, direction, bound R0 (``u_bank0`` to ``u_bank3``)       MX (``u_bank4`` to ``u_bank7``)
+======================= ===================================== =====================================
+probe in, early         +1.1                                  -1.1
+credit in, early        -2.7                                  +5.9
+ctl in, early           -8.3                                  -9.0 (``u_bank7/ctl_wdata[22]``)
+scan in, early          -14.6 (``u_bank0/scan_in[3]``)        +5.4
+scan in, late           +129.7                                +188.1
+scan out, late          +115.8                                +81.4
+ctl out, early          +2.9                                  +1.6
+hit out, early          +5.9                                  +3.0
+rst_n in, late          +132.5                                +131.4
+======================= ===================================== =====================================
+
+Every late bound and every output bound is met. Of the 13,056 bounds, 256
+are missed, all of them early bounds of inputs at FF. The top's hold repair
+works on the partitions' timing views, which carry the partition's real
+input hold needs rather than the 47.05 ps budget, so a few short spine
+connections arrive 1 to 15 ps before the early bound. The worst miss is at
+``u_bank0/scan_in[3]``, fed from the top's own ``scan_in`` ports, whose
+early budget is 0 (section 9.1). Any delay that the chip adds before those
+ports adds to that margin. Because flat timing passes, the partition's own
+margin covers every miss, and the miss stays open (section 11).
 
 10 Views
 ========
 
-The views are built by ``make handoff`` into ``build/handoff/``, one
-folder a level. The target is being written, and the file list of the
-following table is to be confirmed when it lands. The corners are those of
-the kit, SS being 0.63 V and 100 C.
+``make handoff`` writes the views of each level into
+``build/handoff/classifier`` and ``build/handoff/bloom_bank`` from the
+final files, without starting the flow. The files are listed in the
+following table. The corners are those of the kit, SS being 0.63 V and
+100 C.
 
-================== ================================================== =================================================
-View               ``classifier``                                     ``bloom_bank``
-================== ================================================== =================================================
-GDS                final layout, partitions merged in                 final layout
-LEF                abstract, outline, pins and obstructions           abstract, M5 pins, M1 to M5 obstructed
-Liberty            SS, TT and FF, abstract timing model of its ports  SS, TT and FF, with the clock tree's latency
-Verilog            final netlist                                      final netlist
-SPEF               one a corner                                       one a corner
-SDC                ``func`` and ``shift``                             ``func`` and ``shift``, and the port budget SDC
-================== ================================================== =================================================
+========== ================================================ ================================================
+View       ``classifier``                                   ``bloom_bank``
+========== ================================================ ================================================
+GDS        ``classifier.gds``, final layout, partitions     ``bloom_bank.gds``, final layout
+           merged in
+LEF        ``classifier.lef``, abstract, outline, pins and  ``bloom_bank.lef``, abstract, M5 pins, M1 to
+           obstructions                                     M5 obstructed
+Verilog    ``classifier.v``, final netlist without taps     ``bloom_bank.v``, final netlist without taps
+           and fillers                                      and fillers
+Liberty    ``classifier_SS.lib``, ``_TT``, ``_FF``, an      ``bloom_bank_SS.lib``, ``_TT``, ``_FF``, timing
+           abstract timing model of its ports in ``func``,  model in ``func`` with the clock tree's
+           made as for the partition                        latency
+SPEF       ``classifier_SS.spef``, ``_TT``, ``_FF``         ``bloom_bank_SS.spef``, ``_TT``, ``_FF``
+SDC        ``classifier_func.sdc``,                         ``bloom_bank_func.sdc``,
+           ``classifier_shift.sdc``                         ``bloom_bank_shift.sdc``,
+                                                            ``bloom_bank_budget.sdc``
+========== ================================================ ================================================
 
-Until then, the partition's LEF, Liberty, SPEF and budget SDC are written
-by ``make bloom_bank_views_final`` into ``build/bloom_bank/views``, and
-each level's GDS, DEF, netlist and SPEF stand in ``build/<level>/final.*``.
-Neither level's GDS holds layout for the SRAMs (section 11). The SPEF of the
-three corners come from one set of extraction rules and carry the same
-parasitics. The constraints take the reference point of the port budgets
-from a procedure of the sign-off installation, and the delivered SDC must
-carry that reference resolved.
+The top's timing model of each corner is written in a session of its own,
+on the partition's view of the same corner. The kit's extraction rules hold one RC
+model, so the SPEF of the three corners differ only in their headers. The
+mode SDC are the constraints of each mode with the reference point of the
+port budgets resolved on the layout. The budget SDC is the partition's
+source constraints, which take that reference from a procedure of the
+sign-off installation. Neither level's GDS holds layout for the SRAMs
+(section 11).
 
-11 Estimates and checks not run
-===============================
+The target fails unless every file exists, is complete in its format and
+names the level's ports. ``make handoff_check_bad`` shows the same check
+failing on bad views (an empty Liberty file, a truncated netlist, a LEF
+without ``hit_data`` and a missing GDS).
 
-The figures of this datasheet rest on the estimates and partial checks of
-the following table.
+11 Sign-off status and estimates
+================================
+
+Both levels are signed off. In run R14 the partition's run and the top's run
+each ended SIGNOFF PASS, with 29 checks passed and five not applicable. The
+top's run read the partition's report as passing. The figures of this
+datasheet still rest on the estimates and partial checks of the following
+table.
 
 ================== ===========================================================================
 Item               State
@@ -490,26 +559,27 @@ Item               State
 SRAM timing        the SRAMs have a typical view only, used at all corners with 10% derate
                    in place of 5%. Paths through the SRAMs and the hold at their inputs are
                    therefore estimates.
-SRAM power         stated values (10 mW a trie SRAM, 6 mW the hit store, 36 mW the SRAMs of
-                   a partition), which make power and drop estimates
-SRAM layout        none in the kit. The SRAMs are empty cells in the GDS, and DRC and LVS
+SRAM power         what the SRAMs' Liberty and the stated values give (10 mW a trie SRAM,
+                   6 mW the hit store, 36 mW the SRAMs of a partition), so power and drop
+                   are estimates
+SRAM layout        none in the kit. The SRAMs are black boxes in the GDS, and DRC and LVS
                    take their LEF pins.
 LVS                the kit has no LVS deck. Metal and vias were traced to the cells' pins and
                    no device was extracted. At the top the partitions were traced to their
                    pins, and inside they were checked in the partition run.
 DRC                run on sampled windows of 10 um, 495 of 2,475 at the top and 36 of 120 in
-                   the partition. Markers in the rules that stock blocks also break (748,427
-                   at the top, 18,246 in the partition) are not judged.
+                   the partition. Markers in the rules that stock blocks also break (748,802
+                   at the top in 18 rules, 17,702 in the partition in 9 rules) are not judged.
 antenna            not checked, since the kit has no antenna rules
-extraction         one set of rules for all corners
-drop               static only, with ideal sources at the bumps, on activity of a zero-delay
-                   simulation. Dynamic drop and glitch power are not included.
-scan               the chains were counted on the final netlist. The project's shift check
-                   last ran on an earlier layout of the top, and equivalence was proved only
-                   in ``func``.
+extraction         one set of RC rules for all corners
+drop               static only, with ideal supplies, on activity of a simulation without
+                   cell delays. Dynamic drop and glitch power are not included.
+equivalence        proved only with ``scan_en`` and ``scan_mode`` at 0, and ``scan_out`` not
+                   compared, so the scan bypass is checked by the shift-mode timing alone
+crossings          found by structure in ``func``. The shift mode was not searched.
+port budgets       256 of 13,056 missed, all early bounds of inputs (section 9.3). The miss is
+                   open on the project's pending list under ``port_budgets``.
+views              the views of ``make handoff`` on the final layouts were not read for
+                   this datasheet
 chip context       abutment, the chip's tree and DRC across the block's edges are not checked
-sign-off status    the top's run ended FAIL on a pending row written before the grid
-                   revision. With that row removed the verdict is OPEN, on the bench's
-                   mutant score (25 of 30 caught, 26 needed), the partition's open record
-                   and the top's record. The partition is OPEN on its record only.
 ================== ===========================================================================
