@@ -1022,19 +1022,20 @@ partition, 4 x 5 and 2 x 8 mW                   36 mW    0.01036 mm2  3.5 W/mm2
 
 The plan scaled such densities from measured ASAP7 tops to 2.4% to 4.9% of
 drop at the top and far less than 1% in the partition, which set the split.
-The top therefore has a dense M8 and M9 mesh fed by 26 by 6 bumps at a pitch
-of about 38 um, set from the power estimate. The drops measured so far are
-listed in the following table. They rest on the stated SRAM powers and the
+The top therefore has a dense M8 and M9 mesh fed by bumps over its area. As
+built they form a checkerboard of 35 by 9 at a pitch of 28 um, with 158 VDD
+and 157 VSS bumps (Header-rule stage: top floorplan and flow, section 5.2).
+The sign-off drops of both levels in run R14 (commit ``4f2d18f``) are listed
+in the following table. The top's run takes each partition as a load of the
+57.96 mW of its own run. Both rest on the stated SRAM powers and the
 typical-only SRAM Liberty, so they are estimates.
 
-=============== =================================== ============ ============ =====
-Level           Run                                 VDD          VSS          Limit
-=============== =================================== ============ ============ =====
-partition       sign-off on the layout of commit    0.171%       0.163%       0.6%
-                ``6b40119``, workload power
-top             estimate on the placed design (top  1.28%        1.29%        2.4%
-                floorplan note, section 5.3)
-=============== =================================== ============ ============ =====
+=============== ========================= ============ ============ =====
+Level           Run                       VDD          VSS          Limit
+=============== ========================= ============ ============ =====
+partition       R14, sign-off, workload   0.157%       0.163%       0.6%
+top             R14, sign-off, workload   2.00%        2.02%        2.4%
+=============== ========================= ============ ============ =====
 
 9 Verification
 ==============
