@@ -19,7 +19,7 @@ The flow is driven by ``flow/classifier.mk``, with one script a stage in
 also reads in ``flow/classifier/settings.tcl``. Every object is found by
 query: the partitions by their names ``u_bank0`` to ``u_bank7``, the trie
 SRAMs by master and by the field and level in their names, the hit store by
-master. All lengths below are in um and were read off the run of section 9.
+master. All lengths below are in um and were read off run R14 (section 9).
 
 2 Outline
 =========
@@ -260,10 +260,11 @@ files of the IR estimate.
 design. Each SRAM and partition draws the power of section 5.2 as a current
 source (``set_pdnsim_inst_power``), the standard cells draw the timer's power,
 M8 and M9 take the extraction rules' 8.4 and 8.9 ohm/um at minimum width, and
-each supply is fed only at its bumps at 0.70 V. The results of the run of
-section 9 are in the following table. They are estimates: the SRAM powers are
-assumptions, the partition logic power is assumed, and the placement has no
-clock tree yet.
+each supply is fed only at its bumps at 0.70 V. The results of the last
+estimate are in the following table. It ran on an earlier placement of the
+same floorplan and was not repeated in run R14. The figures are estimates,
+because the SRAM powers are stated rather than measured, the partition logic
+power is assumed, and the placement has no clock tree yet.
 
 ====== ===== ======== ========== ====== =================================
 Supply Bumps Power    Worst drop Share  Worst point
@@ -284,7 +285,7 @@ estimate, 38 um pitch, 18 by 6         1.53%       1.46%
 estimate, 38 um, M7 straps at 5.4 um   1.24%       1.28%
 sign-off, 38 um pitch, 26 by 6         3.18%       3.75%
 sign-off, 28 um pitch, 35 by 9         2.80%       3.08%
-sign-off, 28 um, denser M7 to M9       2.00%       see section 10
+sign-off, 28 um, denser M7 to M9       2.00%       2.02%
 ====================================== =========== ===========
 
 The estimate reads well under sign-off, also when it is given sign-off's feed
@@ -305,35 +306,38 @@ The stages of the following table each read the previous checkpoint and write
 their own ``.odb`` and ``.def`` under ``build/classifier/``. A stage reruns
 when the contents of its inputs change. Scripts marked (c) lie in
 ``flow/common/`` and are shared with the partition, whose differences stand
-in each level's ``settings.tcl``, and the others lie in ``flow/classifier/``. ``make classifier_routed`` runs them
-all in about four minutes, and the times are those of the run of section 9
-on six threads.
+in each level's ``settings.tcl``, and the others lie in ``flow/classifier/``.
+``make classifier_routed`` runs them all. The times are the sums of the wall
+times that the router logs for its own commands in each stage of run R14
+(commit ``4f2d18f``), on six threads, 134 s in all. Reading, writing and
+reporting are not included, and a dash marks a stage that logs no such
+time.
 
 ===================== ========================= ====================================================== ======
 Stage                 Script                    Work                                                   Time
 ===================== ========================= ====================================================== ======
-views                 ``flow/views/*.tcl``      partition abstract LEF, and Liberty at SS, TT and FF,  5 s
+views                 ``flow/views/*.tcl``      partition abstract LEF, and Liberty at SS, TT and FF,  \-
                                                 each corner in a session of its own
-synthesis             ``tools/``                top with the partition as a macro by its views         6 s
-``2_floorplan``       ``floorplan.tcl``         outline, macros, keep-outs, pins                       2 s
-``3_power_grid``      ``power_grid.tcl``        taps, rails, straps, mesh, macro joins                 2 s
-``4_scan_swap``       ``scan_swap.tcl``         scan flops in place of plain flops                     1 s
-``5_global_place``    ``global_place.tcl``      spine regions, partition reset net, global placement   11 s
-``6_scan_stitch``     ``scan_stitch.tcl``       chains 4 to 8 by location and clock domain             2 s
-``7_placed``          ``detail_place.tcl`` (c)  port buffers, repair, legal placement                  9 s
-``8_clock_tree``      ``clock_tree.tcl``        clock trees, SRAM clock buffers, early reset flop,     7 s
+synthesis             ``tools/``                top with the partition as a macro by its views         \-
+``2_floorplan``       ``floorplan.tcl``         outline, macros, keep-outs, pins                       0.9 s
+``3_power_grid``      ``power_grid.tcl``        taps, rails, straps, mesh, macro joins                 0.3 s
+``4_scan_swap``       ``scan_swap.tcl``         scan flops in place of plain flops                     \-
+``5_global_place``    ``global_place.tcl``      spine regions, partition reset net, global placement   10.1 s
+``6_scan_stitch``     ``scan_stitch.tcl``       chains 4 to 8 by location and clock domain             \-
+``7_placed``          ``detail_place.tcl`` (c)  port buffers, repair, legal placement                  7.7 s
+``8_clock_tree``      ``clock_tree.tcl``        clock trees, SRAM clock buffers, early reset flop,     3.3 s
                                                 chains by leaf
-``9_tree_repair``     ``tree_repair.tcl`` (c)   setup at SS, hold at FF in both modes                  98 s
-``10_global_route``   ``global_route.tcl`` (c)  global route, repair on its wires, route again         35 s
-``11_detail_route``   ``detail_route.tcl`` (c)  detailed route, stops on any violation left            22 s
-``12_fill``           ``fill.tcl`` (c)          fillers and decap cells, extraction                    5 s
-``13_eco``            ``eco.tcl`` (c)           repair on the extracted wires, routed again, fillers   23 s
-final                 ``final.tcl`` (c)         ``final.odb``, ``.def`` and ``.v`` before extraction,  7 s
+``9_tree_repair``     ``tree_repair.tcl`` (c)   setup at SS, hold at FF in both modes                  64.0 s
+``10_global_route``   ``global_route.tcl`` (c)  global route, repair on its wires, route again         17.5 s
+``11_detail_route``   ``detail_route.tcl`` (c)  detailed route, stops on any violation left            12.6 s
+``12_fill``           ``fill.tcl`` (c)          fillers and decap cells, extraction                    2.3 s
+``13_eco``            ``eco.tcl`` (c)           repair on the extracted wires, routed again, fillers   13.1 s
+final                 ``final.tcl`` (c)         ``final.odb``, ``.def`` and ``.v`` before extraction,  1.9 s
                                                 extracted timing at both corners
-GDS and picture       ``flow/common/``,         final DEF with the cells' and the partition's          22 s
+GDS and picture       ``flow/common/``,         final DEF with the cells' and the partition's          \-
                       ``picture.tcl``           layouts, ``routed.png``
-IR estimate           ``ir_estimate.tcl``       section 5.3                                            4 s
-floorplan check       ``scripts/``              outline, macros, regions, keep-outs, pins, layers,     3 s
+IR estimate           ``ir_estimate.tcl``       section 5.3                                            \-
+floorplan check       ``scripts/``              outline, macros, regions, keep-outs, pins, layers,     \-
                                                 chains
 ===================== ========================= ====================================================== ======
 
@@ -381,46 +385,51 @@ and APB register to its region on the placed DEF.
 --------------
 
 The tree builder's top levels form the trunk, as the following table lists
-from the final database. The root buffer stands under ``clk`` at the middle of
-the north edge, the second level at the middle of the spine band, and the
-branches run east and west along the band, the only rows over the bank
-columns. The levels lie within 60 um of mirror positions about the middle.
+from the final database of run R14. The root buffer stands under ``clk`` at
+the middle of the north edge, the second level at the middle of the spine
+band, and the branches run east and west along the band (y = 123 um), the
+only rows over the bank columns. Branches that leave the band for the logic
+column are not listed. At every level the east branch stands closer to the
+middle than the west one, so the levels are not mirror images.
 
 ===== ================================================ ===============================
 Level West                                             East
 ===== ================================================ ===============================
-1     root at x = 490, y = 245                         \-
-2     spine middle at x = 489, y = 118                 \-
-3     x = 372                                          x = 640
-4     x = 259                                          x = 721
-5     x = 259                                          x = 771
-6     x = 161                                          x = 822
-7     x = 39                                           x = 928
+1     root at x = 491, y = 245                         \-
+2     spine middle at x = 486, y = 123                 \-
+3     x = 340                                          x = 560
+4     x = 247                                          x = 652
+5     x = 152                                          x = 734
+6     x = 48 and 139                                   x = 816
+7     leaves at x = 40 and 145                         leaves at x = 778, 823 and 893
 ===== ================================================ ===============================
 
 The partitions' pins are sinks of the tree, and the builder takes their
-latency from the views (258 to 290 ps at SS), so they are clocked that much
-before the top's registers. The builder would put the SRAMs on a tree of their
-own with the partitions, so their clock pins leave the net while the tree is
-built. Each SRAM then gets a BUFx4 beside its pins, fed from the net that
-feeds the nearest leaf buffer. Hung on a leaf directly, up to 115 um from its
-buffer, they were clocked 50 to 175 ps after the registers. The last flop of
-the core reset synchronizer is clocked three levels up the tree, about 100 ps
-early, because its output reaches every register and partition. The arrivals
-on the final database at SS are in the following table.
+latency from the clock tree paths of their views, so they are clocked that
+much before the top's registers. The builder would put the SRAMs on a tree of
+their own with the partitions, so their clock pins leave the net while the
+tree is built. Each SRAM then gets a BUFx4 beside its pins, fed from the net
+that feeds the nearest leaf buffer. Hung on a leaf directly, up to 115 um
+from its buffer, they were clocked 50 to 175 ps after the registers. The last
+flop of the core reset synchronizer is clocked three levels up the tree,
+about 100 ps early, because its output reaches every register and partition.
+The register arrivals that sign-off's timing gives at SS are listed in the
+following table. Sign-off lists no arrival for the partition and SRAM clock
+pins or the clock gates, and these were not read in run R14.
 
 ================================== ===================
 Sinks                              Arrival at SS
 ================================== ===================
-registers, middle 90%              550 to 573 ps
-partition clock pins               300 to 306 ps
-trie SRAMs and hit store           583 to 618 ps
-clock gates                        384 ps and later
-``pclk`` registers                 72 to 76 ps
+``clk`` registers, middle 90%      505 to 534 ps
+``clk`` registers, all but one     498 to 541 ps
+core reset synchronizer, last flop 422 ps
+``pclk`` registers                 68 to 70 ps
 ================================== ===================
 
-The tree is built with LVT buffers and estimated on M6, with a skew bound of
-30 ps and a slew aim of 60 ps.
+Sign-off gives the tree of ``clk`` a mean latency of 521 ps at SS, a skew of
+119 ps (section 9.1), a port skew of 23.0 ps against the budget of 47.05 ps,
+and a slew of 37.8 ps at TT. The tree is built with LVT buffers and
+estimated on M6, with a skew bound of 30 ps and a slew aim of 60 ps.
 
 8.3 Resets and the APB crossing
 -------------------------------
@@ -453,9 +462,13 @@ controls' nets once more with the case analysis lifted.
 
 In shift mode ``rst_n`` and ``presetn`` are ordinary inputs, and the removal
 checks at the first flops of the core and APB reset synchronizers missed by up
-to 16 ps at FF. The functional constraints hide these checks behind the
+to 21 ps at FF. The functional constraints hide these checks behind the
 asynchronous resets' false path, so the flow's shift-mode hold repair can't
-see them, and both clear pins get a kept HB3xp67 by name.
+see them, and each clear pin gets two kept HB3xp67 cells in series by name
+(about 43 ps each at FF). One cell left the core's first flop 20.6 ps short
+at FF once its leaf clock came 48 ps after the port budget's reference. With
+two, sign-off read a removal slack of +8.8 ps at FF and +68.4 ps at SS in
+run R14.
 
 The control engine reads the APB request's address and data only in the cycle
 after its synchronizer passes the request, two core edges after it arrives.
@@ -477,37 +490,37 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,200 on one layout. In the final run the repairs in shift mode
-add 372 of the 4,081 hold buffers, because the functional ones before them
+from 9,700 to 3,200 on one layout. In run R14 the repairs in shift mode
+add 370 of the 5,746 hold buffers, because the functional ones before them
 pad the scan paths too (section 9.1).
 
 9 Results
 =========
 
-The figures of the following table come from a run of ``make
-classifier_routed`` on the views of the partition's final database, 93.852 by
-110.430 um. Timing is that of the final stage, on wires extracted by the flow,
-at SS with setup and hold and at FF with hold, in the functional mode. Section
-10 gives what sign-off found on the same layout.
+The figures of the following table come from ``make classifier_routed`` in
+run R14 (commit ``4f2d18f``), on the views of the partition's final database
+of the same run, 93.852 by 110.430 um. Timing is that of the final stage, on
+wires extracted by the flow, at SS with setup and hold and at FF with setup
+and hold, in the functional mode. Section 10 gives what sign-off found on the
+same layout.
 
 ============================================ ==============================
 Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
-synthesis                                    26,179 cells, 9,249 registers
-standard cells, final                        42,765 and 15,735 taps
+synthesis                                    25,949 cells, 9,249 registers
+standard cells, final                        43,923 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        9,737 and 10,316
-hold buffers                                 4,081
-threshold mix                                61% RVT, 39% LVT, no SLVT
-utilization, core less macros                5.5%
-fill and decap cells                         390,986
-setup WNS and TNS at SS                      +15.0 ps, 0 ps
-hold WNS at SS and at FF                     +45.8 ps, +14.8 ps
-setup WNS at FF                              +239.8 ps
+buffers and inverters                        11,694 (4 delay cells) and 9,964
+hold buffers                                 5,746
+threshold mix                                66% RVT, 34% LVT, no SLVT
+utilization, core less macros                5.6%
+fill and decap cells                         387,669
+setup WNS and TNS at SS                      +41.0 ps, 0 ps
+hold WNS at SS and at FF                     +42.5 ps, +13.9 ps
+setup WNS at FF                              +241.0 ps
 global route overflow                        0
 detailed route violations                    0
-static drop estimate, VDD and VSS            1.01%, 1.19%
 ============================================ ==============================
 
 The following table follows the worst setup slack at SS through the stages.
@@ -517,55 +530,57 @@ wires, and the last two from extraction.
 ======================== ============ ===========
 Stage                    WNS at SS    TNS at SS
 ======================== ============ ===========
-legal placement          -113.5 ps    -949 ps
-clock tree, unrepaired   -328.9 ps    -434,062 ps
-tree repair              +8.1 ps      0 ps
-global route, repaired   -29.6 ps     -238 ps
-fill, extracted          +8.0 ps      not reported
-ECO and final            +15.0 ps     0 ps
+legal placement          -48.6 ps     -335 ps
+clock tree, unrepaired   -650.4 ps    -42,979 ps
+tree repair              -5.5 ps      -14 ps
+global route, repaired   +7.3 ps      0 ps
+fill, extracted          +13.8 ps     not reported
+ECO and final            +41.0 ps     0 ps
 ======================== ============ ===========
 
-The pictures of the run are ``build/classifier/placed.png`` and
-``build/classifier/routed.png``. The trie SRAMs and the hit store have no
-layout in the kit and stay empty cells in ``build/classifier/final.gds``,
-which takes the partitions from ``build/bloom_bank/final.gds``. The kit's
-cells are read from the kit's GDS once, and the partition's GDS joins without
-its own copies of them (``flow/classifier/bare_gds.py``), since cells of one
-name add up when two files are read into one layout and every shape was drawn
-twice.
+Tree repair leaves 76 endpoints short at SS, the worst by 5.7 ps in the
+control engine, and the repair on the global routes closes them. The routed top is shown below at one
+pixel a micron, north up. The trie SRAMs and the hit store have no layout in
+the kit and stay empty cells in ``build/classifier/final.gds``, which takes
+the partitions from ``build/bloom_bank/final.gds``. The kit's cells are read
+from the kit's GDS once, and the partition's GDS joins without its own copies
+of them (``flow/classifier/bare_gds.py``), since cells of one name add up
+when two files are read into one layout and every shape was drawn twice.
+
+.. image:: classifier_routed_r14.png
+   :alt: routed top of run R14, with the eight partitions at the ends
 
 9.1 Placed cells beyond synthesis
 ---------------------------------
 
-Synthesis gives the top 26,162 standard cells, and the final layout of
-commit ``04e44e9`` (the layout that section 10 judged) holds 42,765.
-``make classifier_cell_breakdown`` runs ``scripts/cell_breakdown.py`` on the
-layout in the build folder, matches the placed cells to ``synth.v`` by
-instance name and sorts the rest by the name that the flow or its repair
-gave them. A repeater counts as one of the spine buses when it stands in the
-spine band (y = 110.430 to 135.270) outside the logic column (x = 362.906 to
-619.488). The breakdown of that layout is given in the following table.
+Synthesis gives the top 25,949 standard cells, and the final layout of run
+R14 holds 43,923. ``make classifier_cell_breakdown`` runs
+``scripts/cell_breakdown.py`` on the layout in the build folder, matches the
+placed cells to ``synth.v`` by instance name and sorts the rest by the name
+that the flow or its repair gave them. Its result on a copy of the layout of
+run R14 is given in the following table. The spine band is y = 110.430 to
+135.270 um, and the logic column x = 362.906 to 619.488 um.
 
 ====================================== ========= ===============================================
 Cells                                  Count     Note
 ====================================== ========= ===============================================
-synthesized, kept                      23,558    14,947 of them resized, scan-swapped or of
+synthesized, kept                      21,848    13,819 of them resized, scan-swapped or of
                                                  another threshold
-synthesized, removed by repair         2,604     not placed
-repeaters on the spine buses           4,228     3,533 from setup repair, 695 from slew and
-                                                 wire repair
-other setup repair buffers             5,639     5,112 in the logic column
-other slew and wire repair buffers     688       498 in the logic column
-hold buffers                           4,081     by stage and end in the next table
-rebuilt logic                          3,298     cells of cones that setup repair rebuilt
-clock tree buffers                     911       903 of ``clk``, 8 of ``pclk``
+synthesized, removed by repair         4,101     not placed
+setup repair buffers                   8,380     4,254 in the logic column, 3,177 in the spine
+                                                 band, 949 elsewhere
+hold buffers                           5,746     by stage and end in the next table
+rebuilt logic                          4,639     cells of cones that setup repair rebuilt
+slew and wire repair buffers           2,147     1,051 in the spine band, 811 in the logic
+                                                 column, 285 elsewhere
+clock tree buffers                     801
+port buffers                           288
+tie cells                              60        placed beside the pins they tie
 SRAM clock buffers                     9         section 8.2
-port buffers                           289       179 inputs, 110 outputs
-tie cells                              61        placed beside the pins they tie
-delay and reset buffers kept by name   3         two removal delays, the partition reset
-placed standard cells                  42,765    as sign-off counts them
+delay and reset cells kept by name     5         four removal delays, the partition reset
+placed standard cells                  43,923    as sign-off counts them
 taps and end caps                      15,735    not counted above
-decap and fill cells                   390,986   364,194 decap, 26,792 fill
+decap and fill cells                   387,669   362,714 decap, 24,955 fill
 ====================================== ========= ===============================================
 
 Every hold buffer is named ``hold`` and a number, whichever stage or mode
@@ -576,97 +591,95 @@ gates past it. The following table gives the counts.
 ====================== ============ ============ ======= =======
 Chain ends on          Tree repair  Global route ECO     Total
 ====================== ============ ============ ======= =======
-register data pins     838          1,797        68      2,703
-scan inputs            400          204          144     748
-SRAM pins              235          256          38      529
-output ports           0            18           34      52
-several kinds          28           14           7       49
-total                  1,501        2,289        291     4,081
+register data pins     930          3,302        212     4,444
+scan inputs            375          294          174     843
+SRAM pins              247          130          26      403
+several kinds          14           23           4       41
+partition pins         0            0            15      15
+total                  1,566        3,749        431     5,746
 ====================== ============ ============ ======= =======
 
 By the stage logs the repairs in shift mode added no hold buffer in tree
-repair, 349 after global route and 23 in the ECO, each on an endpoint that
+repair, 323 after global route and 47 in the ECO, each on an endpoint that
 already met hold and was padded further. The functional repairs before them
-also time hold at the scan inputs and pad the scan paths, so at most 372 of
-the 4,081 come from shift mode.
+also time hold at the scan inputs and pad the scan paths, so at most 370 of
+the 5,746 come from shift mode.
 
-The clock arrivals and hold paths below are those of sign-off's timing of
-the same run. The clock skew of 149 ps that it reports lies between the last
-flop of the core reset synchronizer, clocked three levels up the tree on
-purpose (399.8 ps at SS), and the latest register (549.3 ps). The other
-9,156 registers of ``clk`` lie within 39.6 ps of each other at SS and
-25.6 ps at FF. Of the 1,059 endpoints whose worst hold path at FF starts at
-the early flop, one is padded, so that skew costs almost no hold buffers.
-The hold buffers follow from three smaller causes, all at FF, and none of
-the remedies below has been tried.
+The clock skew of 119.1 ps that sign-off reports lies between the last flop
+of the core reset synchronizer, clocked three levels up the tree on purpose
+(422.2 ps at SS), and the latest register (541.3 ps). The other 9,156
+registers of ``clk`` lie within 43.1 ps of each other at SS and 32.9 ps at
+FF.
 
-- At the 761 padded register-to-register endpoints the capture clock arrives
+The causes of the hold buffers below were traced on the earlier layout of
+commit ``04e44e9``, which held 4,081 of them, and the trace was not repeated
+on run R14. On that layout one of the 1,059 endpoints whose worst hold path
+at FF started at the early flop was padded, so its skew cost almost no hold
+buffers. The buffers followed from three smaller causes, all at FF, and none
+of the remedies below has been tried.
+
+- At the 761 padded register-to-register endpoints the capture clock arrived
   8.2 ps after the launch clock at the median and 12.4 ps at the 95th
   percentile, against -0.6 ps at the median for endpoints without padding.
   The skew between neighbouring leaves, with the 10 ps of hold uncertainty
-  and the repair's margin of 15 ps (10 ps in the ECO), sets their count. A
+  and the repair's margin of 15 ps (10 ps in the ECO), set their count. A
   skew bound under the tree's 30 ps, or a smaller margin, would reduce them.
 - On the 484 padded scan hops with a flop at each end the capture clock
-  arrives between 11.2 ps before and 14.3 ps after the launch clock (0.8 ps
-  after at the median), so these pad
-  a direct output-to-scan-input connection against the hold time,
-  uncertainty and margin, and not skew. Reordering the chains could remove
-  at most the skew of each hop, so only a smaller margin on the scan hops
-  would reduce them much.
-- The SRAMs are clocked 583 to 618 ps after the root at SS, against 550 to
-  573 ps for the middle 90% of the registers (section 8.2, the flow's own
-  timing), because their buffers are added after the tree is built and are
-  fed from nets up to 110.5 um away. The paths into the SRAMs need delay to
-  cover that difference, and 529 chains end on SRAM pins. Balancing the SRAM
-  clock pins with the registers in the tree builder, in place of the buffers
-  added after it, would remove most of that delay, at a cost to the setup of
-  the paths into the SRAMs that has not been measured.
+  arrived between 11.2 ps before and 14.3 ps after the launch clock (0.8 ps
+  after at the median). These pad a direct output-to-scan-input connection
+  against the hold time, uncertainty and margin, and not skew. Reordering
+  the chains could remove at most the skew of each hop, so only a smaller
+  margin on the scan hops would reduce them much.
+- The SRAMs were clocked 583 to 618 ps after the root at SS, against 550 to
+  573 ps for the middle 90% of the registers, because their buffers are
+  added after the tree is built and were fed from nets up to 110.5 um away.
+  The paths into the SRAMs need delay to cover that difference. Balancing
+  the SRAM clock pins with the registers in the tree builder, in place of the
+  buffers added after it, would remove most of that delay, at a cost to the
+  setup of the paths into the SRAMs that has not been measured.
 
 10 Sign-off
 ===========
 
-``signoff run signoff/classifier.toml -j 6 --out build/signoff/classifier``
-judged the final layout of section 9, with the partition's views and GDS of
-its own signed-off run. The whole run took 71 minutes, most of it in DRC on
-495 of the die's 2,475 windows of 10 um. Its verdict and the checks that did
-not pass are given in the following table.
+The sign-off command judged the final layout of section 9 in run R14, with
+the partition's views and GDS of its own signed-off run of R14. The verdict
+was SIGNOFF PASS. Of its 34 checks, 29 passed, and ``frozen``, ``antenna``,
+``rebuilt``, ``faults`` and ``record`` do not apply (``record`` writes the
+top's figures to ``runs/signoff.csv`` and compares none). The ``levels``
+check passed on the partition's own PASS. The main figures are listed in the
+following table. Timing is on sign-off's own extraction, in both modes, at
+SS, TT and FF.
 
-==================== ===================================================================
-Check                Result
-==================== ===================================================================
-verdict              SIGNOFF FAIL: 26 passed, ir failed, mutants, levels and record open;
-                     with the stale row removed, ir passes and the verdict is OPEN
-``ir``               both drops within the limit (VDD 2.00%, VSS 2.02%), failed only on
-                     a pending row written before the grid revision, now removed
-``mutants``          open: 25 of 30 caught (83.3%, 85% needed), on the pending list
-``levels``           open: the partition's own run is open on its record item
-``record``           open: ``runs/signoff.csv`` has no row for the top yet
-``drc``              passed: no marker beyond the rules that stock blocks break (748,427
-                     of those, not judged)
-==================== ===================================================================
-
-The main figures of that run are listed in the following table. Timing is on
-sign-off's own extraction, in both modes, at SS, TT and FF.
-
-============================================ ==============================
+============================================ ==============================================
 Figure                                       Value
-============================================ ==============================
-setup slack, functional, SS, TT, FF          +19.0, +174.5, +247.5 ps
-hold slack, functional, SS, TT, FF           +44.1, +24.2, +14.3 ps
-setup and hold slack, shift, SS and FF       +4,868 ps, +14.3 ps
-clock latency, skew, port skew               529 ps, 149 ps, 20 ps
-clock slew at registers                      49.6 ps
-power                                        593 mW, 579 mW of it in macros
-static drop, worst supply                    2.02% (14.1 mV)
-DRC markers beyond stock rules               0
+============================================ ==============================================
+setup slack, functional, SS, TT, FF          +42.5, +174.8, +241.1 ps
+hold slack, functional, SS, TT, FF           +41.6, +21.8, +13.1 ps
+setup slack, shift, SS, TT, FF               +5,415, +5,893, +6,156 ps
+hold and removal slack, shift, FF            +13.1 ps, +8.8 ps
+clock latency, skew, port skew at SS         521 ps, 119.1 ps, 23.0 ps
+clock slew at registers, TT                  37.8 ps
+power, workload at TT                        592.8 mW, 579.4 mW of it in macros
+static drop, VDD and VSS                     2.00% and 2.02% (14.1 mV), limit 2.4%
+DRC markers beyond stock rules               0 (748,802 in rules that stock blocks break)
 router violations                            0
-signal wire length, vias                     1.02 m, 481,403
-cells of both levels                         93,715
-============================================ ==============================
+signal wire length, vias                     1,016,152 um, 481,451
+placed standard cells                        43,923
+utilization, macros included                 48.7%
+cells of both levels                         93,502
+bench, workload and peak                     3.524 and 2.000 cycles a packet
+mutants caught, all and control              27 of 30 (90%), 19 of 20 (95%)
+============================================ ==============================================
 
-The runs before the final one failed on the items of the following table.
-Each was mended in the layout, the constraints or the configuration, and
-passed in the final run.
+Each partition counts with the 57.96 mW of its own run. The sign-off command
+counts macro area in its utilization, so its 48.7% is not the 5.6% of the
+flow, which leaves the macros out of the core. The worst supply point of the
+VSS drop lies in ``u_bank7`` and that of VDD in ``u_bank4``, the two ends of
+the die.
+
+The runs before the final one failed on the items of the following
+table. Each was mended in the layout, the constraints or the configuration,
+and passed in run R14.
 
 =========================== ================== =========================================
 Item                        First reading      Cause and fix
@@ -681,7 +694,7 @@ Item                        First reading      Cause and fix
 ``slack`` min period        -50.7 ps at the    views of an older partition: views from
                             partitions         its final database
 ``slack`` removal, shift    -16 ps and -3.5 ps false path hid the raw resets' removal:
-                                               delay cells on both clears
+                                               two delay cells on each clear
 ``slack`` setup, SS         -11.8 ps           ECO stopped at its area price: 20% of area
                                                per 1% of period, high effort
 ``crossings``               13,324 unlisted    entries for the synchronizers, the held
@@ -690,13 +703,17 @@ Item                        First reading      Cause and fix
                                                free-running tree only
 ``ir``                      3.18% and 3.75%    partitions at their own 58 mW: denser M7,
                                                wider M8 and M9, 28 um bumps
+``mutants``                 25 of 30 caught    new bench checks (run R12), RTL unchanged
 =========================== ================== =========================================
 
 11 Open items
 =============
 
-The open sign-off items of the top stand in ``signoff/pending``: the mutant
-score of the bench and the recorded figures of both levels, which also keep
-the levels check open. The reset bound of section 8.3 stays until the reset
-synchronizer's bypass is a kept cell. The IR estimate of section 5.3 reads
-well under sign-off for a cause not found.
+The port budgets remain open in ``signoff/pending``. The flat check of the
+port budgets on the layouts of run R14 misses 256 of 13,056 bounds. All of
+them are early bounds of inputs at FF, the worst by 14.6 ps at
+``u_bank0/scan_in[3]``, and every late bound is met. Flat timing of both
+levels together passes (setup +49.7 ps and hold +40.7 ps at SS, hold
++1.4 ps in shift mode at FF), so the partition's own margin covers the
+misses. The IR estimate of section 5.3 reads well under sign-off for a cause
+not found.
