@@ -5,11 +5,16 @@ Header-rule stage: design review
 1 Review of the plan
 ====================
 
-Header-rule stage: architecture plan was reviewed before any design work by
-reviewers who had no part in it and worked from the requirements and the plan
-alone. Each finding of the plan's review is a failing case that was worked
-through the plan. The plan was then fixed, and the following table gives each
-finding with its fix and the test or run that covers it.
+The architecture plan was reviewed before any design work, against the
+requirements only, in three independent reviews. Each finding is a failing
+case that was worked through the plan. The plan was then fixed, and the
+following table gives each finding with its fix and the check of run R14
+(commit ``4f2d18f``) that covers it, with the figure of that run where there
+is one. ``make model`` runs the reference model's 47 tests and is run in
+continuous integration. The bench runs are those of sign-off's bench check in
+run R14, which passed at both levels, and sign-off's gate-level check of the
+same run repeats every top run (18 of 18) and every partition run (12 of
+12).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +34,7 @@ finding with its fix and the test or run that covers it.
        longer label of its group that covers it. Capacity is counted in rule
        entries, copies included.
      - ``make model`` (hidden prefixes and their copies),
-       ``classifier_tb +test=basic``
+       ``classifier_tb +test=basic`` in R14
    * - R2
      - A hashed bank choice spreads 4,096 rules over eight banks of 512 with
        a probability of about 1.5e-12, so a full rule set does not fit.
@@ -37,7 +42,7 @@ finding with its fix and the test or run that covers it.
      - The bank is the sum mod 8 of the low three bits of the two label
        numbers, which the compiler assigns to balance the banks.
      - ``make model`` (a full balanced set, a rejected overfull set),
-       ``classifier_tb +test=workload``
+       ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet
    * - R3
      - Twenty rules on one pair that every packet matches cost its bank about
        11 verify cycles a packet. Its credits run out, blocked lane heads stall
@@ -45,16 +50,17 @@ finding with its fix and the test or run that covers it.
      - high for such traffic
      - The verify cost and the largest bucket for the sustained rate (3 rows)
        are specified, and the compiler reports larger buckets.
-     - ``classifier_tb +test=workload`` (3.52 cycles a packet),
-       ``bloom_bank_tb +test=verify`` and ``+test=workload`` (verify cost of
-       queued probes)
+     - ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet,
+       ``bloom_bank_tb +test=verify`` and ``+test=workload`` in R14 (verify
+       cost of queued probes, 1 probe a cycle a bank)
    * - R4
      - The hit store takes one rule ID a cycle, so packets with 6 to 10
        matches run at 6 to 10 cycles a packet.
      - medium
      - A hit record carries the up to two matches of one row and is written
        as one masked write. The rate condition is specified.
-     - ``classifier_tb +test=matches``, ``bloom_bank_tb +test=verify``
+     - ``classifier_tb +test=matches`` in R14, 20.654 cycles a packet,
+       ``bloom_bank_tb +test=verify`` in R14
    * - R5
      - Hashed probes fall two to a bank in only 0.03% of label sets, and 31%
        of sets put five or more in one bank, which holds a repeated flow at
@@ -63,29 +69,30 @@ finding with its fix and the test or run that covers it.
      - The peak rate is specified for label sets that the numbering spreads
        two to a bank, with a bound of m cycles for m probes in the busiest
        bank.
-     - ``classifier_tb +test=peak`` (2.00 cycles a packet),
-       ``classifier_tb +test=workload``
+     - ``classifier_tb +test=peak`` in R14, 2.000 cycles a packet,
+       ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet
    * - R6
      - A core reset alone empties every table, and the stage then returns
        zero-match results without any error to software.
      - high
      - The stage stays disabled until software sets ``CTRL.ENABLE``, and the
        sticky ``STATUS.CORE_RESET`` records the reset.
-     - ``classifier_tb +test=core_reset``
+     - ``classifier_tb +test=core_reset`` in R14
    * - R7
      - Beat 0 of a three-beat result is taken, the core resets, and the next
        packet's beat 0 is read as the old packet's beat 1.
      - high
      - Every beat carries its beat number, and a reset may end a packet
        without ``res_last``.
-     - ``classifier_tb +test=core_reset``
+     - ``classifier_tb +test=core_reset`` in R14
    * - R8
      - With one 19-bit entry a word, a level holds 16 subtries, and 17 /24
        prefixes under 17 different /11 blocks do not fit.
      - high
      - Two 18-bit entries a word give 32 nodes of 128 entries a level, and the
        bank bits come from the label number.
-     - ``make model`` (the subtrie limit of each level)
+     - ``make model`` (the subtrie limit of each level), 47 tests in
+       continuous integration
    * - R9
      - A reset that arrives between edges lets ``hdr_ready`` complete a
        transfer at the edge that resets the logic behind it, and a register
@@ -95,9 +102,10 @@ finding with its fix and the test or run that covers it.
      - Every register has a synchronous reset and clock gate enables are
        forced on during reset. The plan's gating of ``hdr_ready`` and
        ``res_valid`` by the asynchronous reset was replaced as in S2.
-     - ``make check_reset_x``, sign-off ``gatesim`` (three random starts
-       and all ones), ``classifier_tb +test=core_reset`` and
-       ``+test=reset_edges``
+     - ``make check_reset_x`` in R14 (both levels), sign-off ``gatesim`` in
+       R14 (three random starts and all ones, 18 of 18 top and 12 of 12
+       partition runs), ``classifier_tb +test=core_reset`` and
+       ``+test=reset_edges`` in R14
    * - R10
      - Utilization was undefined. The six macros cover 45.5% of the
        partition, so 52% reads 64% to 69% with macros and 35% to 43%
@@ -107,8 +115,8 @@ finding with its fix and the test or run that covers it.
      - Utilization is cell area over the core less macro footprints, 52% when
        routed, and the partition is sized with scan, hold and clock tree
        growth. ``VQ_DEPTH`` is set against the placed count.
-     - runs R01 and R02 (``VQ_DEPTH`` 32, 52.7% routed),
-       ``make check_channels``
+     - ``make check_channels`` in R14 (partition utilization 52.1% routed,
+       11,473 placed cells with ``VQ_DEPTH`` 32)
    * - R11
      - The SRAM powers give about 2 W/mm2 over the die and 3 W/mm2 over the
        partitions, which means 2.4% to 4.9% of drop at the top against a
@@ -116,8 +124,8 @@ finding with its fix and the test or run that covers it.
      - medium
      - The 3% is split as 0.6% in the partition and 2.4% at the top, with the
        bump pitch set from the power estimate.
-     - sign-off ``ir`` at both levels (0.17% in the partition),
-       ``make classifier_ir`` (1.29% at the top, an estimate)
+     - sign-off ``ir`` in R14 (0.16% in the partition against 0.6%, 2.02%
+       at the top against 2.4%)
    * - R12
      - At 1,024 crossproducts a bank the three-hash filter passes 1.08% of
        probes, and an unbalanced fullest bank 1.2% to 1.3%, above the 1% of
@@ -126,20 +134,21 @@ finding with its fix and the test or run that covers it.
      - None in the design, because the 1% is a property of the workload's
        traffic. The filter's rate at full balanced load is specified.
      - ``make model`` (rate at full balanced load),
-       ``bloom_bank_tb +test=filter``
+       ``bloom_bank_tb +test=filter`` in R14
    * - R13
      - At one packet every 2 cycles with random banks the lanes saturate near
        4.9 probes a cycle and their backlog grows.
      - medium
      - As R5, with the lane depth sized for the peak run's bursts.
-     - ``classifier_tb +test=peak`` (2.00 cycles a packet, every result
-       checked)
+     - ``classifier_tb +test=peak`` in R14, 2.000 cycles a packet over
+       1,832 results, every result checked
 
 2 Second review of the plan
 ===========================
 
 A second review of the plan found the cases in the following table. The fixes
-are part of the specification and the interface description.
+are part of the specification and the interface description, and the last
+column names the check of run R14 that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +166,7 @@ are part of the specification and the interface description.
      - high
      - A record that crosses the word boundary is split into two writes in
        successive cycles, one word each.
-     - ``classifier_tb +test=matches``
+     - ``classifier_tb +test=matches`` in R14, 20.654 cycles a packet
    * - S2
      - The asynchronously asserted reset drove ``hdr_ready`` and
        ``res_valid`` between clock edges, into neighbours that were still
@@ -165,8 +174,8 @@ are part of the specification and the interface description.
      - medium
      - The assertion of the core reset is synchronized to ``clk`` as well as
        its release, so both outputs change only on ``clk`` edges.
-     - ``classifier_tb +test=core_reset`` and ``+test=reset_edges``,
-       ``make check_reset_x``
+     - ``classifier_tb +test=core_reset`` and ``+test=reset_edges`` in R14,
+       ``make check_reset_x`` in R14
    * - S3
      - A core reset during an APB access leaves ``req`` high, and the core
        leaves reset, sees it and executes the old command again.
@@ -174,10 +183,10 @@ are part of the specification and the interface description.
      - The core ignores ``req`` until it has seen it low. ``apb_port``
        catches even a short core reset and ends the access with
        ``apb_pslverr``.
-     - ``classifier_tb +test=core_reset``
+     - ``classifier_tb +test=core_reset`` in R14
    * - S4
      - After an APB reset, the core's acknowledge of the abandoned command
        can complete the next access with the old result.
      - high
      - A command whose ``req`` falls is finished without ``ack``.
-     - ``classifier_tb +test=apb_reset``
+     - ``classifier_tb +test=apb_reset`` in R14
