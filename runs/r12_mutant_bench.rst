@@ -7,9 +7,9 @@ The top's mutant check caught 25 of 30 drawn mutants (26 needed) and 19 of
 by new checks in the top testbench, backed by rules added to the interface
 description, two are equivalent, and one needs a check that the bench may not
 make. The RTL was not changed. Each new check was first run on a scratch copy
-of the RTL with its mutant applied by hand, in the build folder, and the line
+of the RTL with its mutant applied as an edit, in the build folder, and the line
 it failed with is quoted below. The sign-off command was then run in the
-worktree with ``signoff run signoff/classifier.toml --only
+checkout with ``signoff run signoff/classifier.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/mut -j 3``.
 
 1 Survivors
