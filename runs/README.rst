@@ -29,6 +29,8 @@ R11  classifier     69e711d    sign-off, partial   +15.7      0        +9.2     
 R12  classifier     3bd6aa7    mutants             --         --       --       --        --     --          ``r12_mutant_bench.rst``
 R13  bloom_bank     dbd61e8    sign-off (PASS)     +16.7      0        +14.6    0         0      2,199       ``r13_recorded_signoff.rst``
 R13  classifier     4f2d18f    sign-off (PASS)     +42.5      0        +8.8     0         0      6,933       ``r13_recorded_signoff.rst``
+R14  bloom_bank     4f2d18f    clean run (PASS)    +16.7      0        +14.6    0         0      2,199       ``r14_clean_run.rst``
+R14  classifier     4f2d18f    clean run (PASS)    +42.5      0        +8.8     0         0      6,933       ``r14_clean_run.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
