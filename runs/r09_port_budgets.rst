@@ -210,3 +210,27 @@ connections and the top's own ``scan_in`` ports arrive up to 14.6 ps before
 the bound. Flat timing of both levels passes (hold +13.0 ps at FF in
 ``func`` and +1.4 ps in ``shift``), so the partition's own margin covers the
 difference. The row ``port_budgets`` stays in ``signoff/pending``.
+
+8 Trial of a 2% early bound
+===========================
+
+A trial lowered the early input bound to 2% of the functional period
+(18.82 ps) in both modes, in a separate build on the scripts of commit
+``e0964eb``, and rebuilt both levels. A bound of 0 was tried first, and the
+partition's hold repair then met the 80% late bound of its scan inputs and
+left hold 7.6 ps short at FF. With 2% both levels closed (sign-off's
+``slack`` in that build: partition setup +12.4 ps and hold +8.2 ps, top
+setup +19.2 ps and hold +15.2 ps) and flat timing passed, but the check
+failed on the other side::
+
+   check_port_budgets: FAIL (1038 of 13056 bounds missed, worst margin -31.7 ps at u_bank0/ctl_rdata[17] output early, func SS; 4 pins unconnected inside and 2 held by case analysis left untimed)
+
+Every input bound was met, and the misses moved to the hold bounds of the
+partitions' outputs (``ctl`` -31.7 ps, ``hit`` -23.4 ps, ``probe`` -18.6 ps,
+``filter`` -13.2 ps), because the rebuilt top clocked its spine capture
+registers later than the banks' mean again. Which side misses follows the
+top's clock tree from one build to the next, since the top's repair works on
+the partitions' timing views and never sees the budgets. The trial was
+therefore not taken, and the budgets stay as in section 5. Closing them
+needs the top's flow to time the partition pins against the budgets, or a
+spine tree balanced to the banks' mean arrival.
