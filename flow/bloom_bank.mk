@@ -110,7 +110,8 @@ $(BB)/12_fill.odb $(BB)/12_fill.spef &: $(BB)/fill.sum
 	$(call layout_stage,flow/common/fill.tcl,$(BB)/logs/12_fill.log,$(BB)/12_fill.odb $(BB)/12_fill.spef)
 
 $(BB)/eco.sum: $(BB)/12_fill.odb FORCE
-	$(call content_stamp,$< $(BB)/12_fill.spef $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/eco.tcl)
+	$(call content_stamp,$< $(BB)/12_fill.spef $(BB_SDC) $(BB_COMMON) flow/common/regions.tcl flow/common/eco.tcl \
+	  flow/common/eco_route.tcl)
 
 $(BB)/13_eco.odb: $(BB)/eco.sum
 	$(call layout_stage,flow/common/eco.tcl,$(BB)/logs/13_eco.log,$@)

@@ -180,15 +180,61 @@ $(CL)/12_fill.odb $(CL)/12_fill.spef &: $(CL)/fill.sum
 
 $(CL)/eco.sum: $(CL)/12_fill.odb FORCE
 	$(call content_stamp,$< $(CL)/12_fill.spef $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) \
-	  flow/common/eco.tcl)
+	  flow/common/eco.tcl flow/common/eco_route.tcl)
 
 $(CL)/13_eco.odb: $(CL)/eco.sum
 	$(call layout_stage,flow/common/eco.tcl,$(CL)/logs/13_eco.log,$@)
 	@grep -h "^SLACK\|^ROUTE" $(CL)/logs/13_eco.log
 
-# The final files come from the ECO stage, which repairs what the extracted
-# wires of the routed layout show (CL_FINAL_FROM = 12_fill skips it).
-CL_FINAL_FROM ?= 13_eco
+# ----------------------------------------------------------------------------
+# Budget ECO
+# ----------------------------------------------------------------------------
+# The ECO stage's layout is measured against the partition's port budgets,
+# flat with both levels' netlists and wires from the flow's extraction, by
+# the same script as the port budget check. Pins whose early margin lies
+# under CL_BUDGET_TARGET get delay cells, if their late margin keeps
+# CL_BUDGET_GUARD after the delay. The target is 5 ps of margin and 8 ps for
+# the extraction: the flow's own read the pins' early margins up to 7.1 ps
+# above sign-off's on the same layout, mostly from the top's clock reaching
+# the end banks later in sign-off's (run R15).
+CL_BUDGET        := $(CL)/budget
+CL_BUDGET_RUNS   := func_SS func_FF shift_SS shift_FF
+CL_BUDGET_TARGET ?= 13
+CL_BUDGET_GUARD  ?= 30
+CL_BUDGET_BANK   := $(BUILD)/bloom_bank/final
+
+# $(call cl_budget_measure,MODE,CORNER): one measurement session
+define cl_budget_measure
+	@SIGNOFF_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(CL_SDC) CHECK_BUDGET_SDC=constraints/bloom_bank.sdc \
+	CHECK_TABLE=$(CL_BUDGET)/$(1)_$(2).tsv CHECK_LIBS="$(call check_libs,$(2))" CHECK_MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
+	CHECK_TOP_NETLIST=$(CL_BUDGET)/13_eco.v CHECK_BANK_NETLIST=$(CL_BUDGET_BANK).v \
+	CHECK_TOP_SPEF=$(CL_BUDGET)/13_eco.spef CHECK_BANK_SPEF=$(CL_BUDGET_BANK).spef \
+	CHECK_BANK_INSTANCES="$(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))" CHECK_TREES=1 \
+	$(call check_layout,signoff/checks/port_budgets.tcl,$(CL_BUDGET)/$(1)_$(2).log) \
+	  || { tail -5 $(CL_BUDGET)/$(1)_$(2).log; echo "budget: the measurement $(1) $(2) stopped"; exit 1; }
+	@grep -h "^port budgets" $(CL_BUDGET)/$(1)_$(2).log
+
+endef
+
+$(CL)/budget.sum: $(CL)/13_eco.odb FORCE
+	$(call content_stamp,$< $(CL_BUDGET_BANK).v $(CL_BUDGET_BANK).spef $(CL)/views/bloom_bank_FF.lib \
+	  constraints/bloom_bank.sdc $(CL_SDC) $(CL_COMMON) flow/common/eco_route.tcl $(CL_FLOW)/budget_views.tcl \
+	  $(CL_FLOW)/budget_pins.py $(CL_FLOW)/budget_eco.tcl signoff/checks/port_budgets.tcl \
+	  signoff/checks/port_budgets.py signoff/checks/flat_design.tcl signoff/checks/netlist.py)
+
+$(CL)/14_budget.odb: export BUDGET_DIR := $(abspath $(CL_BUDGET))
+$(CL)/14_budget.odb: $(CL)/budget.sum
+	@rm -rf $(CL_BUDGET) && mkdir -p $(CL_BUDGET)
+	$(call layout_stage,$(CL_FLOW)/budget_views.tcl,$(CL_BUDGET)/views.log,$@)
+	$(foreach run,$(CL_BUDGET_RUNS),$(call cl_budget_measure,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run)))))
+	python3 -B $(CL_FLOW)/budget_pins.py --tables $(CL_BUDGET) --runs $(CL_BUDGET_RUNS) \
+	  --netlist $(CL_BUDGET_BANK).v --target $(CL_BUDGET_TARGET) --guard $(CL_BUDGET_GUARD) --out $(CL_BUDGET)/pins.tsv
+	$(call layout_stage,$(CL_FLOW)/budget_eco.tcl,$(CL)/logs/14_budget.log,$@)
+	@grep -h "^SLACK\|^ROUTE\|^BUDGET [0-9]" $(CL)/logs/14_budget.log
+
+# The final files come from the budget ECO (CL_FINAL_FROM = 13_eco skips it,
+# and 12_fill both ECOs).
+CL_FINAL_FROM ?= 14_budget
 
 $(CL)/final.sum: $(CL)/$(CL_FINAL_FROM).odb FORCE
 	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CL_COMMON) flow/common/final.tcl)

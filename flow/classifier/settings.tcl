@@ -257,3 +257,11 @@ proc delay_reset_clears {} {
     set_dont_touch $cell
   }
 }
+
+# ----------------------------------------------------------------------------
+# Budget ECO
+# ----------------------------------------------------------------------------
+# Delay cells for partition pins whose early margin against the partition's
+# budgets lies under the target (classifier.mk), each with its delay at FF
+# into a partition pin's load, rounded down, smallest first.
+set budget_delay_cells   {{HB1xp67_ASAP7_75t_R 12} {HB2xp67_ASAP7_75t_R 18} {HB3xp67_ASAP7_75t_R 25} {HB4xp67_ASAP7_75t_R 33}}

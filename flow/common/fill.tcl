@@ -20,6 +20,4 @@ save_checkpoint 12_fill
 
 # Wires of the filled layout for the ECO stage. Extraction comes last, since
 # it drops the router's patches from the database in memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
-write_spef $flow_build/12_fill.spef
+extract_wires $flow_build/12_fill.spef

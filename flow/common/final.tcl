@@ -21,9 +21,7 @@ write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $flow_bu
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
-write_spef $flow_build/final.spef
+extract_wires $flow_build/final.spef
 read_spef $flow_build/final.spef
 
 foreach corner {slow fast} {

@@ -85,6 +85,17 @@ proc save_checkpoint {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Wires of the routed layout with the kit's one extraction model, for the
+# timer of the stage and the next. The same model serves both corners.
+proc extract_wires {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 # Utilization counts standard cells, taps included, fill and decap left out,

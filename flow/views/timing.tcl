@@ -21,10 +21,8 @@ read_sdc [flow_setting VIEW_SDC]
 
 # extracted wires once the partition is routed
 if {[$clock_net getWire] ne "NULL"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
     set spef [file rootname [flow_setting VIEW_LIB]].spef
-    write_spef $spef
+    extract_wires $spef
     read_spef $spef
 } else {
     estimate_parasitics -placement
