@@ -7,7 +7,7 @@
 # arrive before the bound that the partition was closed against. The budget
 # measurement of the ECO stage's layout lists those pins with the delay each
 # needs (budget_pins.py), and this stage puts delay cells there: in front of
-# an input pin, or behind an output pin ahead of all its loads. The cell is
+# an input pin, or of the loads of an output pin, next to them. The cell is
 # the smallest whose delay at FF covers the need, in series where one is not
 # enough. The nets that change are routed again and the rest keep their
 # wires.
@@ -56,12 +56,12 @@ foreach line $lines {
   if {[llength $pin] != 1} { flow_fail "budget ECO: no single pin $name" }
   foreach cell [budget_cells $need] {
     if {$direction eq "input"} {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-                    -buffer_name budget_delay -net_name budget_delay]
+      set loads $pin
     } else {
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] \
-                    -buffer_name budget_delay -net_name budget_delay]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
+                  -buffer_name budget_delay -net_name budget_delay]
     lappend inserted $buffer
   }
   incr count
@@ -70,6 +70,12 @@ foreach line $lines {
 }
 foreach buffer $inserted { set_dont_touch $buffer }
 puts "BUDGET $count pins, [llength $inserted] delay cells"
+
+# A delay cell is weak: one behind an output pin, ahead of a load 64 um
+# away, left that net at 340 ps of slew against 320 ps. The limits are
+# repaired once more as in the ECO stage, and the delay cells keep their
+# size.
+repair_design {*}$eco_repair_options {*}[tool_options repair_design]
 
 eco_place_and_route budget
 save_checkpoint 14_budget
