@@ -193,14 +193,17 @@ $(CL)/13_eco.odb: $(CL)/eco.sum
 # flat with both levels' netlists and wires from the flow's extraction, by
 # the same script as the port budget check. Pins whose early margin lies
 # under CL_BUDGET_TARGET get delay cells, if their late margin keeps
-# CL_BUDGET_GUARD after the delay. The target is 5 ps of margin and 8 ps for
-# the extraction: the flow's own read the pins' early margins up to 7.1 ps
-# above sign-off's on the same layout, mostly from the top's clock reaching
-# the end banks later in sign-off's (run R15).
+# CL_BUDGET_GUARD after the delay, taken at SS as CL_BUDGET_LATE_FACTOR
+# times the delay needed at FF (the HB cells' ratio in the kit's views is
+# 2.0 at small input slew, and more behind slow slews). The target is 5 ps
+# of margin and 8 ps for the extraction: the flow's own read the pins' early
+# margins up to 7.1 ps above sign-off's on the same layout, mostly from the
+# top's clock reaching the end banks later in sign-off's (run R15).
 CL_BUDGET        := $(CL)/budget
 CL_BUDGET_RUNS   := func_SS func_FF shift_SS shift_FF
 CL_BUDGET_TARGET ?= 13
 CL_BUDGET_GUARD  ?= 30
+CL_BUDGET_LATE_FACTOR ?= 2.5
 CL_BUDGET_BANK   := $(BUILD)/bloom_bank/final
 
 # $(call cl_budget_measure,MODE,CORNER): one measurement session
@@ -228,7 +231,8 @@ $(CL)/14_budget.odb: $(CL)/budget.sum
 	$(call layout_stage,$(CL_FLOW)/budget_views.tcl,$(CL_BUDGET)/views.log,$@)
 	$(foreach run,$(CL_BUDGET_RUNS),$(call cl_budget_measure,$(firstword $(subst _, ,$(run))),$(lastword $(subst _, ,$(run)))))
 	python3 -B $(CL_FLOW)/budget_pins.py --tables $(CL_BUDGET) --runs $(CL_BUDGET_RUNS) \
-	  --netlist $(CL_BUDGET_BANK).v --target $(CL_BUDGET_TARGET) --guard $(CL_BUDGET_GUARD) --out $(CL_BUDGET)/pins.tsv
+	  --netlist $(CL_BUDGET_BANK).v --target $(CL_BUDGET_TARGET) --guard $(CL_BUDGET_GUARD) \
+	  --late-factor $(CL_BUDGET_LATE_FACTOR) --out $(CL_BUDGET)/pins.tsv
 	$(call layout_stage,$(CL_FLOW)/budget_eco.tcl,$(CL)/logs/14_budget.log,$@)
 	@grep -h "^SLACK\|^ROUTE\|^BUDGET [0-9]" $(CL)/logs/14_budget.log
 
@@ -331,7 +335,7 @@ classifier_ci: $(CL)/6_scan_stitch.odb $(CL)/floorplan_check.pass
 # Reads the layout already in the build folder and never runs the flow, so
 # it can be pointed at a copy of another run's files. Stage checkpoints that
 # exist date the hold buffers.
-CL_BREAKDOWN_STAGES := $(foreach stage,9_tree_repair 10_global_route 13_eco, \
+CL_BREAKDOWN_STAGES := $(foreach stage,9_tree_repair 10_global_route 13_eco 14_budget, \
                          $(if $(wildcard $(CL)/$(stage).def),$(stage)=$(CL)/$(stage).def))
 
 .PHONY: classifier_cell_breakdown

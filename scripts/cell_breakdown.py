@@ -34,6 +34,7 @@ ADDED_PREFIXES = [
     ("clone", "cloned gates"),
     ("removal_delay", "delay and reset cells kept by name"),
     ("partition_reset", "delay and reset cells kept by name"),
+    ("budget_delay", "budget delay cells"),
 ]
 REPEATER_KINDS = ("setup repair buffers", "slew and wire repair buffers")
 LOGIC_DEPTH = 4

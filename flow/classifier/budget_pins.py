@@ -5,8 +5,9 @@
 # Reads the tables of the port budget measurement (one a mode and corner) on
 # the layout before the budget ECO and lists every partition pin whose early
 # margin lies under the target, with the delay that the top must add there
-# and the late margin that the delay may use. A pin whose needed delay would
-# eat its late margin down to the guard stops the stage, since delay there
+# and the late margin that the delay may use. The delay is needed at FF and
+# costs more at SS, by the factor given. A pin whose delay at SS would eat
+# its late margin down to the guard stops the stage, since delay there
 # trades one bound for the other.
 import argparse
 import os
@@ -23,6 +24,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="the partition's netlist, for its ports")
     parser.add_argument("--target", type=float, required=True, help="early margin to reach, ps")
     parser.add_argument("--guard", type=float, required=True, help="late margin to keep, ps")
+    parser.add_argument("--late-factor", type=float, required=True, help="delay at SS over delay at FF")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,7 +50,7 @@ def main():
             continue
         need = args.target - margin
         room = late[key] - args.guard
-        (chosen if need <= room else blocked).append((key, direction, margin, need, late[key]))
+        (chosen if need * args.late_factor <= room else blocked).append((key, direction, margin, need, late[key]))
 
     with open(args.out + ".new", "w") as handle:
         handle.write("pin\tdirection\tearly_margin\tneed\tlate_margin\n")
@@ -60,7 +62,7 @@ def main():
     print(f"budget pins: {len(chosen)} of {len(early)} pins under an early margin of {args.target:g} ps "
           f"(worst {worst:.1f} ps), {len(blocked)} without late margin for the delay")
     for (instance, pin), direction, margin, need, room in blocked[:20]:
-        print(f"budget pins: {instance}/{pin} {direction} needs {need:.1f} ps and has {room:.1f} ps late")
+        print(f"budget pins: {instance}/{pin} {direction} needs {need:.1f} ps at FF and has {room:.1f} ps of late margin")
     return 1 if blocked else 0
 
 
