@@ -15,16 +15,16 @@ bloom_bank,wire_length_um,137530
 classifier,bench_cycles_per_packet,3.524
 classifier,bench_matches_cycles_per_packet,20.654
 classifier,bench_peak_cycles_per_packet,2
-classifier,cell_area_um2,6932.72
+classifier,cell_area_um2,6980.79
 classifier,core_area_um2,241394
 classifier,die_area_um2,241394
 classifier,excepted_endpoints,1142
 classifier,exceptions,10
-classifier,hold_slack_ns,0.008755
+classifier,hold_slack_ns,0.008811
 classifier,max_delays_ns,32.823
 classifier,period_ns,0.941
-classifier,power_mw,592.795
-classifier,setup_slack_ns,0.042473
+classifier,power_mw,592.797
+classifier,setup_slack_ns,0.040125
 classifier,synth_cells,25949
 classifier,timed_endpoints,40469
-classifier,wire_length_um,1.01615e+06
+classifier,wire_length_um,1.01816e+06
