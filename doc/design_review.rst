@@ -8,11 +8,11 @@ Header-rule stage: design review
 The architecture plan was reviewed before any design work, against the
 requirements only, in three independent reviews. Each finding is a failing
 case that was worked through the plan. The plan was then fixed, and the
-following table gives each finding with its fix and the check of run R14
-(commit ``4f2d18f``) that covers it, with the figure of that run where there
+following table gives each finding with its fix and the check of run R16
+(commit ``28fb04b``) that covers it, with the figure of that run where there
 is one. ``make model`` runs the reference model's 47 tests and is run in
 continuous integration. The bench runs are those of sign-off's bench check in
-run R14, which passed at both levels, and sign-off's gate-level check of the
+run R16, which passed at both levels, and sign-off's gate-level check of the
 same run repeats every top run (18 of 18) and every partition run (12 of
 12).
 
@@ -34,7 +34,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
        longer label of its group that covers it. Capacity is counted in rule
        entries, copies included.
      - ``make model`` (hidden prefixes and their copies),
-       ``classifier_tb +test=basic`` in R14
+       ``classifier_tb +test=basic`` in R16
    * - R2
      - A hashed bank choice spreads 4,096 rules over eight banks of 512 with
        a probability of about 1.5e-12, so a full rule set does not fit.
@@ -42,7 +42,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - The bank is the sum mod 8 of the low three bits of the two label
        numbers, which the compiler assigns to balance the banks.
      - ``make model`` (a full balanced set, a rejected overfull set),
-       ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet
+       ``classifier_tb +test=workload`` in R16, 3.524 cycles a packet
    * - R3
      - Twenty rules on one pair that every packet matches cost its bank about
        11 verify cycles a packet. Its credits run out, blocked lane heads stall
@@ -50,8 +50,8 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - high for such traffic
      - The verify cost and the largest bucket for the sustained rate (3 rows)
        are specified, and the compiler reports larger buckets.
-     - ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet,
-       ``bloom_bank_tb +test=verify`` and ``+test=workload`` in R14 (verify
+     - ``classifier_tb +test=workload`` in R16, 3.524 cycles a packet,
+       ``bloom_bank_tb +test=verify`` and ``+test=workload`` in R16 (verify
        cost of queued probes, 1 probe a cycle a bank)
    * - R4
      - The hit store takes one rule ID a cycle, so packets with 6 to 10
@@ -59,8 +59,8 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - medium
      - A hit record carries the up to two matches of one row and is written
        as one masked write. The rate condition is specified.
-     - ``classifier_tb +test=matches`` in R14, 20.654 cycles a packet,
-       ``bloom_bank_tb +test=verify`` in R14
+     - ``classifier_tb +test=matches`` in R16, 20.654 cycles a packet,
+       ``bloom_bank_tb +test=verify`` in R16
    * - R5
      - Hashed probes fall two to a bank in only 0.03% of label sets, and 31%
        of sets put five or more in one bank, which holds a repeated flow at
@@ -69,22 +69,22 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - The peak rate is specified for label sets that the numbering spreads
        two to a bank, with a bound of m cycles for m probes in the busiest
        bank.
-     - ``classifier_tb +test=peak`` in R14, 2.000 cycles a packet,
-       ``classifier_tb +test=workload`` in R14, 3.524 cycles a packet
+     - ``classifier_tb +test=peak`` in R16, 2.000 cycles a packet,
+       ``classifier_tb +test=workload`` in R16, 3.524 cycles a packet
    * - R6
      - A core reset alone empties every table, and the stage then returns
        zero-match results without any error to software.
      - high
      - The stage stays disabled until software sets ``CTRL.ENABLE``, and the
        sticky ``STATUS.CORE_RESET`` records the reset.
-     - ``classifier_tb +test=core_reset`` in R14
+     - ``classifier_tb +test=core_reset`` in R16
    * - R7
      - Beat 0 of a three-beat result is taken, the core resets, and the next
        packet's beat 0 is read as the old packet's beat 1.
      - high
      - Every beat carries its beat number, and a reset may end a packet
        without ``res_last``.
-     - ``classifier_tb +test=core_reset`` in R14
+     - ``classifier_tb +test=core_reset`` in R16
    * - R8
      - With one 19-bit entry a word, a level holds 16 subtries, and 17 /24
        prefixes under 17 different /11 blocks do not fit.
@@ -102,10 +102,10 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - Every register has a synchronous reset and clock gate enables are
        forced on during reset. The plan's gating of ``hdr_ready`` and
        ``res_valid`` by the asynchronous reset was replaced as in S2.
-     - ``make check_reset_x`` in R14 (both levels), sign-off ``gatesim`` in
-       R14 (three random starts and all ones, 18 of 18 top and 12 of 12
+     - ``make check_reset_x`` in R16 (both levels), sign-off ``gatesim`` in
+       R16 (three random starts and all ones, 18 of 18 top and 12 of 12
        partition runs), ``classifier_tb +test=core_reset`` and
-       ``+test=reset_edges`` in R14
+       ``+test=reset_edges`` in R16
    * - R10
      - Utilization was undefined. The six macros cover 45.5% of the
        partition, so 52% reads 64% to 69% with macros and 35% to 43%
@@ -115,7 +115,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - Utilization is cell area over the core less macro footprints, 52% when
        routed, and the partition is sized with scan, hold and clock tree
        growth. ``VQ_DEPTH`` is set against the placed count.
-     - ``make check_channels`` in R14 (partition utilization 52.1% routed,
+     - ``make check_channels`` in R16 (partition utilization 52.1% routed,
        11,473 placed cells with ``VQ_DEPTH`` 32)
    * - R11
      - The SRAM powers give about 2 W/mm2 over the die and 3 W/mm2 over the
@@ -124,7 +124,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - medium
      - The 3% is split as 0.6% in the partition and 2.4% at the top, with the
        bump pitch set from the power estimate.
-     - sign-off ``ir`` in R14 (0.16% in the partition against 0.6%, 2.02%
+     - sign-off ``ir`` in R16 (0.16% in the partition against 0.6%, 2.02%
        at the top against 2.4%)
    * - R12
      - At 1,024 crossproducts a bank the three-hash filter passes 1.08% of
@@ -134,13 +134,13 @@ same run repeats every top run (18 of 18) and every partition run (12 of
      - None in the design, because the 1% is a property of the workload's
        traffic. The filter's rate at full balanced load is specified.
      - ``make model`` (rate at full balanced load),
-       ``bloom_bank_tb +test=filter`` in R14
+       ``bloom_bank_tb +test=filter`` in R16
    * - R13
      - At one packet every 2 cycles with random banks the lanes saturate near
        4.9 probes a cycle and their backlog grows.
      - medium
      - As R5, with the lane depth sized for the peak run's bursts.
-     - ``classifier_tb +test=peak`` in R14, 2.000 cycles a packet over
+     - ``classifier_tb +test=peak`` in R16, 2.000 cycles a packet over
        1,832 results, every result checked
 
 2 Second review of the plan
@@ -148,7 +148,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
 
 A second review of the plan found the cases in the following table. The fixes
 are part of the specification and the interface description, and the last
-column names the check of run R14 that covers each.
+column names the check of run R16 that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ column names the check of run R14 that covers each.
      - high
      - A record that crosses the word boundary is split into two writes in
        successive cycles, one word each.
-     - ``classifier_tb +test=matches`` in R14, 20.654 cycles a packet
+     - ``classifier_tb +test=matches`` in R16, 20.654 cycles a packet
    * - S2
      - The asynchronously asserted reset drove ``hdr_ready`` and
        ``res_valid`` between clock edges, into neighbours that were still
@@ -174,8 +174,8 @@ column names the check of run R14 that covers each.
      - medium
      - The assertion of the core reset is synchronized to ``clk`` as well as
        its release, so both outputs change only on ``clk`` edges.
-     - ``classifier_tb +test=core_reset`` and ``+test=reset_edges`` in R14,
-       ``make check_reset_x`` in R14
+     - ``classifier_tb +test=core_reset`` and ``+test=reset_edges`` in R16,
+       ``make check_reset_x`` in R16
    * - S3
      - A core reset during an APB access leaves ``req`` high, and the core
        leaves reset, sees it and executes the old command again.
@@ -183,10 +183,10 @@ column names the check of run R14 that covers each.
      - The core ignores ``req`` until it has seen it low. ``apb_port``
        catches even a short core reset and ends the access with
        ``apb_pslverr``.
-     - ``classifier_tb +test=core_reset`` in R14
+     - ``classifier_tb +test=core_reset`` in R16
    * - S4
      - After an APB reset, the core's acknowledge of the abandoned command
        can complete the next access with the old result.
      - high
      - A command whose ``req`` falls is finished without ``ack``.
-     - ``classifier_tb +test=apb_reset`` in R14
+     - ``classifier_tb +test=apb_reset`` in R16

@@ -19,7 +19,7 @@ The flow is driven by ``flow/classifier.mk``, with one script a stage in
 also reads in ``flow/classifier/settings.tcl``. Every object is found by
 query: the partitions by their names ``u_bank0`` to ``u_bank7``, the trie
 SRAMs by master and by the field and level in their names, the hit store by
-master. All lengths below are in um and were read off run R14 (section 9).
+master. All lengths below are in um and were read off run R16 (section 9).
 
 2 Outline
 =========
@@ -262,7 +262,7 @@ source (``set_pdnsim_inst_power``), the standard cells draw the timer's power,
 M8 and M9 take the extraction rules' 8.4 and 8.9 ohm/um at minimum width, and
 each supply is fed only at its bumps at 0.70 V. The results of the last
 estimate are in the following table. It ran on an earlier placement of the
-same floorplan and was not repeated in run R14. The figures are estimates,
+same floorplan and was not repeated in runs R14 to R16. The figures are estimates,
 because the SRAM powers are stated rather than measured, the partition logic
 power is assumed, and the placement has no clock tree yet.
 
@@ -308,8 +308,8 @@ when the contents of its inputs change. Scripts marked (c) lie in
 ``flow/common/`` and are shared with the partition, whose differences stand
 in each level's ``settings.tcl``, and the others lie in ``flow/classifier/``.
 ``make classifier_routed`` runs them all. The times are the sums of the wall
-times that the router logs for its own commands in each stage of run R14
-(commit ``4f2d18f``), on six threads, 134 s in all. Reading, writing and
+times that the router logs for its own commands in each stage of run R16
+(commit ``28fb04b``), on six threads, 336 s in all. Reading, writing and
 reporting are not included, and a dash marks a stage that logs no such
 time.
 
@@ -319,20 +319,23 @@ Stage                 Script                    Work                            
 views                 ``flow/views/*.tcl``      partition abstract LEF, and Liberty at SS, TT and FF,  \-
                                                 each corner in a session of its own
 synthesis             ``tools/``                top with the partition as a macro by its views         \-
-``2_floorplan``       ``floorplan.tcl``         outline, macros, keep-outs, pins                       0.9 s
-``3_power_grid``      ``power_grid.tcl``        taps, rails, straps, mesh, macro joins                 0.3 s
-``4_scan_swap``       ``scan_swap.tcl``         scan flops in place of plain flops                     \-
-``5_global_place``    ``global_place.tcl``      spine regions, partition reset net, global placement   10.1 s
-``6_scan_stitch``     ``scan_stitch.tcl``       chains 4 to 8 by location and clock domain             \-
-``7_placed``          ``detail_place.tcl`` (c)  port buffers, repair, legal placement                  7.7 s
-``8_clock_tree``      ``clock_tree.tcl``        clock trees, SRAM clock buffers, early reset flop,     3.3 s
+``2_floorplan``       ``floorplan.tcl``         outline, macros, keep-outs, pins                       1.7 s
+``3_power_grid``      ``power_grid.tcl``        taps, rails, straps, mesh, macro joins                 1.0 s
+``4_scan_swap``       ``scan_swap.tcl``         scan flops in place of plain flops                     0.3 s
+``5_global_place``    ``global_place.tcl``      spine regions, partition reset net, global placement   22.2 s
+``6_scan_stitch``     ``scan_stitch.tcl``       chains 4 to 8 by location and clock domain             0.4 s
+``7_placed``          ``detail_place.tcl`` (c)  port buffers, repair, legal placement                  17.0 s
+``8_clock_tree``      ``clock_tree.tcl``        clock trees, SRAM clock buffers, early reset flop,     6.8 s
                                                 chains by leaf
-``9_tree_repair``     ``tree_repair.tcl`` (c)   setup at SS, hold at FF in both modes                  64.0 s
-``10_global_route``   ``global_route.tcl`` (c)  global route, repair on its wires, route again         17.5 s
-``11_detail_route``   ``detail_route.tcl`` (c)  detailed route, stops on any violation left            12.6 s
-``12_fill``           ``fill.tcl`` (c)          fillers and decap cells, extraction                    2.3 s
-``13_eco``            ``eco.tcl`` (c)           repair on the extracted wires, routed again, fillers   13.1 s
-final                 ``final.tcl`` (c)         ``final.odb``, ``.def`` and ``.v`` before extraction,  1.9 s
+``9_tree_repair``     ``tree_repair.tcl`` (c)   setup at SS, hold at FF in both modes                  156.4 s
+``10_global_route``   ``global_route.tcl`` (c)  global route, repair on its wires, route again         41.0 s
+``11_detail_route``   ``detail_route.tcl`` (c)  detailed route, stops on any violation left            31.9 s
+``12_fill``           ``fill.tcl`` (c)          fillers and decap cells, extraction                    4.9 s
+``13_eco``            ``eco.tcl`` (c)           repair on the extracted wires, routed again, fillers   26.0 s
+``14_budget``         ``budget_eco.tcl``        port budgets measured flat on the flow's extraction,   23.3 s
+                                                delay cells at the pins under 13 ps of early margin,
+                                                routed again, fillers
+final                 ``final.tcl`` (c)         ``final.odb``, ``.def`` and ``.v`` before extraction,  3.5 s
                                                 extracted timing at both corners
 GDS and picture       ``flow/common/``,         final DEF with the cells' and the partition's          \-
                       ``picture.tcl``           layouts, ``routed.png``
@@ -340,6 +343,16 @@ IR estimate           ``ir_estimate.tcl``       section 5.3                     
 floorplan check       ``scripts/``              outline, macros, regions, keep-outs, pins, layers,     \-
                                                 chains
 ===================== ========================= ====================================================== ======
+
+The budget ECO exists because the top's repair times the partitions through
+their timing views, which carry each input pin's real hold need and not the
+partition's early budget of 47.05 ps. Before it, 256 of the 13,056 budget
+bounds were missed at FF by up to 14.6 ps while flat timing passed. The
+stage measures the ECO stage's layout flat with the port budget check's own
+script and the flow's extraction (four sessions on three threads, outside
+the time given), and puts the smallest HB delay cell that covers each pin's
+need in front of inputs and of outputs' loads. The 13 ps target holds 8 ps
+for the difference between the flow's extraction and sign-off's (run R15).
 
 The flow stops on an SDC line that warns (a name that matches nothing or an
 empty exception), on an unconstrained endpoint, on a macro that is not fixed,
@@ -385,7 +398,7 @@ and APB register to its region on the placed DEF.
 --------------
 
 The tree builder's top levels form the trunk, as the following table lists
-from the final database of run R14. The root buffer stands under ``clk`` at
+from the final database of run R16. The root buffer stands under ``clk`` at
 the middle of the north edge, the second level at the middle of the spine
 band, and the branches run east and west along the band (y = 123 um), the
 only rows over the bank columns. Branches that leave the band for the logic
@@ -415,7 +428,7 @@ flop of the core reset synchronizer is clocked three levels up the tree,
 about 100 ps early, because its output reaches every register and partition.
 The register arrivals that sign-off's timing gives at SS are listed in the
 following table. Sign-off lists no arrival for the partition and SRAM clock
-pins or the clock gates, and these were not read in run R14.
+pins or the clock gates, and these were not read in run R16.
 
 ================================== ===================
 Sinks                              Arrival at SS
@@ -467,8 +480,8 @@ asynchronous resets' false path, so the flow's shift-mode hold repair can't
 see them, and each clear pin gets two kept HB3xp67 cells in series by name
 (about 43 ps each at FF). One cell left the core's first flop 20.6 ps short
 at FF once its leaf clock came 48 ps after the port budget's reference. With
-two, sign-off read a removal slack of +8.8 ps at FF and +68.4 ps at SS in
-run R14.
+two, sign-off read a removal slack of +8.8 ps at FF and +66.1 ps at SS in
+run R16.
 
 The control engine reads the APB request's address and data only in the cycle
 after its synchronizer passes the request, two core edges after it arrives.
@@ -490,7 +503,7 @@ half. The shift mode differs from the functional one for hold only in its case
 analysis, so every hold repair runs a second time with ``scan_en`` and
 ``scan_mode`` at 1. Once the tree is built, each chain keeps its flops and its
 ends and visits the others leaf by leaf. That took the shift-mode hold buffers
-from 9,700 to 3,200 on one layout. In run R14 the repairs in shift mode
+from 9,700 to 3,200 on one layout. In run R16 the repairs in shift mode
 add 370 of the 5,746 hold buffers, because the functional ones before them
 pad the scan paths too (section 9.1).
 
@@ -498,7 +511,7 @@ pad the scan paths too (section 9.1).
 =========
 
 The figures of the following table come from ``make classifier_routed`` in
-run R14 (commit ``4f2d18f``), on the views of the partition's final database
+run R16 (commit ``28fb04b``), on the views of the partition's final database
 of the same run, 93.852 by 110.430 um. Timing is that of the final stage, on
 wires extracted by the flow, at SS with setup and hold and at FF with setup
 and hold, in the functional mode. Section 10 gives what sign-off found on the
@@ -509,14 +522,14 @@ Figure                                       Value
 ============================================ ==============================
 die                                          982.476 by 245.700 um, 4.00:1
 synthesis                                    25,949 cells, 9,249 registers
-standard cells, final                        43,923 and 15,735 taps
+standard cells, final                        44,679 and 15,735 taps
 flops, clock gates                           9,249, 131
-buffers and inverters                        11,694 (4 delay cells) and 9,964
+buffers and inverters                        12,450 (760 delay cells) and 9,964
 hold buffers                                 5,746
-threshold mix                                66% RVT, 34% LVT, no SLVT
-utilization, core less macros                5.6%
-fill and decap cells                         387,669
-setup WNS and TNS at SS                      +41.0 ps, 0 ps
+threshold mix                                67% RVT, 33% LVT, no SLVT
+utilization, core less macros                5.7%
+fill and decap cells                         387,460
+setup WNS and TNS at SS                      +41.1 ps, 0 ps
 hold WNS at SS and at FF                     +42.5 ps, +13.9 ps
 setup WNS at FF                              +241.0 ps
 global route overflow                        0
@@ -535,7 +548,8 @@ clock tree, unrepaired   -650.4 ps    -42,979 ps
 tree repair              -5.5 ps      -14 ps
 global route, repaired   +7.3 ps      0 ps
 fill, extracted          +13.8 ps     not reported
-ECO and final            +41.0 ps     0 ps
+ECO                      +42.0 ps     0 ps
+budget ECO and final     +41.1 ps     0 ps
 ======================== ============ ===========
 
 Tree repair leaves 76 endpoints short at SS, the worst by 5.7 ps in the
@@ -547,18 +561,18 @@ from the kit's GDS once, and the partition's GDS joins without its own copies
 of them (``flow/classifier/bare_gds.py``), since cells of one name add up
 when two files are read into one layout and every shape was drawn twice.
 
-.. image:: classifier_routed_r14.png
-   :alt: routed top of run R14, with the eight partitions at the ends
+.. image:: classifier_routed_r16.png
+   :alt: routed top of run R16, with the eight partitions at the ends
 
 9.1 Placed cells beyond synthesis
 ---------------------------------
 
 Synthesis gives the top 25,949 standard cells, and the final layout of run
-R14 holds 43,923. ``make classifier_cell_breakdown`` runs
+R16 holds 44,679. ``make classifier_cell_breakdown`` runs
 ``scripts/cell_breakdown.py`` on the layout in the build folder, matches the
 placed cells to ``synth.v`` by instance name and sorts the rest by the name
 that the flow or its repair gave them. Its result on a copy of the layout of
-run R14 is given in the following table. The spine band is y = 110.430 to
+run R16 is given in the following table. The spine band is y = 110.430 to
 135.270 um, and the logic column x = 362.906 to 619.488 um.
 
 ====================================== ========= ===============================================
@@ -574,13 +588,14 @@ rebuilt logic                          4,639     cells of cones that setup repai
 slew and wire repair buffers           2,147     1,051 in the spine band, 811 in the logic
                                                  column, 285 elsewhere
 clock tree buffers                     801
+budget delay cells                     756       ``HB`` cells of the budget ECO (section 7)
 port buffers                           288
 tie cells                              60        placed beside the pins they tie
 SRAM clock buffers                     9         section 8.2
 delay and reset cells kept by name     5         four removal delays, the partition reset
-placed standard cells                  43,923    as sign-off counts them
+placed standard cells                  44,679    as sign-off counts them
 taps and end caps                      15,735    not counted above
-decap and fill cells                   387,669   362,714 decap, 24,955 fill
+decap and fill cells                   387,460   362,489 decap, 24,971 fill
 ====================================== ========= ===============================================
 
 Every hold buffer is named ``hold`` and a number, whichever stage or mode
@@ -613,7 +628,7 @@ FF.
 
 The causes of the hold buffers below were traced on the earlier layout of
 commit ``04e44e9``, which held 4,081 of them, and the trace was not repeated
-on run R14. On that layout one of the 1,059 endpoints whose worst hold path
+on runs R14 to R16. On that layout one of the 1,059 endpoints whose worst hold path
 at FF started at the early flop was padded, so its skew cost almost no hold
 buffers. The buffers followed from three smaller causes, all at FF, and none
 of the remedies below has been tried.
@@ -641,11 +656,11 @@ of the remedies below has been tried.
 10 Sign-off
 ===========
 
-The sign-off command judged the final layout of section 9 in run R14, with
-the partition's views and GDS of its own signed-off run of R14. The verdict
-was SIGNOFF PASS. Of its 34 checks, 29 passed, and ``frozen``, ``antenna``,
-``rebuilt``, ``faults`` and ``record`` do not apply (``record`` writes the
-top's figures to ``runs/signoff.csv`` and compares none). The ``levels``
+The sign-off command judged the final layout of section 9 in the release
+run R16, under the release bars, with the partition's views and GDS of its
+own signed-off run of R16. The verdict was SIGNOFF PASS. Of its 34 checks,
+30 passed, and ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` do not
+apply. ``record`` found the figures within 2% of those recorded in run R15. The ``levels``
 check passed on the partition's own PASS. The main figures are listed in the
 following table. Timing is on sign-off's own extraction, in both modes, at
 SS, TT and FF.
@@ -653,33 +668,33 @@ SS, TT and FF.
 ============================================ ==============================================
 Figure                                       Value
 ============================================ ==============================================
-setup slack, functional, SS, TT, FF          +42.5, +174.8, +241.1 ps
+setup slack, functional, SS, TT, FF          +40.1, +173.7, +241.1 ps
 hold slack, functional, SS, TT, FF           +41.6, +21.8, +13.1 ps
-setup slack, shift, SS, TT, FF               +5,415, +5,893, +6,156 ps
+setup slack, shift, SS, TT, FF               +5,413, +5,892, +6,157 ps
 hold and removal slack, shift, FF            +13.1 ps, +8.8 ps
 clock latency, skew, port skew at SS         521 ps, 119.1 ps, 23.0 ps
 clock slew at registers, TT                  37.8 ps
 power, workload at TT                        592.8 mW, 579.4 mW of it in macros
 static drop, VDD and VSS                     2.00% and 2.02% (14.1 mV), limit 2.4%
-DRC markers beyond stock rules               0 (748,802 in rules that stock blocks break)
+DRC markers beyond stock rules               0 (748,737 in rules that stock blocks break)
 router violations                            0
-signal wire length, vias                     1,016,152 um, 481,451
-placed standard cells                        43,923
-utilization, macros included                 48.7%
+signal wire length, vias                     1,018,157 um, 486,615
+placed standard cells                        44,679
+utilization, macros included                 48.8%
 cells of both levels                         93,502
 bench, workload and peak                     3.524 and 2.000 cycles a packet
 mutants caught, all and control              27 of 30 (90%), 19 of 20 (95%)
 ============================================ ==============================================
 
 Each partition counts with the 57.96 mW of its own run. The sign-off command
-counts macro area in its utilization, so its 48.7% is not the 5.6% of the
+counts macro area in its utilization, so its 48.8% is not the 5.7% of the
 flow, which leaves the macros out of the core. The worst supply point of the
 VSS drop lies in ``u_bank7`` and that of VDD in ``u_bank4``, the two ends of
 the die.
 
 The runs before the final one failed on the items of the following
 table. Each was mended in the layout, the constraints or the configuration,
-and passed in run R14.
+and passed in runs R14 to R16.
 
 =========================== ================== =========================================
 Item                        First reading      Cause and fix
@@ -709,11 +724,12 @@ Item                        First reading      Cause and fix
 11 Open items
 =============
 
-The port budgets remain open in ``signoff/pending``. The flat check of the
-port budgets on the layouts of run R14 misses 256 of 13,056 bounds. All of
-them are early bounds of inputs at FF, the worst by 14.6 ps at
-``u_bank0/scan_in[3]``, and every late bound is met. Flat timing of both
-levels together passes (setup +49.7 ps and hold +40.7 ps at SS, hold
-+1.4 ps in shift mode at FF), so the partition's own margin covers the
-misses. The IR estimate of section 5.3 reads well under sign-off for a cause
-not found.
+Nothing stays on ``signoff/pending``. The flat check of the port budgets on
+the layouts of run R16 meets all 13,056 bounds, the worst by 6.4 ps at
+``u_bank3/probe_data[35]`` (early, FF), after the budget ECO of section 7
+delayed 756 pins. Flat timing of both levels together passes (setup
++46.5 ps at SS, hold +13.0 ps in ``func`` and +1.4 ps in shift mode at FF).
+The budget ECO reads the flow's extraction, which read the pins' early
+margins up to 7.1 ps above sign-off's, and its 13 ps target allows for that.
+The IR estimate of section 5.3 reads well under sign-off for a cause not
+found.

@@ -13,9 +13,10 @@ the south edge, and the APB port and scan are on the west edge. The block
 needs two clocks, two resets and one supply pair, and it is fed through
 bumps over its area.
 
-Figures are those of run R14 (commit ``4f2d18f``), which built and signed
-off the partition and then the top on the partition's views and GDS of the
-same run. Both levels passed sign-off (section 11).
+Figures are those of the release run R16 (commit ``28fb04b``), which built
+the partition and then the top on the partition's views and GDS of the same
+run from a fresh clone, and signed off both under the release bars (section
+11).
 
 2 Outline and neighbours
 ========================
@@ -69,7 +70,7 @@ east   none assumed                  none                                      \
 
 The signal pins of the top stand in the groups of the following table. The
 allowed range is set by the floorplan, and the placed range of pin centres
-is read from the final DEF of run R14. Each pin is 0.024 by 0.084 um and
+is read from the final DEF of run R16. Each pin is 0.024 by 0.084 um and
 touches the die edge.
 
 ========== ===== ====== ===== ======================== ======================== ============================================
@@ -97,7 +98,7 @@ at y = 120.780 um. The supply pins are given in section 6.1.
 The partition is already placed inside the top and is listed for
 completeness. Its 211 signal pins are on its south edge on M5, in the groups
 of the following table, with the x of pin centres measured in the
-partition's R0 frame from its final DEF of run R14. In the top the north
+partition's R0 frame from its final DEF of run R16. In the top the north
 partitions are placed R0 and the south ones MX, so that all pins face the
 spine band.
 
@@ -143,7 +144,7 @@ The port budgets of section 9 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The chip's tree must
 therefore clock the neighbours' port registers as late after the block's
 clock pin as the block clocks its own, which is the insertion delay of the
-following table, from the top's sign-off in run R14. The spread is the
+following table, from the top's sign-off in run R16. The spread is the
 largest distance of a port register's arrival from that mean.
 
 ====== ================== =============== =================== ===============
@@ -233,7 +234,7 @@ core has not yet taken has no effect. Software reads back what it needs.
 The block has nine scan chains, each with one ``scan_in`` and one
 ``scan_out`` bit, as listed in the following table. Each chain stays in one
 clock domain and needs no lockup latch. The lengths were traced on the
-final netlists of both levels in run R14, with the partitions' chains of 940
+final netlists of both levels in run R16, with the partitions' chains of 940
 and 941 flops, and are unchanged from the layout of commit ``04e44e9``.
 
 ====== ==================== ======== ============ ===============================================
@@ -310,7 +311,7 @@ The package and any chip grid above M9 are outside them.
 
 The static drop limit of 3% a rail is split into 0.6% inside the
 partition and 2.4% at the top (Header-rule stage: specification, section
-8.5). The drops of both levels in run R14 are given in the following table.
+8.5). The drops of both levels in run R16 are given in the following table.
 The partition's run feeds each rail at its 34 M5 supply pins. The top's
 run takes each partition as a load of the 57.96 mW of its partition run,
 and the drops of the two levels add.
@@ -318,8 +319,8 @@ and the drops of the two levels add.
 ========== ============================= ========= ======== ======== =====
 Level      Run                           Power     VDD      VSS      Limit
 ========== ============================= ========= ======== ======== =====
-partition  R14, sign-off                 57.96 mW  0.157%   0.163%   0.6%
-top        R14, sign-off                 592.8 mW  2.00%    2.02%    2.4%
+partition  R16, sign-off                 57.96 mW  0.157%   0.163%   0.6%
+top        R16, sign-off                 592.8 mW  2.00%    2.02%    2.4%
 both       sum of the two worst points   \-        2.15%    2.18%    3%
 ========== ============================= ========= ======== ======== =====
 
@@ -454,18 +455,18 @@ partition's port registers.
 9.3 Margins at sign-off
 -----------------------
 
-The worst slacks of both sign-off runs of R14, on sign-off's own extraction,
+The worst slacks of both sign-off runs of R16, on sign-off's own extraction,
 are given in the following table. All are in ``func`` except the removal
 check, which only the shift mode times.
 
 =================== ==================================== ================================
 Figure              Top                                  Partition
 =================== ==================================== ================================
-setup, SS           +42.5 ps, from ``hdr_data[64]``      +16.7 ps, from ``scan_in[2]``
-output setup, SS    +182.5 ps, ``scan_out[1]``           +76.6 ps, ``scan_out[0]``
+setup, SS           +40.1 ps, from ``hdr_data[64]``      +16.7 ps, from ``scan_in[2]``
+output setup, SS    +184.9 ps, ``scan_out[1]``           +76.6 ps, ``scan_out[0]``
 hold, FF            +13.1 ps, from ``apb_pwdata[29]``    +14.6 ps, inside
-output hold, FF     +64.7 ps, ``res_data[23]``           +53.2 ps, ``filter_tag[0]``
-recovery, SS        +375.9 ps, from ``rst_n``            \-
+output hold, FF     +64.6 ps, ``res_data[23]``           +53.2 ps, ``filter_tag[0]``
+recovery, SS        +373.6 ps, from ``rst_n``            \-
 removal, shift, FF  +8.8 ps, from ``rst_n``              \-
 =================== ==================================== ================================
 
@@ -473,35 +474,43 @@ The top's sign-off times the partitions by their Liberty views. The
 project's own checks also time both levels flat, with the parasitics of
 both, and measure at every pin of the eight partition instances how much of
 the period the top uses against the budgets of section 9.2. Flat timing
-passes, with +49.7 ps of setup in ``func`` at SS and +13.0 ps of hold in
-``func`` and +1.4 ps in shift at FF. The worst margins against the budgets
-on the final layouts of R14, in ``func``, are given in the following table
-in ps.
-The shift mode gives the same early margins.
+passes, with +46.5 ps of setup in ``func`` at SS and +13.0 ps of hold in
+``func`` and +1.4 ps in shift at FF. Every one of the 13,056 bounds is
+met. The worst margins against the budgets on the final layouts of R16, in
+``func``, are given in the following table in ps. The shift mode gives the
+same early margins, and its late margins are larger by its 10 ns period.
 
 ======================= ===================================== =====================================
 Group, direction, bound R0 (``u_bank0`` to ``u_bank3``)       MX (``u_bank4`` to ``u_bank7``)
 ======================= ===================================== =====================================
-probe in, early         +1.1                                  -1.1
-credit in, early        -2.7                                  +5.9
-ctl in, early           -8.3                                  -9.0 (``u_bank7/ctl_wdata[22]``)
-scan in, early          -14.6 (``u_bank0/scan_in[3]``)        +5.4
-scan in, late           +129.7                                +188.1
-scan out, late          +115.8                                +81.4
-ctl out, early          +2.9                                  +1.6
-hit out, early          +5.9                                  +3.0
-rst_n in, late          +132.5                                +131.4
+probe in, early         +6.4 (``u_bank3/probe_data[35]``)     +10.5
+probe in, late          +293.0                                +286.0
+probe out, early        +15.7                                 +14.6
+filter out, early       +15.4                                 +42.2
+filter out, late        +211.1                                +219.0
+hit out, early          +8.9                                  +9.5
+hit out, late           +253.5                                +264.6
+credit in, early        +17.9                                 +13.4
+credit out, early       +17.2                                 +17.1
+ctl in, early           +13.7                                 +10.9
+ctl in, late            +322.5                                +330.6
+ctl out, early          +12.1                                 +10.5
+ctl out, late           +199.4                                +197.4
+rst_n in, late          +131.8                                +130.9
+scan in, early          +11.1                                 +12.0
+scan in, late           +52.7 (``u_bank0/scan_in[2]``)        +188.0
+scan out, early         +23.3                                 +34.4
+scan out, late          +116.3                                +86.1
 ======================= ===================================== =====================================
 
-Every late bound and every output bound is met. Of the 13,056 bounds, 256
-are missed, all of them early bounds of inputs at FF. The top's hold repair
-works on the partitions' timing views, which carry the partition's real
-input hold needs rather than the 47.05 ps budget, so a few short spine
-connections arrive 1 to 15 ps before the early bound. The worst miss is at
-``u_bank0/scan_in[3]``, fed from the top's own ``scan_in`` ports, whose
-early budget is 0 (section 9.1). Any delay that the chip adds before those
-ports adds to that margin. Because flat timing passes, the partition's own
-margin covers every miss, and the miss stays open (section 11).
+The top's repair works on the partitions' timing views, which carry the
+partition's real input hold needs rather than the 47.05 ps budget. The top's
+flow therefore measures the budgets itself after its ECO stage, with its own
+extraction, and puts delay cells at the 756 pins whose early margin lies
+under 13 ps (run R15). The late margin that those cells cost is largest at
+``u_bank0/scan_in``, fed from the top's own ``scan_in`` ports, whose budgets
+are 0 early and 425 ps late (section 9.1): 52.7 ps remain there. A chip
+that drives ``scan_in`` later than its budget takes that margin first.
 
 10 Views
 ========
@@ -547,11 +556,13 @@ without ``hit_data`` and a missing GDS).
 11 Sign-off status and estimates
 ================================
 
-Both levels are signed off. In run R14 the partition's run and the top's run
-each ended SIGNOFF PASS, with 29 checks passed and five not applicable. The
-top's run read the partition's report as passing. The figures of this
-datasheet still rest on the estimates and partial checks of the following
-table.
+Both levels are signed off. In the release run R16 the partition's run and
+the top's run each ended SIGNOFF PASS under the release bars, the
+partition's with 29 checks passed and five not applicable and the top's
+with 30 passed and four not applicable, and the project's seven own checks
+passed. The top's run read the partition's report as passing. The figures
+of this datasheet still rest on the estimates and partial checks of the
+following table.
 
 ================== ===========================================================================
 Item               State
@@ -568,7 +579,7 @@ LVS                the kit has no LVS deck. Metal and vias were traced to the ce
                    no device was extracted. At the top the partitions were traced to their
                    pins, and inside they were checked in the partition run.
 DRC                run on sampled windows of 10 um, 495 of 2,475 at the top and 36 of 120 in
-                   the partition. Markers in the rules that stock blocks also break (748,802
+                   the partition. Markers in the rules that stock blocks also break (748,737
                    at the top in 18 rules, 17,702 in the partition in 9 rules) are not judged.
 antenna            not checked, since the kit has no antenna rules
 extraction         one set of RC rules for all corners
@@ -577,8 +588,9 @@ drop               static only, with ideal supplies, on activity of a simulation
 equivalence        proved only with ``scan_en`` and ``scan_mode`` at 0, and ``scan_out`` not
                    compared, so the scan bypass is checked by the shift-mode timing alone
 crossings          found by structure in ``func``. The shift mode was not searched.
-port budgets       256 of 13,056 missed, all early bounds of inputs (section 9.3). The miss is
-                   open on the project's pending list under ``port_budgets``.
+port budgets       all 13,056 bounds met on sign-off's parasitics (section 9.3). The top's flow
+                   meets them by a budget ECO on its own extraction, with 8 ps allowed for the
+                   difference between the two.
 views              the views of ``make handoff`` on the final layouts were not read for
                    this datasheet
 chip context       abutment, the chip's tree and DRC across the block's edges are not checked
