@@ -31,6 +31,9 @@ R13  bloom_bank     dbd61e8    sign-off (PASS)     +16.7      0        +14.6    
 R13  classifier     4f2d18f    sign-off (PASS)     +42.5      0        +8.8     0         0      6,933       ``r13_recorded_signoff.rst``
 R14  bloom_bank     4f2d18f    clean run (PASS)    +16.7      0        +14.6    0         0      2,199       ``r14_clean_run.rst``
 R14  classifier     4f2d18f    clean run (PASS)    +42.5      0        +8.8     0         0      6,933       ``r14_clean_run.rst``
+R15  classifier     5efb503    sign-off (PASS)     +40.1      0        +8.8     0         0      6,981       ``r15_budget_eco.rst``
+R16  bloom_bank     28fb04b    release (PASS)      +16.7      0        +14.6    0         0      2,199       ``r16_release.rst``
+R16  classifier     28fb04b    release (PASS)      +40.1      0        +8.8     0         0      6,981       ``r16_release.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -49,3 +52,6 @@ budgets revised in commit ``ec4c22a``. R11 is the top's layout with the reset
 bypass in kept cells on the partition of R02, judged by sign-off's
 crossings, slack and electrical checks only.
 
+R15 is the top's recorded run on the layout with the budget ECO; its
+partition is that of R14, rebuilt byte for byte. R16 is the release run from
+a fresh clone, with ``--release`` at both levels.
