@@ -10,6 +10,7 @@ export THREADS
 include tools/tools.mk
 -include flow/bloom_bank.mk
 -include flow/classifier.mk
+-include flow/classifier_stats.mk
 
 # views of both levels for their users
 include flow/handoff.mk
