@@ -1,0 +1,130 @@
+# ============================================================================
+# eco_common.tcl -- sessions, names and figures of the ECO stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+# Both corners and the constraints, on a database given by its path. The
+# wires come from the release layout's extraction until the ECO is routed,
+# so new nets and the new pins of old ones carry no wire until then.
+proc eco_stage_session {odb spef} {
+  load_kit_corners
+  read_db $odb
+  set_wire_values
+  load_repair_settings
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set ::clock_tree_built 1
+  read_checked_constraints [flow_setting FLOW_SDC]
+  read_spef $spef
+}
+
+proc eco_checkpoint {name} {
+  return $::flow_build/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# The database keeps the brackets of flattened names escaped, as in
+# u_control.core_ack_rdata\[3\]$_SDFFE_PP0P_.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} { flow_fail "eco: no cell $name in the database" }
+  return $inst
+}
+
+proc plain_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Lists between stages
+# ----------------------------------------------------------------------------
+# Each stage lists the nets whose pins it changed, by name. The routing stage takes
+# the wires off all of them and routes them again.
+proc write_touched_nets {stage names} {
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap name $names { if {[$block findNet $name] eq "NULL"} continue; set name }]]
+  set out [open $::flow_build/$stage.nets w]
+  puts $out [join $names \n]
+  close $out
+  puts "ECO $stage nets touched [llength $names]"
+}
+
+proc read_list {path} {
+  if {![file exists $path]} { flow_fail "eco: no list $path" }
+  set in [open $path]
+  set lines [split [string trim [read $in]] \n]
+  close $in
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+
+proc write_list {path lines} {
+  set out [open $path w]
+  puts $out [join $lines \n]
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Figures against the release database
+# ----------------------------------------------------------------------------
+# Fillers and decaps come and go with every routing round and are left out.
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} continue
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc write_start_cells {path} {
+  set out [open $path w]
+  dict for {name place} [placed_cells] {
+    puts $out [join [concat [list $name] $place] \t]
+  }
+  close $out
+}
+
+# cells added, removed, resized and moved since the release database
+proc report_changes {stage} {
+  set start [dict create]
+  foreach line [read_list $::flow_build/0_start.cells] {
+    set fields [split $line \t]
+    dict set start [lindex $fields 0] [lrange $fields 1 end]
+  }
+  set now [placed_cells]
+  set added 0
+  set removed 0
+  set resized {}
+  set moved {}
+  dict for {name place} $now {
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    set before [dict get $start $name]
+    if {[lindex $before 0] ne [lindex $place 0]} { lappend resized $name }
+    if {[lrange $before 1 end] ne [lrange $place 1 end]} { lappend moved $name }
+  }
+  dict for {name place} $start {
+    if {![dict exists $now $name]} { incr removed }
+  }
+  puts "ECO $stage cells added $added removed $removed resized [llength $resized] moved [llength $moved]"
+  write_list $::flow_reports/${stage}_resized.txt $resized
+  write_list $::flow_reports/${stage}_moved.txt $moved
+  return [llength $moved]
+}
+
+proc report_stage_slack {stage} {
+  foreach corner {slow fast} {
+    puts "SLACK $stage $corner setup [format %.1f [worst_slack -max -corner $corner]] ps\
+          hold [format %.1f [worst_slack -min -corner $corner]] ps"
+  }
+}
