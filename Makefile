@@ -17,6 +17,7 @@ include flow/handoff.mk
 
 # project's own sign-off checks
 include signoff/checks.mk
+include signoff/checks_stats.mk
 
 PYTHON     ?= python3
 
@@ -31,18 +32,22 @@ model:
 test ci:
 	scripts/ci.sh
 
-# every level to GDS, then the sign-off command and the project's own checks;
-# each step runs even after one has failed (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv)
+# every level to GDS, release 1.0's top and the release 1.1 ECO on it
+# included, then the sign-off command and the project's own checks at both
+# tops; each step runs even after one has failed (SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) bloom_bank_final bloom_bank_views_final
 	$(MAKE) classifier_routed
+	$(MAKE) classifier_stats_routed
 	failed=""; \
 	signoff run signoff/bloom_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed bloom_bank"; \
 	signoff run signoff/classifier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed classifier"; \
+	signoff run signoff/classifier_stats.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed classifier_stats"; \
 	$(MAKE) check_all || failed="$$failed check_all"; \
+	$(MAKE) check_all_stats || failed="$$failed check_all_stats"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

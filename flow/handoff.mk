@@ -23,7 +23,10 @@ HO_PORTS_classifier := clk pclk hdr_data res_data apb_prdata scan_out
 HO_BB_INPUTS := $(BUILD)/bloom_bank/final.odb $(BUILD)/bloom_bank/final.gds $(BUILD)/bloom_bank/final.v \
                 $(VIEWS)/bloom_bank.lef $(foreach corner,$(HO_CORNERS),$(VIEWS)/bloom_bank_$(corner).lib \
                   $(VIEWS)/bloom_bank_$(corner).spef)
-HO_CL_INPUTS := $(CL)/final.odb $(CL)/final.gds $(CL)/final.v $(CL)/views/bloom_bank.lef \
+# The top handed off is release 1.1's (HO_TOP = $(CL) hands off release 1.0's).
+# Both were laid out against the copies of the partition's views in $(CL)/views.
+HO_TOP       ?= $(CS)
+HO_CL_INPUTS := $(HO_TOP)/final.odb $(HO_TOP)/final.gds $(HO_TOP)/final.v $(CL)/views/bloom_bank.lef \
                 $(foreach corner,$(HO_CORNERS),$(VIEWS)/bloom_bank_$(corner).lib)
 
 # $(call ho_inputs,FILES)
@@ -85,7 +88,7 @@ $(HO_BB)/bloom_bank_func.sdc $(HO_BB)/bloom_bank_shift.sdc: $(HO_BB)/bloom_bank_
 # Its abstract, timing model and extraction by the partition's own scripts,
 # one session a corner, on the views of the partition at that corner.
 $(HO_CL)/%: export FLOW_DESIGN     := classifier
-$(HO_CL)/%: export FLOW_BUILD      := $(abspath $(CL))
+$(HO_CL)/%: export FLOW_BUILD      := $(abspath $(HO_TOP))
 $(HO_CL)/%: export FLOW_PLATFORM   := $(KIT_PLATFORM)
 $(HO_CL)/%: export FLOW_TECH_LEF   := $(KIT_TECH_LEF)
 $(HO_CL)/%: export FLOW_CELL_LEFS  := $(KIT_CELL_LEFS)
@@ -97,8 +100,8 @@ $(HO_CL)/%: export VIEW_CHECKPOINT := final
 
 $(HO_CL)/classifier.gds $(HO_CL)/classifier.v &: $(HO)/classifier.sum
 	@mkdir -p $(HO_CL)
-	cp $(CL)/final.gds $(HO_CL)/classifier.gds
-	cp $(CL)/final.v $(HO_CL)/classifier.v
+	cp $(HO_TOP)/final.gds $(HO_CL)/classifier.gds
+	cp $(HO_TOP)/final.v $(HO_CL)/classifier.v
 
 $(HO_CL)/classifier.lef: export VIEW_LEF = $(abspath $@)
 $(HO_CL)/classifier.lef: $(HO)/classifier.sum

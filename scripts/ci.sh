@@ -30,14 +30,19 @@ step() {
 # reference model
 step model make model
 
+# release 1.1 sources, patched from the frozen ones, and the patched model
+step stats_model bash -c "make classifier_stats_src && cd build/classifier_stats/src && python3 -m pytest -q -p no:cacheprovider model/tests"
+
 # specification's limits
 step lock signoff lock
 
 # function at both levels
 step bank_function signoff run signoff/bloom_bank.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_bloom_bank -j "${THREADS:-8}"
-step top_function signoff run signoff/classifier.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_classifier -j "${THREADS:-8}"
+# The release 1.0 top's function is frozen and recorded in its release run;
+# the release 1.1 top, which holds it, takes its place here.
+step stats_function signoff run signoff/classifier_stats.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_classifier_stats -j "${THREADS:-8}"
 
 # partition flow through global placement, equivalence, floorplan targets
 step bank_flow make bloom_bank_ci
@@ -46,9 +51,9 @@ step bank_flow make bloom_bank_ci
 step bank_early signoff run signoff/bloom_bank.toml --early build/bloom_bank/6_scan_stitch.def \
   --out build/signoff/early_bloom_bank
 step bank_views make bloom_bank_views
-step top_synth make classifier_synth
-step top_early signoff run signoff/classifier.toml --early build/classifier/synth.v \
-  --out build/signoff/early_classifier
+step stats_synth make classifier_stats_synth
+step stats_early signoff run signoff/classifier_stats.toml --early build/classifier_stats/synth.v \
+  --out build/signoff/early_classifier_stats
 
 # the hand-off check seen to fail on bad views
 step handoff_check make handoff_check_bad
