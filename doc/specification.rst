@@ -125,6 +125,8 @@ Unit                          Function
                               each bank (``dp_record_fifo``), per-tag match
                               counts, the hit store, in-order release and the
                               result beat formatter
+``filter_stats``              release 1.1, the three filter statistics counters
+                              of section 10
 ============================= ===================================================
 
 The partition holds the units in the following table.
@@ -256,6 +258,9 @@ cycle.
    * - admission, control and collector to header input
      - ``stage_enable``, which is ``CTRL.ENABLE`` with the table clear ended,
        and ``packet_done``, the transfer of a beat with ``res_last``.
+   * - filter statistics, control to ``filter_stats`` (release 1.1)
+     - ``stats_write`` (pulse), ``stats_index[1:0]`` and the request's
+       ``apb_req_wdata[31:0]``, and back ``stats_value[3][31:0]``.
 
 3 Operation
 ===========
@@ -1249,3 +1254,188 @@ project's record of sign-off figures has no row for the partition yet. The
 DRC deck ran on 36 of the die's 120 windows, and ASAP7 has no LVS deck, so
 LVS traced metal to cell pins only. The top's sign-off is reported in the top
 floorplan note, section 10.
+
+10 Filter statistics (release 1.1)
+==================================
+
+Release 1.1 adds three 32-bit counters, with which software can watch the
+filter at work. The unit ``filter_stats`` of the top holds them in the
+``clk`` domain, and they are read and written over the APB at the offsets
+given in the interface description, section 3. The other sections describe
+release 1.0 and keep its figures, and release 1.1 adds only what is marked as
+such.
+
+10.1 Events
+-----------
+
+``filter_stats`` takes its events from the top's bank link register, the
+inbound register of ``u_link0`` to ``u_link7`` (cycle 7 of section 3.1),
+which carries every filter result and hit record of every bank. Each counter
+adds one for each event in the following table, over all eight banks.
+
+======================== ====== ============================================================
+Counter                  Offset Event at the bank link register
+======================== ====== ============================================================
+``PROBE_COUNT``          0x20   a filter result (``link_filter_valid``)
+``PASS_COUNT``           0x24   a filter result with ``link_filter_pass`` set
+``FALSE_POSITIVE_COUNT`` 0x28   a hit record (``link_hit_valid``) with done set and
+                                ``id_count`` 0, when no earlier record of the same probe
+                                carried an ID
+======================== ====== ============================================================
+
+A bank gives at most one filter result and one hit record a cycle, so each
+counter takes 0 to 8 events a cycle.
+
+The IDs of a passed probe can come in several records, and only the last
+one, marked done, ends the probe (section 4.6). ``filter_stats`` therefore
+keeps one flag a bank that tells whether an earlier record of the probe
+carried an ID. A record without done that has an ID sets the flag, and every
+done record clears it. A done record is counted when its own ``id_count`` is
+0 and the flag is clear. The test is exact because a bank verifies one probe
+at a time and its records reach the link register in order, so the records
+of one bank between two done records all belong to one probe. A passed probe
+whose bucket has no rows sends a single done record with ``id_count`` 0 and
+is counted. A probe whose done record follows a record with an ID is not
+counted, even when the done record itself carries none.
+
+10.2 Pipeline
+-------------
+
+The counters lie two register stages behind the bank link register, as
+shown in the following table, where cycle n is the cycle in which the link
+register holds the event.
+
+=============== ============== ==================================================
+Edge            Register       Content
+=============== ============== ==================================================
+end of cycle n  event register one bit a bank for each counter
+end of n + 1    counter        its count plus the events of the event register
+=============== ============== ==================================================
+
+A counter includes the event from cycle n + 2 on. For a filter result this
+is cycle 9 of the probe pipeline, one cycle after the crossbar's filter
+result register holds it. A passed probe is counted in ``PROBE_COUNT`` and
+``PASS_COUNT`` with its filter result, and in ``FALSE_POSITIVE_COUNT`` only
+with its done record, at least 8 cycles later (interface description,
+section 2). The hit collector takes longer from the link register to its
+result register, so every event of a packet is counted at least three cycles
+before the packet's first result beat is offered.
+
+10.3 Access
+-----------
+
+The counters are read and written like the other registers, with the same
+four wait states. The control engine takes an access in its idle state, in
+a cycle w after the request synchronizer has passed it on.
+
+* A read captures the counter into the read data register at the edge that
+  ends cycle w. The value includes every event added at earlier edges and
+  none of those added at that edge.
+* A write is registered in ``filter_stats`` at the edge that ends cycle w. At
+  the next edge the counter takes the written value plus the events that the
+  event register holds in that cycle. The written value replaces the count
+  with every event added at earlier edges, and the events of that edge are
+  added to it, so each event is either in the count that the write replaces
+  or in the new count, never in both and never lost. The APB acknowledge is
+  raised as for any register write.
+
+Each counter counts modulo 2^32 and has no overflow flag. With up to eight
+events a cycle it can step over 0xFFFFFFFF by up to 8 in one cycle, so
+0xFFFFFFFE becomes 0x00000006 after eight events. At eight probes a cycle,
+``PROBE_COUNT`` wraps every 2^32 / (8 x 1.0625 GHz) = 0.505 s. Software that
+measures over longer times reads the counters at shorter intervals and takes
+differences modulo 2^32. A read followed by a write of 0 loses the events
+between the two accesses, so software that needs every event takes
+differences of reads rather than clearing the counters.
+
+10.4 Reset and scan
+-------------------
+
+A core reset sets the three counters and the eight flags to 0 at the edge at
+which it acts, together with every other core register. The reset discards
+every packet in flight, so counting starts again with the first header
+accepted after it. An APB reset leaves the counters unchanged, and they keep
+counting through it. A counter access that the core has already taken
+completes in the core, as section 7.3 states for every access, so such a
+write changes its counter without being reported on the APB. In the
+``shift`` mode the counters and flags shift with the other core registers,
+so a core reset is needed after scan test, as in release 1.0.
+
+10.5 False-positive rate
+------------------------
+
+``FALSE_POSITIVE_COUNT`` counts passed probes whose bucket gave no matching
+rule. These are the filter's own false positives, whose pair has no
+crossproduct in the bank, and also true key hits whose rules all failed on
+ports or protocol. The counters can't tell the two apart. Software computes
+the false-positive rate over an interval as::
+
+    r = FALSE_POSITIVE_COUNT / PROBE_COUNT
+
+with each count taken as a difference modulo 2^32. This is the quantity of
+the sustained target of section 6.1, about 1% of all probes passing the
+filter without a match, or 0.16 a packet of 16 probes. It is also the figure
+that the workload was built for, so it is taken over ``PROBE_COUNT``. Note
+that r is not the rate p of section 6.4, which is taken over probes of pairs
+outside the filter. A rate over the probes that found no rule,
+``FALSE_POSITIVE_COUNT / (PROBE_COUNT - PASS_COUNT + FALSE_POSITIVE_COUNT)``,
+is not used.
+
+The workload reaches its 1% with 20 decoy rules on pairs that the traffic
+probes, each asking for destination port 9999, which the traffic never
+sends. Its passed probes without a match are therefore all true key hits
+whose rule fails on the port. None of its 18,081 probes of pairs outside the
+rule set passes the filter, because the workload loads each bank far below
+the 1,024 crossproducts of section 6.4. The reference model gives the counts
+of the workload run in the following table.
+
+======================== ======= ================
+Counter                  Count   A packet
+======================== ======= ================
+``PROBE_COUNT``          20,480  16
+``PASS_COUNT``           2,399   1.874
+``FALSE_POSITIVE_COUNT`` 212     0.166
+r                        1.04%   design point 1%
+======================== ======= ================
+
+10.6 Reference counts
+---------------------
+
+The reference model writes the files in the following table into each case
+of section 9.1 that has packets. They are generated from the case's
+``apb.hex`` and ``packets.hex``, one hexadecimal word a line.
+
+==================== ===== ==========================================================
+File                 Width Content
+==================== ===== ==========================================================
+``stats.hex``        32    ``PROBE_COUNT``, ``PASS_COUNT`` and
+                           ``FALSE_POSITIVE_COUNT`` at the end of the testbench run
+                           of the case, counted from 0 at the core reset with no
+                           counter write
+``packet_stats.hex`` 32    per packet in ``packets.hex`` order ``{8'h00,
+                           probes[7:0], passes[7:0], false_positives[7:0]}``
+==================== ===== ==========================================================
+
+The basic and matches runs send their packets twice, so their totals count
+every packet twice. The counts of the five runs are listed below.
+
+========== =========== ============== ==================== ======
+Run        PROBE_COUNT PASS_COUNT     FALSE_POSITIVE_COUNT r
+========== =========== ============== ==================== ======
+basic      896         440            292                  32.6%
+workload   20,480      2,399          212                  1.04%
+peak       32,768      546            0                    0%
+matches    1,920       1,920          842                  43.9%
+update     7,304       3,186 to 3,652 663 to 789
+========== =========== ============== ==================== ======
+
+The update case also has ``stats_new.hex`` and ``packet_stats_new.hex`` for
+its tables after the update. Its ``PROBE_COUNT`` is exact. A packet gives the
+counts of the version whose expected result it matched, and the model checks
+this after every update write, so the other two counts are exact once each
+packet is counted that way. Without it they lie within the bounds of the
+table.
+
+A testbench that does not reach inside the design checks the counters
+exactly at quiet points, with no packet in flight, and during traffic within
+the bounds of the interface description, section 7.
