@@ -146,43 +146,56 @@ They belong to the core domain, so a core reset sets them to their reset
 values and an APB reset leaves them unchanged. Bits not listed read as 0 and
 ignore writes.
 
-====== ========== ======== ==============================================
-Offset Name       Access   Content
-====== ========== ======== ==============================================
-0x00   ``CTRL``   RW       enable
-0x04   ``STATUS`` RO, W1C  clear busy, core reset and command error flags
-0x08   ``ADDR``   RW       row, target or level, trie field
-0x0C   ``CMD``    WO       op and bank, a write starts a command
-0x10   ``DATA0``  RW       data bits 31:0
-0x14   ``DATA1``  RW       data bits 63:32
-0x18   ``DATA2``  RW       data bits 95:64
-0x1C   ``DATA3``  RW       data bits 127:96
-====== ========== ======== ==============================================
+====== ======================== ======== ==============================================
+Offset Name                     Access   Content
+====== ======================== ======== ==============================================
+0x00   ``CTRL``                 RW       enable
+0x04   ``STATUS``               RO, W1C  clear busy, core reset and command error flags
+0x08   ``ADDR``                 RW       row, target or level, trie field
+0x0C   ``CMD``                  WO       op and bank, a write starts a command
+0x10   ``DATA0``                RW       data bits 31:0
+0x14   ``DATA1``                RW       data bits 63:32
+0x18   ``DATA2``                RW       data bits 95:64
+0x1C   ``DATA3``                RW       data bits 127:96
+0x20   ``PROBE_COUNT``          RW       filter results, release 1.1
+0x24   ``PASS_COUNT``           RW       passed filter results, release 1.1
+0x28   ``FALSE_POSITIVE_COUNT`` RW       passed probes without a rule ID, release 1.1
+====== ======================== ======== ==============================================
 
 A read of ``CMD`` returns 0. An access to any other address, including one
 whose bits 1:0 are not zero, completes with ``apb_pslverr`` and has no effect.
 The four data registers together form the 128-bit DATA, with DATA0 holding
 bits 31:0.
 
+In release 1.0 the map ends at 0x1C. Release 1.1 adds the three counters at
+0x20 to 0x28, which the specification, section 10, describes. 0x2C and every
+other offset not in the table still complete with ``apb_pslverr``.
+
 3.2 Fields
 ----------
 
 The fields of each register are given in the following table.
 
-============ ====== ================= ====== =================================================
-Register     Bits   Field             Reset  Description
-============ ====== ================= ====== =================================================
-``CTRL``     0      ``ENABLE``        0      1 admits headers once the table clear has ended
-``STATUS``   0      ``CLEAR_BUSY``    1      RO, 1 while the table clear runs
-``STATUS``   1      ``CORE_RESET``    1      W1C, set by every core reset
-``STATUS``   2      ``CMD_ERROR``     0      W1C, set by a command with a bad op or target
-``ADDR``     10:0   row               0      trie word, or bank row in bits 7:0
-``ADDR``     14:12  target            0      bank target, or trie level in bits 13:12
-``ADDR``     15     field             0      trie field, 0 source, 1 destination
-``CMD``      3:0    op                0      command (section 4)
-``CMD``      6:4    bank              0      bank of a bank command
-``DATA0..3`` 31:0   data              0      command data
-============ ====== ================= ====== =================================================
+======================== ====== ================= ====== =================================================
+Register                 Bits   Field             Reset  Description
+======================== ====== ================= ====== =================================================
+``CTRL``                 0      ``ENABLE``        0      1 admits headers once the table clear has ended
+``STATUS``               0      ``CLEAR_BUSY``    1      RO, 1 while the table clear runs
+``STATUS``               1      ``CORE_RESET``    1      W1C, set by every core reset
+``STATUS``               2      ``CMD_ERROR``     0      W1C, set by a command with a bad op or target
+``ADDR``                 10:0   row               0      trie word, or bank row in bits 7:0
+``ADDR``                 14:12  target            0      bank target, or trie level in bits 13:12
+``ADDR``                 15     field             0      trie field, 0 source, 1 destination
+``CMD``                  3:0    op                0      command (section 4)
+``CMD``                  6:4    bank              0      bank of a bank command
+``DATA0..3``             31:0   data              0      command data
+``PROBE_COUNT``          31:0   count             0      release 1.1, filter results of all banks,
+                                                         modulo 2^32
+``PASS_COUNT``           31:0   count             0      release 1.1, filter results with pass set,
+                                                         modulo 2^32
+``FALSE_POSITIVE_COUNT`` 31:0   count             0      release 1.1, passed probes whose verify
+                                                         returned no rule ID, modulo 2^32
+======================== ====== ================= ====== =================================================
 
 ``CLEAR_BUSY`` reads 1 from the end of a core reset until the table clear has
 ended, about 2,050 ``clk`` cycles. Writing 1 to ``CORE_RESET`` or
@@ -303,6 +316,8 @@ registers       ``CTRL``, ``ADDR`` and DATA read 0. ``STATUS`` reads
                 ``CORE_RESET`` = 1 and ``CLEAR_BUSY`` = 1 until the clear ends.
 tables          every trie word, counter, index entry and rule entry reads 0 after the
                 clear, so software reloads them before it sets ``CTRL.ENABLE``.
+statistics      release 1.1, ``PROBE_COUNT``, ``PASS_COUNT`` and ``FALSE_POSITIVE_COUNT``
+                read 0 and count only the traffic accepted after the reset.
 =============== ===========================================================================
 
 A core reset during a command ends the command's APB access with
@@ -337,6 +352,10 @@ core            A command or register access that the core has already taken com
                 no effect. Software reads back what it needs after an APB reset.
 header, result  unaffected. Traffic runs on through the APB reset.
 registers       unchanged, since they are in the core domain.
+statistics      release 1.1, the three counters are unchanged and keep counting the traffic
+                through the reset. A counter write that the core had taken changes its
+                counter without completing on the APB, and a counter read that it had
+                taken is lost.
 =============== ===========================================================================
 
 7 Requests that meet
@@ -385,3 +404,37 @@ address or resource, or states that their order is free.
    * - Two commands
      - Commands run one at a time. The APB has one access outstanding, and the
        second waits until the first has completed.
+   * - Counter write and events in the same cycle (release 1.1)
+     - The counter takes the written value plus the events of that edge, and
+       the events of earlier edges go with the count that the write replaces.
+       The edge is not seen at the ports, because the request crosses a
+       synchronizer. With no packet in flight from the start of the write to
+       the end of a later read, that read returns exactly the written value.
+       During traffic it returns the written value plus at least the events of
+       the packets accepted after the write completed and returned before the
+       read started, and at most those of the packets in flight at any time
+       from the start of the write to the end of the read.
+   * - Counter read and events in the same cycle (release 1.1)
+     - The read returns the count before those events, and the next read
+       includes them. With no packet in flight during the read it is exact.
+       During traffic, the value less the count at the last quiet point lies
+       between the events of the packets whose results were all returned
+       since that point and before the read started, and those of the packets
+       accepted since that point and before the read completed. Every event of
+       a packet is counted before its first result beat is offered, and the
+       events of each packet are given by the reference counts of the
+       specification, section 10.6.
+   * - Counter wrap (release 1.1)
+     - The count goes on modulo 2^32, and one cycle can step over 0xFFFFFFFF
+       by up to 8. No flag marks the wrap, so software takes differences of
+       reads modulo 2^32 and reads as often as the specification, section
+       10.3, requires.
+   * - Core reset and counting (release 1.1)
+     - The counters read 0 after the reset, and the events of the packets that
+       it discards are lost with the counts. Counting starts again with the
+       first header accepted after the reset. A counter access that the reset
+       cuts completes with ``apb_pslverr`` (section 6.1).
+   * - APB reset and counting (release 1.1)
+     - The counters are unchanged and keep counting. A counter write that the
+       core had taken takes effect, and a read that it had taken is lost, so
+       software reads the counters again after the reset.
