@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# channels.py -- partition utilization and plain channel widths
+# channels.py -- final floorplans, partition utilization and plain channels
 # ============================================================================
 import argparse
 import os
@@ -16,14 +16,25 @@ SCRIPTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "
 
 
 # The floorplan checks of the two levels hold the definitions of both
-# figures. Their other faults are theirs to judge, and only their verdict
-# line is shown here.
-def floorplan_check(script, settings, layout, lefs):
-    command = [sys.executable, os.path.join(SCRIPTS, script), "--settings", settings, "--def", layout, "--lef", *lefs]
+# figures, and they run with the rules of the final stage. Each of their
+# faults is one of this check's, and so is a run without a verdict that
+# agrees with the exit code.
+def floorplan_check(script, settings, layout, lefs, faults):
+    command = [sys.executable, os.path.join(SCRIPTS, script), "--stage", "final",
+               "--settings", settings, "--def", layout, "--lef", *lefs]
     result = subprocess.run(command, capture_output=True, text=True)
-    verdict = [line for line in result.stdout.splitlines() if line.startswith("floorplan check:")]
-    print(f"{script} on {layout}: {verdict[0] if verdict else 'no verdict, exit ' + str(result.returncode)}")
-    return result.stdout
+    lines = result.stdout.splitlines()
+    verdict = [line for line in lines if line.startswith("floorplan check:")]
+    found = [line[len("FAULT "):] for line in lines if line.startswith("FAULT ")]
+    print(f"{script} on {layout}: {verdict[-1] if verdict else 'no verdict, exit ' + str(result.returncode)}")
+
+    faults += [f"{script}: {fault}" for fault in found]
+    passed = bool(verdict) and verdict[-1].startswith("floorplan check: PASS")
+    if not verdict or passed != (result.returncode == 0) or passed == bool(found):
+        for line in result.stderr.splitlines()[-5:]:
+            print(f"{script}: {line}")
+        faults.append(f"{script} gave no clear verdict on {layout} (exit {result.returncode})")
+    return result.stdout, len(found)
 
 
 def main():
@@ -39,7 +50,7 @@ def main():
     faults = []
 
     # partition: standard cells and taps over the core less the macros
-    text = floorplan_check("floorplan_check", args.bank_settings, args.bank_def, args.bank_lef)
+    text, bank_faults = floorplan_check("floorplan_check", args.bank_settings, args.bank_def, args.bank_lef, faults)
     match = re.search(r"^utilization ([\d.]+)% \(([\d.]+) of ([\d.]+) um2\)", text, re.M)
     if match:
         utilization = float(match.group(1))
@@ -53,7 +64,7 @@ def main():
         faults.append("no utilization figure from the partition's floorplan check")
 
     # top: the two plain channels between bank columns
-    text = floorplan_check("floorplan_check_top", args.top_settings, args.top_def, args.top_lef)
+    text, top_faults = floorplan_check("floorplan_check_top", args.top_settings, args.top_def, args.top_lef, faults)
     lines = re.findall(r"^plain channel between columns \d and \d: [\d.-]+ um$", text, re.M)
     widths = [float(line.split()[-2]) for line in lines]
     for line in lines:
@@ -69,7 +80,7 @@ def main():
     shown = f"{utilization:.1f}%" if utilization is not None else "-"
     channels = " and ".join(f"{width:.3f}" for width in widths) or "-"
     print(f"check_channels: {'FAIL' if faults else 'PASS'} (partition utilization {shown}, target {UTILIZATION_TARGET:g}%; "
-          f"plain channels {channels} um, limit {CHANNEL_LIMIT:g} um)")
+          f"plain channels {channels} um, limit {CHANNEL_LIMIT:g} um; final floorplan faults {bank_faults} and {top_faults})")
     return 1 if faults else 0
 
 
