@@ -222,14 +222,17 @@ check_flat_timing: check_top_netlist
 	@echo "check_flat_timing: PASS (func and shift at SS and FF)"
 
 # ============================================================================
-# 6. Utilization and channels
+# 6. Utilization, channels and final floorplans
 # ============================================================================
+# $(call check_channels_run,BANK DEF,TOP DEF)
+check_channels_run = $(CHECK_PYTHON) signoff/checks/channels.py \
+  --bank-def $(1) --bank-settings flow/bloom_bank/settings.tcl --bank-lef $(CHECK_BANK_LEFS) \
+  --top-def $(2) --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS)
+
 .PHONY: check_channels
 check_channels:
 	@$(call check_inputs,check_channels,$(CHECK_BANK_DEF) $(CHECK_TOP_DEF))
-	@$(CHECK_PYTHON) signoff/checks/channels.py \
-	  --bank-def $(CHECK_BANK_DEF) --bank-settings flow/bloom_bank/settings.tcl --bank-lef $(CHECK_BANK_LEFS) \
-	  --top-def $(CHECK_TOP_DEF) --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS)
+	@$(call check_channels_run,$(CHECK_BANK_DEF),$(CHECK_TOP_DEF))
 
 # ============================================================================
 # 7. Port budgets
@@ -333,11 +336,12 @@ check_selftest: $(CHECKS)/cells/models.f check_top_netlist
 	@grep -q "^check_flat_timing func SS: FAIL" $(CHECK_SELFTEST)/func_SS.log
 
 	@echo "== channels: a partition over 52% and a 20 um channel"
-	@! $(CHECK_PYTHON) signoff/checks/channels.py \
-	  --bank-def $(CHECK_CASES)/channels_bad_bank.def --bank-settings flow/bloom_bank/settings.tcl --bank-lef $(CHECK_BANK_LEFS) \
-	  --top-def $(CHECK_CASES)/channels_bad_top.def --top-settings flow/classifier/settings.tcl --top-lef $(CHECK_TOP_LEFS) \
+	@! $(call check_channels_run,$(CHECK_CASES)/channels_bad_bank.def,$(CHECK_CASES)/channels_bad_top.def) \
 	  > $(CHECK_SELFTEST)/channels.log
 	@grep "^check_channels: FAIL" $(CHECK_SELFTEST)/channels.log
+
+	@echo "== channels: a final partition with an SRAM turned, a cell in a keep-out, a wire on M6, a cut chain"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f signoff/checks.mk check_channels_bad
 
 	@echo "== port budgets: the late bounds cut by 20%"
 	@$(call check_inputs,check_port_budgets,$(CHECK_FLAT_TOP_NETLIST) $(CHECK_FLAT_BANK_NETLIST) $(CHECK_BUDGET_SPEFS) $(CHECK_BUDGET_TOP_DEF))
@@ -346,5 +350,24 @@ check_selftest: $(CHECKS)/cells/models.f check_top_netlist
 	@grep "^check_port_budgets: FAIL" $(CHECK_SELFTEST)/port_budgets.log
 
 	@echo "check_selftest: PASS (every check failed on its bad input)"
+
+# The current final partition with four faults that only the final
+# floorplan rules catch, beside the current top. Its utilization and the
+# channels stay as they are, so the faults alone must fail the check.
+CHECK_BAD_FINAL := $(CHECKS)/channels_bad_final
+
+.PHONY: check_channels_bad
+check_channels_bad:
+	@$(call check_inputs,check_channels_bad,$(CHECK_BANK_DEF) $(CHECK_TOP_DEF))
+	@rm -rf $(CHECK_BAD_FINAL) && mkdir -p $(CHECK_BAD_FINAL)
+	@$(CHECK_PYTHON) $(CHECK_CASES)/channels_bad_final.py --def $(CHECK_BANK_DEF) --out $(CHECK_BAD_FINAL)/bloom_bank.def
+	@! $(call check_channels_run,$(CHECK_BAD_FINAL)/bloom_bank.def,$(CHECK_TOP_DEF)) > $(CHECK_BAD_FINAL)/channels.log
+	@grep "^FAULT" $(CHECK_BAD_FINAL)/channels.log
+	@grep -q "^FAULT floorplan_check: macro .*: orientation MX" $(CHECK_BAD_FINAL)/channels.log
+	@grep -q "^FAULT floorplan_check: 1 cells in macro keep-outs" $(CHECK_BAD_FINAL)/channels.log
+	@grep -q "^FAULT floorplan_check: 1 nets routed above M5 (on M6)" $(CHECK_BAD_FINAL)/channels.log
+	@grep -q "^FAULT floorplan_check: chain 2: " $(CHECK_BAD_FINAL)/channels.log
+	@test $$(grep -c "^FAULT" $(CHECK_BAD_FINAL)/channels.log) -eq 4
+	@grep "^check_channels: FAIL" $(CHECK_BAD_FINAL)/channels.log
 
 endif
