@@ -351,9 +351,9 @@ check_selftest: $(CHECKS)/cells/models.f check_top_netlist
 
 	@echo "check_selftest: PASS (every check failed on its bad input)"
 
-# The current final partition with four faults that only the final
-# floorplan rules catch, beside the current top. Its utilization and the
-# channels stay as they are, so the faults alone must fail the check.
+# The current final partition with four floorplan faults, beside the
+# current top. Its utilization and the channels stay as they are, so the
+# floorplan faults alone must fail the check.
 CHECK_BAD_FINAL := $(CHECKS)/channels_bad_final
 
 .PHONY: check_channels_bad
