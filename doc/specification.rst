@@ -1213,13 +1213,18 @@ Target                    Check                                             Limi
 ``check_flat_timing``     setup and hold of both levels timed flat with     no negative slack
                           extracted wires, both modes, SS and FF
 ``check_channels``        routed partition utilization, plain channels at   52% within one point,
-                          the top                                           12 um at most
+                          the top, and both floorplan checks on the final   12 um at most, no
+                          layouts                                           floorplan fault
 ========================= ================================================= =======================
 
 The flows check the layout as they build it. The floorplan checks hold the
 placed design of each level to its settings (outline, macros, keep-outs, pin
 sides, layers, regions, scan chains), and equivalence checking proves the
-stitched and the placed netlist of the partition equal to its RTL. ``make
+stitched and the placed netlist of the partition equal to its RTL. On the
+final layouts the floorplan checks apply the rules that still hold after the
+tree, repair, routing and ECOs, with the partition's routed utilization of
+51% to 53% and every wire within the level's routing layers, and
+``check_channels`` fails on any fault that they report. ``make
 test`` runs the landing checks in the order of continuous integration.
 
 9.4 Sign-off
