@@ -1321,9 +1321,11 @@ A counter includes the event from cycle n + 2 on. For a filter result this
 is cycle 9 of the probe pipeline, one cycle after the crossbar's filter
 result register holds it. A passed probe is counted in ``PROBE_COUNT`` and
 ``PASS_COUNT`` with its filter result, and in ``FALSE_POSITIVE_COUNT`` only
-with its done record, at least 8 cycles later (interface description,
-section 2). The hit collector takes longer from the link register to its
-result register, so every event of a packet is counted at least three cycles
+with its done record, at least 5 cycles later, since the done record leaves
+the bank 8 cycles after the probe's input port register and the filter
+result 3 cycles after it (interface description, section 2). The hit
+collector takes longer from the link register to its result register, so
+every event of a packet is counted at least three cycles
 before the packet's first result beat is offered.
 
 10.3 Access
