@@ -57,9 +57,6 @@ $(CS)/synth.sum: $(CS_SRC)/patched FORCE
 $(CS)/synth.v: $(CS)/synth.sum
 	$(call synthesize,$(CS))
 
-.PHONY: classifier_stats_src classifier_stats_synth
-classifier_stats_src: $(CS_SRC)/patched
-classifier_stats_synth: $(CS)/synth.v
 
 # ----------------------------------------------------------------------------
 # Layout settings
@@ -103,15 +100,24 @@ $(CS)/cones/import.tsv: $(CS)/cones.sum
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# $(call eco_stage,SCRIPT,CHECKPOINT): a stage, and the timing and limits of
-# its checkpoint in a session of their own.
+# $(call eco_stage,SCRIPT,CHECKPOINT): a stage, and then the timing and
+# limits of its checkpoint in a session of their own, on the extraction
+# that ECO_REPORT_SPEF names for the target.
 define eco_stage
 	$(call layout_stage,$(CS_FLOW)/$(1),$(CS)/logs/$(2).log,$(CS)/$(2).odb)
-	@ECO_REPORT_STAGE=$(2) $(LAYOUT) -no_init -no_splash -threads $(TOOL_THREADS) -exit $(CS_FLOW)/stage_report.tcl \
-	  > $(CS)/logs/$(2)_report.log 2>&1 || { tail -5 $(CS)/logs/$(2)_report.log; rm -f $(CS)/$(2).odb; exit 1; }
-	@grep -h "^ECO\|^scan:" $(CS)/logs/$(2).log
+	@grep -h "^ECO\|^ROUTE" $(CS)/logs/$(2).log || true
+	$(call layout_stage,$(CS_FLOW)/stage_report.tcl,$(CS)/logs/$(2)_report.log,$(CS)/$(2).odb)
 	@grep -h "^SLACK\|^ECO" $(CS)/logs/$(2)_report.log
 endef
+
+# Every stage names its own, since a target's variables pass to the targets
+# it needs.
+CS_STAGES := 1_cone_import 2_placed 3_clock 4_scan 5_routed 6_repaired
+$(foreach stage,$(CS_STAGES),$(eval $(CS)/$(stage).odb: export ECO_REPORT_STAGE := $(stage)))
+$(foreach stage,$(filter-out 5_% 6_%,$(CS_STAGES)),\
+  $(eval $(CS)/$(stage).odb: export ECO_REPORT_SPEF := $(abspath $(CL)/final.spef)))
+$(CS)/5_routed.odb: export ECO_REPORT_SPEF := $(abspath $(CS)/5_routed.spef)
+$(CS)/6_repaired.odb: export ECO_REPORT_SPEF := $(abspath $(CS)/6_repaired.spef)
 
 $(CS)/cone_import.sum: $(CS)/cones/import.tsv FORCE
 	$(call content_stamp,$< $(CS_START) $(CS_COMMON) $(CS_FLOW)/cone_import.tcl)
@@ -136,3 +142,63 @@ $(CS)/scan.sum: $(CS)/3_clock.odb FORCE
 
 $(CS)/4_scan.odb: $(CS)/scan.sum
 	$(call eco_stage,scan.tcl,4_scan)
+
+$(CS)/route.sum: $(CS)/4_scan.odb FORCE
+	$(call content_stamp,$< $(CS_COMMON) $(CS_FLOW)/route.tcl)
+
+$(CS)/5_routed.odb: $(CS)/route.sum
+	$(call eco_stage,route.tcl,5_routed)
+
+$(CS)/5_routed.spef: $(CS)/5_routed.odb
+
+$(CS)/repair.sum: $(CS)/5_routed.odb FORCE
+	$(call content_stamp,$< $(CS)/5_routed.spef $(CS_COMMON) flow/common/regions.tcl $(CS_FLOW)/repair.tcl)
+
+$(CS)/6_repaired.odb: $(CS)/repair.sum
+	$(call eco_stage,repair.tcl,6_repaired)
+
+$(CS)/6_repaired.spef: $(CS)/6_repaired.odb
+
+# The final files come from the release's own final stage, so that the
+# netlist, extraction and timing are written as for release 1.0.
+$(CS)/final.sum: $(CS)/6_repaired.odb FORCE
+	$(call content_stamp,$< $(CL)/views/bloom_bank_FF.lib $(CL_SDC) $(CS_COMMON) flow/common/final.tcl)
+
+$(CS)/final.odb $(CS)/final.def $(CS)/final.v $(CS)/final.spef: export FLOW_FINAL_FROM := 6_repaired
+$(CS)/final.odb $(CS)/final.def $(CS)/final.v $(CS)/final.spef: export ECO_REPORT_STAGE := final
+$(CS)/final.odb $(CS)/final.def $(CS)/final.v $(CS)/final.spef: export ECO_REPORT_SPEF := $(abspath $(CS)/final.spef)
+$(CS)/final.odb $(CS)/final.def $(CS)/final.v $(CS)/final.spef &: $(CS)/final.sum
+	$(call layout_stage,flow/common/final.tcl,$(CS)/logs/final.log,$(CS)/final.odb $(CS)/final.def $(CS)/final.v)
+	@grep -h "^SLACK" $(CS)/logs/final.log
+	$(call layout_stage,$(CS_FLOW)/stage_report.tcl,$(CS)/logs/final_report.log,$(CS)/final.odb)
+	@grep -h "^ECO" $(CS)/logs/final_report.log
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+# The same merge as release 1.0, with the release's bare partition GDS,
+# which is read and never built from here.
+$(CS)/final.gds: $(CS)/final.def flow/common/merge_gds.py
+	@test -s $(CL)/views/bloom_bank_bare.gds || { echo "gds: no partition GDS in $(CL)/views"; exit 1; }
+	$(call merge_gds,$(abspath $<),$(abspath $@),$(KIT_PLATFORM)/KLayout/asap7.lyt,$(CL_LEFS),$(CL_GDS_FILES),fake*)
+
+$(CS)/routed.png: $(CS)/final.def $(CL_FLOW)/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_init -no_splash -exit $(CL_FLOW)/picture.tcl > $(CS)/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(CS)/logs/routed_picture.log; exit 1; }
+	@test -s $@
+
+$(CS)/marked.png: $(CS)/final.gds $(CS)/final.odb $(CS_FLOW)/picture_marked.py
+	$(KLAYOUT) -zz -r $(CS_FLOW)/picture_marked.py -rd gds=$(abspath $<) \
+	  -rd boxes=$(abspath $(CS)/reports/final_added_boxes.txt) -rd png=$(abspath $@) -rd width=4000 \
+	  > $(CS)/logs/marked_picture.log 2>&1 || { tail -20 $(CS)/logs/marked_picture.log; exit 1; }
+	@tail -1 $(CS)/logs/marked_picture.log
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: classifier_stats_src classifier_stats_synth classifier_stats_placed classifier_stats_routed
+classifier_stats_src: $(CS_SRC)/patched
+classifier_stats_synth: $(CS)/synth.v
+classifier_stats_placed: $(CS)/4_scan.odb
+classifier_stats_routed: $(CS)/final.odb $(CS)/final.gds $(CS)/routed.png $(CS)/marked.png

@@ -124,6 +124,7 @@ set reconnected [lsort -unique $reconnected]
 puts "ECO import [llength $registers] new registers, [llength $reconnected] changed registers\
       reconnected, $gates gates, [dict size $new_nets] nets"
 write_list $flow_build/1_cone_import.alternatives $alternatives
+write_list $flow_build/1_cone_import.changed $reconnected
 
 set expected [llength [lsearch -all [read_list $cones/registers.tsv] "*\tchanged\t*"]]
 if {[llength $reconnected] != $expected} {

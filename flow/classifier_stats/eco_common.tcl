@@ -92,7 +92,8 @@ proc write_start_cells {path} {
   close $out
 }
 
-# cells added, removed, resized and moved since the release database
+# cells added, removed, resized and moved since the release database, with
+# a list of each and the boxes of the added cells in um
 proc report_changes {stage} {
   set start [dict create]
   foreach line [read_list $::flow_build/0_start.cells] {
@@ -100,13 +101,13 @@ proc report_changes {stage} {
     dict set start [lindex $fields 0] [lrange $fields 1 end]
   }
   set now [placed_cells]
-  set added 0
-  set removed 0
+  set added {}
+  set removed {}
   set resized {}
   set moved {}
   dict for {name place} $now {
     if {![dict exists $start $name]} {
-      incr added
+      lappend added $name
       continue
     }
     set before [dict get $start $name]
@@ -114,11 +115,21 @@ proc report_changes {stage} {
     if {[lrange $before 1 end] ne [lrange $place 1 end]} { lappend moved $name }
   }
   dict for {name place} $start {
-    if {![dict exists $now $name]} { incr removed }
+    if {![dict exists $now $name]} { lappend removed $name }
   }
-  puts "ECO $stage cells added $added removed $removed resized [llength $resized] moved [llength $moved]"
-  write_list $::flow_reports/${stage}_resized.txt $resized
-  write_list $::flow_reports/${stage}_moved.txt $moved
+  puts "ECO $stage cells added [llength $added] removed [llength $removed] resized [llength $resized]\
+        moved [llength $moved]"
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $added {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [format "%s %.3f %.3f %.3f %.3f" $name [ord::dbu_to_microns [$box xMin]] \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
+    write_list $::flow_reports/${stage}_$kind.txt [lsort -dictionary [lmap name $names { string map {\\ {}} $name }]]
+  }
+  write_list $::flow_reports/${stage}_added_boxes.txt $boxes
   return [llength $moved]
 }
 
@@ -127,4 +138,63 @@ proc report_stage_slack {stage} {
     puts "SLACK $stage $corner setup [format %.1f [worst_slack -max -corner $corner]] ps\
           hold [format %.1f [worst_slack -min -corner $corner]] ps"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The stages edit nets in sessions of their own, so the wires and guides of
+# the nets they list are taken off inside an incremental session, and the
+# router routes every net that has none. Without -allow_congestion the
+# global route stops on any overflow left.
+proc route_nets {names} {
+  global_route -start_incremental
+  set cleared 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $net clearGuides
+    incr cleared
+  }
+  global_route -end_incremental
+  puts "ROUTE global route of $cleared touched nets, overflow 0"
+}
+
+# Nets named in a router violation report
+proc violation_nets {path} {
+  set names {}
+  if {![file exists $path]} { return $names }
+  set in [open $path]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $in]] { lappend names $name }
+  close $in
+  return [lsort -unique $names]
+}
+
+# A detailed route that leaves a violation stops the stage. The router
+# reroutes old nets beside the touched ones and can stop with shorts on M6
+# over the trie SRAMs between old and new wires. The wires of every net in
+# such a violation are then taken off and routed again, up to three rounds.
+proc route_in_detail {label} {
+  set bottom [lindex [split $::signal_layers -] 0]
+  set report $::flow_reports/${label}_drc.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    file delete -force $report
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $::top_routing_layer \
+      -output_drc $report -verbose 1
+    set nets [violation_nets $report]
+    set violations 0
+    if {[file exists $report]} {
+      set in [open $report]
+      set violations [regexp -all -line {^\s*violation type} [read $in]]
+      close $in
+    }
+    puts "ROUTE $label round $round violations $violations on [llength $nets] nets"
+    if {$violations == 0 || $round == 3} break
+    file copy -force $report $::flow_reports/${label}_round${round}_drc.rpt
+    route_nets $nets
+  }
+  puts "ROUTE $label violations $violations"
+  if {$violations} { flow_fail "$label left $violations violations, see $report" }
 }

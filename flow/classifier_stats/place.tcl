@@ -55,7 +55,10 @@ global_connect
 # ----------------------------------------------------------------------------
 # Each new cell goes to the mean of its nets' other pins, repeated until the
 # cells that only meet each other settle. Nets with more than
-# placement_fanout pins (clock, scan enable, resets) pull no cell.
+# placement_fanout pins (clock, scan enable, resets) pull no cell. A new
+# flop follows its loads alone: the event flops, pulled half way to the
+# bank links, left the counters' adder 72 um of wire behind them, where the
+# transfer from a link has the whole cycle to itself.
 set placement_fanout 40
 set placement_rounds 40
 
@@ -122,8 +125,14 @@ proc settle {cells rounds} {
   }
   set centre [list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]]
   set cell_nets [dict create]
-  dict for {name entry} $members {
-    foreach cell [lindex $entry 1] { dict lappend cell_nets $cell $name }
+  foreach inst $cells {
+    set sequential [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      if {$sequential && ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $members [$net getName]]} continue
+      dict lappend cell_nets [$inst getName] [$net getName]
+    }
   }
   foreach inst $cells {
     set name [$inst getName]
@@ -207,6 +216,55 @@ puts "ECO placement $moved_inputs inputs moved to a nearer copy of their net"
 settle $new_cells [expr {$placement_rounds / 2}]
 
 # ----------------------------------------------------------------------------
+# Trie strips
+# ----------------------------------------------------------------------------
+# The channels between the trie SRAMs are reached only over the SRAMs, on M5
+# and M6, which the release's link buses already fill. New cells placed there
+# left shorts on M6 that the router could not clear, so every new cell is
+# kept out of each strip's SRAM rows, at its nearer side, and the strips are
+# blocked while the legalizer works.
+set strip_margin [ord::microns_to_dbu 2.0]
+set strips {}
+foreach prefix {u_trie_src u_trie_dst} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {![llength $boxes]} { flow_fail "eco: no SRAMs under $prefix" }
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  lappend strips [list $x_min $y_min $x_max $y_max]
+}
+
+set kept_out 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  lassign $place($name) x y
+  foreach strip $strips {
+    lassign $strip x_min y_min x_max y_max
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
+    if {$x - $x_min < $x_max - $x} {
+      set x [expr {$x_min - $strip_margin}]
+    } else {
+      set x [expr {$x_max + $strip_margin}]
+    }
+    set place($name) [list $x $y]
+    incr kept_out
+  }
+}
+puts "ECO placement $kept_out new cells kept out of the trie strips"
+
+set strip_blockages {}
+foreach strip $strips {
+  lassign $strip x_min y_min x_max y_max
+  lappend strip_blockages [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 # Every start cell is locked while the legalizer works, so that only the new
@@ -232,6 +290,8 @@ puts "ECO placement [llength $locked] start cells locked, [llength $new_cells] n
 regions_to_registers
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach blockage $strip_blockages { odb::dbBlockage_destroy $blockage }
+if {[llength [$block getBlockages]]} { flow_fail "eco: blockages left in the database" }
 check_placement -verbose
 
 # distance of each new cell from its target

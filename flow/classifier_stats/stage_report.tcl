@@ -18,4 +18,5 @@ set in [open $flow_reports/${stage}_limits.txt]
 set violations [regexp -all -line {\(VIOLATED\)} [read $in]]
 close $in
 puts "ECO $stage limits $violations pins over a slew, load or fanout limit"
+report_changes $stage
 report_figures $stage

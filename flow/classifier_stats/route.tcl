@@ -1,0 +1,36 @@
+# ============================================================================
+# route.tcl -- routes of the nets that the ECO touched
+# ============================================================================
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/classifier/settings.tcl
+source flow/classifier_stats/eco_common.tcl
+
+eco_stage_session [eco_checkpoint 4_scan] [flow_setting ECO_START_SPEF]
+set block [ord::get_db_block]
+
+set start [dict create]
+foreach line [read_list $flow_build/0_start.cells] {
+  dict set start [lindex [split $line \t] 0] 1
+}
+set touched {}
+foreach stage {1_cone_import 2_placed 3_clock 4_scan} {
+  lappend touched {*}[read_list $flow_build/$stage.nets]
+}
+set touched [lsort -unique $touched]
+
+# ----------------------------------------------------------------------------
+# Routes of the touched nets
+# ----------------------------------------------------------------------------
+route_nets $touched
+route_in_detail eco_route
+
+check_macros
+check_supplies
+if {[report_changes routed]} { flow_fail "routing stage moved start cells, see $flow_reports/routed_moved.txt" }
+report_figures routed
+save_checkpoint 5_routed
+
+# Extraction comes last, since it drops the router's patches from the
+# database in memory.
+extract_wires $flow_build/5_routed.spef
