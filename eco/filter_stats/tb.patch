@@ -1,0 +1,466 @@
+--- a/tb/classifier_tb.sv
++++ b/tb/classifier_tb.sv
+@@ -135,6 +135,11 @@
+   localparam logic [15:0] REG_CMD    = 16'h0c;
+   localparam logic [15:0] REG_DATA0  = 16'h10;
+ 
++  localparam logic [15:0] REG_PROBE_COUNT          = 16'h20;
++  localparam logic [15:0] REG_PASS_COUNT           = 16'h24;
++  localparam logic [15:0] REG_FALSE_POSITIVE_COUNT = 16'h28;
++  localparam int          STATS                    = 3;
++
+   localparam logic [31:0] ADDR_MASK  = 32'h0000_f7ff;
+   localparam logic [31:0] CLEAR_BUSY = 32'h1;
+   localparam logic [31:0] CORE_RESET = 32'h2;
+@@ -159,6 +164,8 @@
+   logic [191:0] case_expected [MAX_PACKETS];
+   logic [191:0] case_new      [MAX_PACKETS];
+   logic [255:0] case_matchset [MAX_PACKETS];
++  logic [31:0]  case_stats    [MAX_PACKETS];
++  logic [31:0]  case_totals   [STATS];
+   int           write_count   = 0;
+   int           packet_count  = 0;
+   int           update_count  = 0;
+@@ -177,7 +184,7 @@
+ 
+   task automatic load_case(input string name);
+     string directory;
+-    directory = {"tests/cases/", name, "/"};
++    directory = {"build/classifier_stats/src/tests/cases/", name, "/"};
+     case_name = name;
+ 
+     // a header still offered belongs to the old case
+@@ -199,10 +206,25 @@
+     $readmemh({directory, "apb.hex"}, case_apb, 0, write_count - 1);
+     $readmemh({directory, "packets.hex"}, case_packets, 0, packet_count - 1);
+     $readmemh({directory, "expected.hex"}, case_expected, 0, packet_count - 1);
++    if (!file_exists({directory, "packet_stats.hex"}) || !file_exists({directory, "stats.hex"})) begin
++      fail({"missing filter statistics files in ", directory});
++      finish_run();
++    end
++    $readmemh({directory, "packet_stats.hex"}, case_stats, 0, packet_count - 1);
++    $readmemh({directory, "stats.hex"}, case_totals);
++    for (int index = 0; index < STATS; index++) begin
++      case_sums[index] = 0;
++      for (int i = 0; i < packet_count; i++)
++        case_sums[index] += packet_count_of(case_stats[i], index);
++    end
+     has_new      = file_exists({directory, "expected_new.hex"});
+     has_matchset = file_exists({directory, "matchset.hex"});
++    update_moves_probes = 1'b0;
+     if (update_count > 0)
+       $readmemh({directory, "update.hex"}, case_update, 0, update_count - 1);
++    for (int i = 0; i < update_count; i++)
++      if (case_update[i][47:32] == REG_CMD && case_update[i][3:0] == CMD_TRIE_WRITE)
++        update_moves_probes = 1'b1;
+     if (has_new)
+       $readmemh({directory, "expected_new.hex"}, case_new, 0, packet_count - 1);
+     if (has_matchset)
+@@ -320,10 +342,13 @@
+                                        output logic [31:0] rdata, output bit error);
+     rdata = '0;
+     error = 1'b0;
+-    if (address[1:0] != 2'd0 || address > 16'h1c) begin
++    if (address[1:0] != 2'd0 || address > REG_FALSE_POSITIVE_COUNT) begin
+       error = 1'b1;
+       return;
+     end
++    // counter values are judged against the traffic by their own tasks
++    if (address >= REG_PROBE_COUNT)
++      return;
+     case (address)
+       REG_CTRL:   if (write) ctrl_model = wdata & 32'h1; else rdata = ctrl_model;
+       REG_ADDR:   if (write) addr_model = wdata & ADDR_MASK; else rdata = addr_model;
+@@ -399,6 +424,7 @@
+         apb_pwdata  = request.write ? request.wdata : $urandom;
+         @(negedge pclk);
+         apb_penable = 1'b1;
++        stats_mark_start();
+         settled     = pclk_settled;
+         waited      = 0;
+         apb_status  = APB_TIMEOUT;
+@@ -421,6 +447,7 @@
+           @(negedge pclk);
+           waited++;
+         end
++        stats_mark_end();
+         if (apb_status == APB_TIMEOUT)
+           fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
+ 
+@@ -533,11 +560,170 @@
+   endtask
+ 
+   // ==========================================================================
++  // Filter statistics
++  // ==========================================================================
++  // The ports do not show the cycle in which the core takes an access, so a
++  // counter access during traffic is judged within bounds. Below are the
++  // packets returned before its access phase began, above the packets taken
++  // before it completed. Results leave in the order their headers were taken,
++  // so both bounds are differences of running totals.
++  localparam int MAX_PROBES = 1 << PAIR_W;
++
++  string       stats_names [STATS] = '{"PROBE_COUNT", "PASS_COUNT", "FALSE_POSITIVE_COUNT"};
++  logic [31:0] stats_last  [STATS];
++  longint      case_sums   [STATS];
++  bit          update_moves_probes = 1'b0;
++
++  // running totals since the last core reset
++  longint      taken_total       [STATS];
++  longint      returned_total    [STATS];
++  longint      unsure_low_total  [STATS];
++  longint      unsure_high_total [STATS];
++
++  // totals when the last access phase began and when it ended
++  longint      start_returned    [STATS];
++  longint      start_unsure_low  [STATS];
++  longint      start_unsure_high [STATS];
++  longint      end_taken         [STATS];
++  longint      end_unsure_low    [STATS];
++  longint      end_unsure_high   [STATS];
++
++  // last value written, or 0 at a core reset, and the totals around it
++  logic [31:0] base_value       [STATS];
++  longint      base_taken       [STATS];
++  longint      base_returned    [STATS];
++  longint      base_unsure_low  [STATS];
++  longint      base_unsure_high [STATS];
++
++  function automatic int packet_count_of(input logic [31:0] word, input int index);
++    return int'(word[23 - 8*index -: 8]);
++  endfunction
++
++  function automatic logic [15:0] stats_address(input int index);
++    return REG_PROBE_COUNT + 16'(4 * index);
++  endfunction
++
++  function automatic void stats_restart();
++    for (int index = 0; index < STATS; index++) begin
++      taken_total[index]       = 0;
++      returned_total[index]    = 0;
++      unsure_low_total[index]  = 0;
++      unsure_high_total[index] = 0;
++      base_value[index]        = '0;
++      base_taken[index]        = 0;
++      base_returned[index]     = 0;
++      base_unsure_low[index]   = 0;
++      base_unsure_high[index]  = 0;
++    end
++  endfunction
++
++  function automatic void stats_accept(input logic [31:0] word);
++    for (int index = 0; index < STATS; index++)
++      taken_total[index] += packet_count_of(word, index);
++  endfunction
++
++  // A packet that may have met the table update is counted anywhere from
++  // none to all of its probes. Its probe count holds unless the update writes
++  // the tries.
++  function automatic void stats_return(input logic [31:0] word, input bit unsure);
++    int most;
++    most = update_moves_probes ? MAX_PROBES : packet_count_of(word, 0);
++    for (int index = 0; index < STATS; index++) begin
++      returned_total[index] += packet_count_of(word, index);
++      if (unsure && (index > 0 || update_moves_probes)) begin
++        unsure_low_total[index]  += packet_count_of(word, index);
++        unsure_high_total[index] += most - packet_count_of(word, index);
++      end
++    end
++  endfunction
++
++  function automatic void stats_mark_start();
++    start_returned    = returned_total;
++    start_unsure_low  = unsure_low_total;
++    start_unsure_high = unsure_high_total;
++  endfunction
++
++  function automatic void stats_mark_end();
++    end_taken       = taken_total;
++    end_unsure_low  = unsure_low_total;
++    end_unsure_high = unsure_high_total;
++  endfunction
++
++  // Counter read, judged modulo 2^32 against the value last written
++  task automatic stats_read(input int index, output logic [31:0] value);
++    int          status;
++    logic [31:0] difference;
++    longint      low;
++    longint      high;
++    apb_access(1'b0, stats_address(index), 32'd0, value, status);
++    low = start_returned[index] - base_taken[index];
++    if (low < 0)
++      low = 0;
++    low  -= start_unsure_low[index] - base_unsure_low[index];
++    high  = end_taken[index] - base_returned[index] + end_unsure_high[index] - base_unsure_high[index];
++    difference = value - base_value[index];
++    stats_last[index] = value;
++    if (status != APB_OK)
++      fail($sformatf("%s read ended with status %0d", stats_names[index], status));
++    else if ($isunknown(value))
++      fail($sformatf("%s reads %08h", stats_names[index], value));
++    else if (longint'(difference) < low || longint'(difference) > high)
++      fail($sformatf("%s reads %08h, %0d past %08h, expected %0d to %0d", stats_names[index], value,
++                     difference, base_value[index], low, high));
++  endtask
++
++  task automatic stats_read_all();
++    logic [31:0] value;
++    for (int index = 0; index < STATS; index++)
++      stats_read(index, value);
++  endtask
++
++  task automatic stats_write(input int index, input logic [31:0] value);
++    logic [31:0] rdata;
++    int          status;
++    apb_access(1'b1, stats_address(index), value, rdata, status);
++    if (status != APB_OK) begin
++      fail($sformatf("%s write ended with status %0d", stats_names[index], status));
++      return;
++    end
++    base_value[index]       = value;
++    base_returned[index]    = start_returned[index];
++    base_unsure_high[index] = start_unsure_high[index];
++    base_taken[index]       = end_taken[index];
++    base_unsure_low[index]  = end_unsure_low[index];
++  endtask
++
++  // Half of one pass of the case carries each counter past zero
++  task automatic stats_preload();
++    for (int index = 0; index < STATS; index++)
++      stats_write(index, ~32'(case_sums[index] / 2));
++  endtask
++
++  // The workload's false-positive rate, from the counters' own deltas
++  task automatic report_false_positives();
++    logic [31:0] probes;
++    logic [31:0] falses;
++    stats_read_all();
++    for (int index = 0; index < STATS; index++)
++      if (stats_last[index] - base_value[index] !== case_totals[index])
++        fail($sformatf("%s moved by %0d over the case, the case totals give %0d", stats_names[index],
++                       stats_last[index] - base_value[index], case_totals[index]));
++    probes = stats_last[0] - base_value[0];
++    falses = stats_last[2] - base_value[2];
++    if (probes == 0) begin
++      fail("no probes counted over the workload");
++      return;
++    end
++    $display("FIGURE false_positive_permille %0.2f", 1000.0 * real'(falses) / real'(probes));
++  endtask
++
++  // ==========================================================================
+   // Header and result traffic
+   // ==========================================================================
+   typedef struct {
+-    int      packet;
+-    realtime accepted;
++    int          packet;
++    realtime     accepted;
++    logic [31:0] stats;
+   } sent_t;
+ 
+   sent_t   in_flight [$];
+@@ -630,6 +816,7 @@
+     res_waiting     = 1'b0;
+     headers_blocked = 1'b1;
+     results_blocked = 1'b1;
++    stats_restart();
+   endfunction
+ 
+   // --------------------------------------------------------------------------
+@@ -712,6 +899,7 @@
+         void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
+       end
+     end
++    stats_return(sent.stats, has_new && $realtime >= update_begin);
+     void'(in_flight.pop_front());
+     popped_now = 1'b1;
+     completed++;
+@@ -884,7 +1072,8 @@
+     if (header_pending && hdr_ready === 1'b1) begin
+       if (in_flight.size() + int'(popped_now) >= 32)
+         fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
+-      in_flight.push_back('{pending_packet, $realtime});
++      in_flight.push_back('{pending_packet, $realtime, case_stats[pending_packet]});
++      stats_accept(case_stats[pending_packet]);
+       header_pending    = 1'b0;
+       last_accept_cycle = cycle;
+       send_next++;
+@@ -983,6 +1172,7 @@
+     read_status(value);
+     if (value !== (CLEAR_BUSY | CORE_RESET))
+       fail($sformatf("STATUS %08h after a core reset, expected %08h", value, CLEAR_BUSY | CORE_RESET));
++    stats_read_all();
+     foreach (register_list[i]) begin
+       apb_read(register_list[i], value, status);
+       if (status != APB_OK || value !== 32'd0)
+@@ -1189,8 +1379,20 @@
+     end
+     apb_read_check(REG_CMD);
+ 
++    // filter statistics at rest, every bit and each counter on its own
++    for (int pass = 0; pass < 3; pass++) begin
++      for (int index = 0; index < STATS; index++)
++        stats_write(index, pass == 0 ? 32'hffff_ffff : pass == 1 ? 32'h0 : $urandom);
++      stats_read_all();
++    end
++
+     // unmapped and unaligned offsets have no effect
+-    apb_checked(1'b1, 16'h0020, 32'h1);
++    apb_checked(1'b1, 16'h002c, 32'h1);
++    apb_checked(1'b0, 16'h002c, 32'h0);
++    apb_checked(1'b1, 16'h0026, 32'hffff_ffff);
++    apb_checked(1'b0, 16'h0030, 32'h0);
++    apb_checked(1'b1, 16'h0064, 32'h1);
++    apb_checked(1'b1, 16'h0424, 32'h1);
+     apb_checked(1'b1, 16'h0011, 32'hdead_beef);
+     apb_checked(1'b1, 16'h0002, 32'h1);
+     apb_checked(1'b1, 16'h8000, 32'h1);
+@@ -1200,6 +1402,7 @@
+     apb_read_check(REG_CTRL);
+     apb_read_check(REG_DATA0);
+     expect_status(32'h0);
++    stats_read_all();
+ 
+     // bad ops and targets
+     foreach (bad_commands[i]) begin
+@@ -1257,12 +1460,20 @@
+     valid_percent = 60;
+     ready_percent = 70;
+     send(packet_count, 0);
+-    read_back(3);
++    stats_read_all();
++    stats_write(0, $urandom);
++    read_back(1);
++    stats_write(1, $urandom);
++    stats_read_all();
++    read_back(2);
+     wait_done(200000);
++    stats_read_all();
++    stats_preload();
+ 
+     // disable in mid-traffic, after which no header may be taken
+     send(packet_count, 0);
+     send_hold = 1'b1;
++    stats_read(2, value);
+     wait_cycles(60);
+     apb_write(REG_CTRL, 32'h0);
+     headers_blocked = 1'b1;
+@@ -1277,15 +1488,36 @@
+   endtask
+ 
+   // Sustained traffic with hdr_valid and res_ready held high
+-  task automatic run_rate(input string name, input string figure, input real limit, input int min_results = 0);
++  task automatic run_rate(input string name, input string figure, input real limit, input int min_results = 0,
++                          input bit busy_registers = 1'b0);
+     load_case(name);
+     power_on();
+     load_tables();
++    stats_preload();
+     send_hold     = 1'b1;
+     ready_percent = 100;
+     send(packet_count, 0);
++    if (busy_registers)
++      stats_in_traffic();
+     wait_done(packet_count * 40 + 5000);
+     report_rate(figure, limit, min_results);
++    stats_read_all();
++  endtask
++
++  // No peak packet has a false positive, so FALSE_POSITIVE_COUNT written in
++  // mid-traffic reads back exactly.
++  task automatic stats_in_traffic();
++    wait_cycles(400);
++    stats_write(2, 32'h7fff_fffd);
++    for (int round = 0; round < 4; round++) begin
++      wait_cycles(300);
++      stats_read_all();
++    end
++  endtask
++
++  task automatic run_workload();
++    run_rate("workload", "cycles_per_packet", 4.0);
++    report_false_positives();
+   endtask
+ 
+   task automatic run_matches();
+@@ -1393,6 +1625,7 @@
+       for (int i = 0; i < packet_count; i++) begin
+         case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
+         case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
++        case_stats[i]    = {8'd0, 8'(MAX_PROBES), 16'd0};
+       end
+       first = completion_cycle.size();
+       send(packet_count, 0);
+@@ -1415,10 +1648,11 @@
+     int          status;
+     @(posedge pclk);
+     #1.0 rst_n = 1'b1;
+-    apb_access(1'b1, REG_DATA0 + 4, 32'h5a5a_0f0f, rdata, status);
++    apb_access(1'b1, REG_PASS_COUNT, 32'h5a5a_0f0f, rdata, status);
+     if (status != APB_ERROR)
+       fail($sformatf("access in the first pclk cycle after a core reset ended with status %0d, expected an error",
+                      status));
++    stats_read(1, rdata);
+     wait_core_reset_seen();
+   endtask
+ 
+@@ -1442,6 +1676,11 @@
+     send(packet_count, 0);
+     wait_cycles(900);
+ 
++    // counters near the top, so that the reset must clear the high bits too
++    for (int index = 0; index < STATS; index++)
++      stats_write(index, 32'hffff_c000);
++    stats_read_all();
++
+     // reset in mid-traffic, with accesses during it
+     while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
+       @(negedge clk);
+@@ -1553,6 +1792,8 @@
+     ready_percent = 70;
+     send(packet_count, 0);
+     wait_cycles(400);
++    stats_write(0, 32'h8000_0000);
++    stats_write(2, 32'h5a5a_5a5a);
+ 
+     // APB reset during a register read and during a BANK_READ
+     for (int round = 0; round < 2; round++) begin
+@@ -1582,7 +1823,8 @@
+       if (round == 1)
+         void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
+ 
+-      // the first access after the reset runs with its own result
++      // the first accesses after the reset read the counters
++      stats_read_all();
+       apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
+       apb_read_check(REG_DATA0 + 8);
+       apb_read_check(REG_DATA0);
+@@ -1697,6 +1939,9 @@
+     wait_cycles(20);
+     if (res_valid !== 1'b0)
+       fail("res_valid high after the last result");
++    stats_read_all();
++    $display("%0s: %s %08h, %s %08h, %s %08h", test_name, stats_names[0], stats_last[0], stats_names[1],
++             stats_last[1], stats_names[2], stats_last[2]);
+     $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
+              test_name, accepted_total, completed, lost, apb_accesses, cycle);
+     finish_run();
+@@ -1713,7 +1958,7 @@
+   initial begin
+     #0.01;
+     if (test_name == "workload") begin
+-      run_rate("workload", "cycles_per_packet", 4.0);
++      run_workload();
+       ->run_done;
+     end
+   end
+@@ -1721,7 +1966,7 @@
+   initial begin
+     #0.01;
+     if (test_name == "peak") begin
+-      run_rate("peak", "peak_cycles_per_packet", 2.0, 1500);
++      run_rate("peak", "peak_cycles_per_packet", 2.0, 1500, 1'b1);
+       ->run_done;
+     end
+   end
