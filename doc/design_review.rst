@@ -190,3 +190,70 @@ column names the check of run R16 that covers each.
      - high
      - A command whose ``req`` falls is finished without ``ack``.
      - ``classifier_tb +test=apb_reset`` in R16
+
+3 Review of the release 1.1 change
+==================================
+
+The filter statistics change of release 1.1 (specification, section 10) was
+reviewed on the patched RTL, bench and model by a review that had no part in
+writing them. It tried the cases that are most likely to break the counters:
+events at the top of the range, a write in the same cycle as eight events, a
+core reset while counting, a passed probe whose done record comes after
+records with IDs, an APB reset at many points of an access, and scan shift.
+Its directed simulations ran on the patched copy and are not part of the
+repository. It found the two cases in the following table. The last column
+names the check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release 1.0 bench writes 0x20 in its ``basic`` case and expects
+       ``apb_pslverr``, which release 1.1 answers with a write to
+       ``PROBE_COUNT``. The bench then fails on the new RTL, and no test
+       reads the counters at all.
+     - high
+     - The patched bench uses 0x2C, which stays unmapped, and checks the
+       three counters against the reference model's counts of every case.
+     - sign-off's bench check on the patched bench, every case
+   * - E2
+     - The specification gave at least 8 cycles between a filter result and
+       its done record at the bank link register. The interface timing gives
+       3 cycles for the result and 8 for the done record after the probe's
+       input port register, so the lag is at least 5.
+     - low
+     - Section 10.2 states 5 cycles. No logic depends on the figure.
+     - the specification, section 10.2
+
+The cases in the following table held. Each was run in the review's
+simulations, except where the table says it was read.
+
+============================================ ===========================================================
+Case                                         Outcome
+============================================ ===========================================================
+counters preloaded near 2^32 with eight      wrap modulo 2^32, 0xFFFFFFFE plus 8 gives 0x00000006
+events a cycle
+a write meeting up to eight events           150 writes, no count lost or doubled (section 10.3)
+core reset mid-count, flags set              counters and flags 0, first read after the reset gives 0
+APB reset at 40 offsets into an access       counters kept and still counting
+done record after records with IDs           not counted as a false positive, exactly as section 10.1
+records of one bank out of order             not possible ahead of the link register (read in the RTL)
+scan shift                                   counters and flags are plain scan flops of the core chains
+                                             (read in the RTL and the scan stage)
+address decode at 0x20 to 0x2C               0x2C and unaligned offsets answer ``apb_pslverr`` (read in
+                                             the RTL)
+read data during later events                held in the read data register until the next access
+three reads of one packet's counts           127 to 130 core cycles apart, no common snapshot, as
+                                             specified
+============================================ ===========================================================
+
+Synthesis warns that the fourth entry of the counter read selection is never
+chosen. It is the unmapped 0x2C, and the RTL was left as it is. Timing of the
+change was not part of the review, and is judged by the sign-off of the
+release 1.1 top.
