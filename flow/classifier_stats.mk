@@ -50,7 +50,7 @@ $(CS)/%: DESIGN_SDC        := $(CL_SDC)
 $(CS)/%: DESIGN_MACRO_LIBS := $(CL_MACRO_LIBS)
 $(CS)/%: KIT_DONT_USE      := $(CL_DONT_USE)
 
-$(CS)/synth.sum: $(CS_SRC)/patched FORCE
+$(CS)/synth.sum: $(CS_SRC)/patched $(CL)/views/bloom_bank_SS.lib FORCE
 	$(call content_stamp,$(CS_RTL) $(CL_SDC) $(CL)/views/bloom_bank_SS.lib tools/synth.tcl tools/tools.mk \
 	  flow/common/kit.mk)
 

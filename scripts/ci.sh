@@ -31,7 +31,7 @@ step() {
 step model make model
 
 # release 1.1 sources, patched from the frozen ones, and the patched model
-step stats_model bash -c "make classifier_stats_src && cd build/classifier_stats/src && python3 -m pytest -q -p no:cacheprovider model/tests"
+step stats_model bash -c "make classifier_stats_src && cd build/classifier_stats/src && /usr/bin/python3 -m pytest -q -p no:cacheprovider model/tests"
 
 # specification's limits
 step lock signoff lock
