@@ -79,15 +79,19 @@
          settled     = pclk_settled;
          waited      = 0;
          apb_status  = APB_TIMEOUT;
-@@ -421,6 +447,7 @@
+@@ -420,7 +446,11 @@
+           end
            @(negedge pclk);
            waited++;
++          if (waited == 2)
++            stats_mark_taken();
          end
-+        stats_mark_end();
++        stats_mark_end(apb_status == APB_OK && !command_cut && settled >= 4 && pclk_settled == settled + waited
++                       && waited == REGISTER_WAITS);
          if (apb_status == APB_TIMEOUT)
            fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
  
-@@ -533,11 +560,170 @@
+@@ -533,11 +563,191 @@
    endtask
  
    // ==========================================================================
@@ -111,10 +115,14 @@
 +  longint      unsure_low_total  [STATS];
 +  longint      unsure_high_total [STATS];
 +
-+  // totals when the last access phase began and when it ended
++  // totals when the last access phase began, one pclk edge into it and when
++  // it ended
 +  longint      start_returned    [STATS];
 +  longint      start_unsure_low  [STATS];
 +  longint      start_unsure_high [STATS];
++  longint      edge_taken        [STATS];
++  longint      edge_unsure_low   [STATS];
++  longint      edge_unsure_high  [STATS];
 +  longint      end_taken         [STATS];
 +  longint      end_unsure_low    [STATS];
 +  longint      end_unsure_high   [STATS];
@@ -174,10 +182,27 @@
 +    start_unsure_high = unsure_high_total;
 +  endfunction
 +
-+  function automatic void stats_mark_end();
-+    end_taken       = taken_total;
-+    end_unsure_low  = unsure_low_total;
-+    end_unsure_high = unsure_high_total;
++  function automatic void stats_mark_taken();
++    edge_taken       = taken_total;
++    edge_unsure_low  = unsure_low_total;
++    edge_unsure_high = unsure_high_total;
++  endfunction
++
++  // With exactly four wait states the core's acknowledge was caught at the
++  // first pclk edge after the access phase began, so the core took the access
++  // and a written counter took its value before the second edge. The totals
++  // half a cycle after that edge then bound the access more tightly than
++  // those at its end.
++  function automatic void stats_mark_end(input bit on_time);
++    if (on_time) begin
++      end_taken       = edge_taken;
++      end_unsure_low  = edge_unsure_low;
++      end_unsure_high = edge_unsure_high;
++    end else begin
++      end_taken       = taken_total;
++      end_unsure_low  = unsure_low_total;
++      end_unsure_high = unsure_high_total;
++    end
 +  endfunction
 +
 +  // Counter read, judged modulo 2^32 against the value last written
@@ -260,7 +285,7 @@
    } sent_t;
  
    sent_t   in_flight [$];
-@@ -630,6 +816,7 @@
+@@ -630,6 +840,7 @@
      res_waiting     = 1'b0;
      headers_blocked = 1'b1;
      results_blocked = 1'b1;
@@ -268,7 +293,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -712,6 +899,7 @@
+@@ -712,6 +923,7 @@
          void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
        end
      end
@@ -276,7 +301,7 @@
      void'(in_flight.pop_front());
      popped_now = 1'b1;
      completed++;
-@@ -884,7 +1072,8 @@
+@@ -884,7 +1096,8 @@
      if (header_pending && hdr_ready === 1'b1) begin
        if (in_flight.size() + int'(popped_now) >= 32)
          fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
@@ -286,7 +311,7 @@
        header_pending    = 1'b0;
        last_accept_cycle = cycle;
        send_next++;
-@@ -983,6 +1172,7 @@
+@@ -983,6 +1196,7 @@
      read_status(value);
      if (value !== (CLEAR_BUSY | CORE_RESET))
        fail($sformatf("STATUS %08h after a core reset, expected %08h", value, CLEAR_BUSY | CORE_RESET));
@@ -294,7 +319,7 @@
      foreach (register_list[i]) begin
        apb_read(register_list[i], value, status);
        if (status != APB_OK || value !== 32'd0)
-@@ -1189,8 +1379,20 @@
+@@ -1189,8 +1403,20 @@
      end
      apb_read_check(REG_CMD);
  
@@ -316,7 +341,7 @@
      apb_checked(1'b1, 16'h0011, 32'hdead_beef);
      apb_checked(1'b1, 16'h0002, 32'h1);
      apb_checked(1'b1, 16'h8000, 32'h1);
-@@ -1200,6 +1402,7 @@
+@@ -1200,6 +1426,7 @@
      apb_read_check(REG_CTRL);
      apb_read_check(REG_DATA0);
      expect_status(32'h0);
@@ -324,7 +349,7 @@
  
      // bad ops and targets
      foreach (bad_commands[i]) begin
-@@ -1257,12 +1460,20 @@
+@@ -1257,12 +1484,20 @@
      valid_percent = 60;
      ready_percent = 70;
      send(packet_count, 0);
@@ -346,7 +371,7 @@
      wait_cycles(60);
      apb_write(REG_CTRL, 32'h0);
      headers_blocked = 1'b1;
-@@ -1277,15 +1488,36 @@
+@@ -1277,15 +1512,36 @@
    endtask
  
    // Sustained traffic with hdr_valid and res_ready held high
@@ -384,7 +409,7 @@
    endtask
  
    task automatic run_matches();
-@@ -1393,6 +1625,7 @@
+@@ -1393,6 +1649,7 @@
        for (int i = 0; i < packet_count; i++) begin
          case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
          case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
@@ -392,7 +417,7 @@
        end
        first = completion_cycle.size();
        send(packet_count, 0);
-@@ -1415,10 +1648,11 @@
+@@ -1415,10 +1672,11 @@
      int          status;
      @(posedge pclk);
      #1.0 rst_n = 1'b1;
@@ -405,7 +430,7 @@
      wait_core_reset_seen();
    endtask
  
-@@ -1442,6 +1676,11 @@
+@@ -1442,6 +1700,11 @@
      send(packet_count, 0);
      wait_cycles(900);
  
@@ -417,7 +442,7 @@
      // reset in mid-traffic, with accesses during it
      while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
        @(negedge clk);
-@@ -1553,6 +1792,8 @@
+@@ -1553,6 +1816,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -426,7 +451,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1582,7 +1823,8 @@
+@@ -1582,7 +1847,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -436,7 +461,7 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1697,6 +1939,9 @@
+@@ -1697,6 +1963,9 @@
      wait_cycles(20);
      if (res_valid !== 1'b0)
        fail("res_valid high after the last result");
@@ -446,7 +471,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1713,7 +1958,7 @@
+@@ -1713,7 +1982,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -455,7 +480,7 @@
        ->run_done;
      end
    end
-@@ -1721,7 +1966,7 @@
+@@ -1721,7 +1990,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
