@@ -12,16 +12,20 @@
    localparam logic [31:0] ADDR_MASK  = 32'h0000_f7ff;
    localparam logic [31:0] CLEAR_BUSY = 32'h1;
    localparam logic [31:0] CORE_RESET = 32'h2;
-@@ -159,6 +164,8 @@
-   logic [191:0] case_expected [MAX_PACKETS];
-   logic [191:0] case_new      [MAX_PACKETS];
-   logic [255:0] case_matchset [MAX_PACKETS];
-+  logic [31:0]  case_stats    [MAX_PACKETS];
-+  logic [31:0]  case_totals   [STATS];
-   int           write_count   = 0;
-   int           packet_count  = 0;
-   int           update_count  = 0;
-@@ -177,7 +184,7 @@
+@@ -166,6 +171,12 @@
+   bit           has_new       = 1'b0;
+   bit           has_matchset  = 1'b0;
+ 
++  // model counts a packet and a case, with the tables as loaded and updated
++  logic [31:0]  case_stats      [MAX_PACKETS];
++  logic [31:0]  case_stats_new  [MAX_PACKETS];
++  logic [31:0]  case_totals     [STATS];
++  logic [31:0]  case_totals_new [STATS];
++
+   function automatic bit file_exists(input string path);
+     int fd;
+     fd = $fopen(path, "r");
+@@ -177,7 +188,7 @@
  
    task automatic load_case(input string name);
      string directory;
@@ -30,7 +34,7 @@
      case_name = name;
  
      // a header still offered belongs to the old case
-@@ -199,10 +206,25 @@
+@@ -199,14 +210,29 @@
      $readmemh({directory, "apb.hex"}, case_apb, 0, write_count - 1);
      $readmemh({directory, "packets.hex"}, case_packets, 0, packet_count - 1);
      $readmemh({directory, "expected.hex"}, case_expected, 0, packet_count - 1);
@@ -47,16 +51,21 @@
 +    end
      has_new      = file_exists({directory, "expected_new.hex"});
      has_matchset = file_exists({directory, "matchset.hex"});
-+    update_moves_probes = 1'b0;
      if (update_count > 0)
        $readmemh({directory, "update.hex"}, case_update, 0, update_count - 1);
-+    for (int i = 0; i < update_count; i++)
-+      if (case_update[i][47:32] == REG_CMD && case_update[i][3:0] == CMD_TRIE_WRITE)
-+        update_moves_probes = 1'b1;
-     if (has_new)
+-    if (has_new)
++    if (has_new) begin
        $readmemh({directory, "expected_new.hex"}, case_new, 0, packet_count - 1);
++      $readmemh({directory, "packet_stats_new.hex"}, case_stats_new, 0, packet_count - 1);
++      $readmemh({directory, "stats_new.hex"}, case_totals_new);
++    end
      if (has_matchset)
-@@ -320,10 +342,13 @@
+       $readmemh({directory, "matchset.hex"}, case_matchset, 0, packet_count - 1);
++    stats_case_begin();
+     $display("case %s: %0d writes, %0d packets, %0d update writes from packet %0d",
+              name, write_count, packet_count, update_count, update_start);
+   endtask
+@@ -320,10 +346,13 @@
                                         output logic [31:0] rdata, output bit error);
      rdata = '0;
      error = 1'b0;
@@ -71,7 +80,7 @@
      case (address)
        REG_CTRL:   if (write) ctrl_model = wdata & 32'h1; else rdata = ctrl_model;
        REG_ADDR:   if (write) addr_model = wdata & ADDR_MASK; else rdata = addr_model;
-@@ -399,6 +424,7 @@
+@@ -399,6 +428,7 @@
          apb_pwdata  = request.write ? request.wdata : $urandom;
          @(negedge pclk);
          apb_penable = 1'b1;
@@ -79,7 +88,7 @@
          settled     = pclk_settled;
          waited      = 0;
          apb_status  = APB_TIMEOUT;
-@@ -420,7 +446,11 @@
+@@ -420,7 +450,11 @@
            end
            @(negedge pclk);
            waited++;
@@ -91,7 +100,7 @@
          if (apb_status == APB_TIMEOUT)
            fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
  
-@@ -533,11 +563,191 @@
+@@ -533,11 +567,203 @@
    endtask
  
    // ==========================================================================
@@ -104,35 +113,27 @@
 +  // so both bounds are differences of running totals.
 +  localparam int MAX_PROBES = 1 << PAIR_W;
 +
-+  string       stats_names [STATS] = '{"PROBE_COUNT", "PASS_COUNT", "FALSE_POSITIVE_COUNT"};
-+  logic [31:0] stats_last  [STATS];
-+  longint      case_sums   [STATS];
-+  bit          update_moves_probes = 1'b0;
++  string       stats_names  [STATS] = '{"PROBE_COUNT", "PASS_COUNT", "FALSE_POSITIVE_COUNT"};
++  logic [31:0] stats_last   [STATS];
++  longint      case_sums    [STATS];
++  longint      case_counted [STATS];
++  bit          update_planned = 1'b0;
 +
-+  // running totals since the last core reset
-+  longint      taken_total       [STATS];
-+  longint      returned_total    [STATS];
-+  longint      unsure_low_total  [STATS];
-+  longint      unsure_high_total [STATS];
++  // running totals since the last core reset, and at the start of the case
++  longint      taken_total    [STATS];
++  longint      returned_total [STATS];
++  longint      case_returned  [STATS];
 +
 +  // totals when the last access phase began, one pclk edge into it and when
 +  // it ended
-+  longint      start_returned    [STATS];
-+  longint      start_unsure_low  [STATS];
-+  longint      start_unsure_high [STATS];
-+  longint      edge_taken        [STATS];
-+  longint      edge_unsure_low   [STATS];
-+  longint      edge_unsure_high  [STATS];
-+  longint      end_taken         [STATS];
-+  longint      end_unsure_low    [STATS];
-+  longint      end_unsure_high   [STATS];
++  longint      start_returned [STATS];
++  longint      edge_taken     [STATS];
++  longint      end_taken      [STATS];
 +
 +  // last value written, or 0 at a core reset, and the totals around it
-+  logic [31:0] base_value       [STATS];
-+  longint      base_taken       [STATS];
-+  longint      base_returned    [STATS];
-+  longint      base_unsure_low  [STATS];
-+  longint      base_unsure_high [STATS];
++  logic [31:0] base_value    [STATS];
++  longint      base_taken    [STATS];
++  longint      base_returned [STATS];
 +
 +  function automatic int packet_count_of(input logic [31:0] word, input int index);
 +    return int'(word[23 - 8*index -: 8]);
@@ -144,48 +145,48 @@
 +
 +  function automatic void stats_restart();
 +    for (int index = 0; index < STATS; index++) begin
-+      taken_total[index]       = 0;
-+      returned_total[index]    = 0;
-+      unsure_low_total[index]  = 0;
-+      unsure_high_total[index] = 0;
-+      base_value[index]        = '0;
-+      base_taken[index]        = 0;
-+      base_returned[index]     = 0;
-+      base_unsure_low[index]   = 0;
-+      base_unsure_high[index]  = 0;
++      taken_total[index]    = 0;
++      returned_total[index] = 0;
++      case_returned[index]  = 0;
++      base_value[index]     = '0;
++      base_taken[index]     = 0;
++      base_returned[index]  = 0;
 +    end
 +  endfunction
 +
-+  function automatic void stats_accept(input logic [31:0] word);
-+    for (int index = 0; index < STATS; index++)
-+      taken_total[index] += packet_count_of(word, index);
++  function automatic void stats_case_begin();
++    case_returned = returned_total;
 +  endfunction
 +
-+  // A packet that may have met the table update is counted anywhere from
-+  // none to all of its probes. Its probe count holds unless the update writes
-+  // the tries.
-+  function automatic void stats_return(input logic [31:0] word, input bit unsure);
-+    int most;
-+    most = update_moves_probes ? MAX_PROBES : packet_count_of(word, 0);
++  // While the table update may run, a packet is taken at the larger of its
++  // counts in the two versions, and corrected when its result shows which
++  // version it met.
++  function automatic int packet_most(input logic [31:0] word, input logic [31:0] word_new, input int index);
++    if (!update_planned || packet_count_of(word_new, index) < packet_count_of(word, index))
++      return packet_count_of(word, index);
++    return packet_count_of(word_new, index);
++  endfunction
++
++  function automatic void stats_accept(input logic [31:0] word, input logic [31:0] word_new);
++    for (int index = 0; index < STATS; index++)
++      taken_total[index] += packet_most(word, word_new, index);
++  endfunction
++
++  function automatic void stats_return(input logic [31:0] word, input logic [31:0] word_new, input bit met_new);
 +    for (int index = 0; index < STATS; index++) begin
-+      returned_total[index] += packet_count_of(word, index);
-+      if (unsure && (index > 0 || update_moves_probes)) begin
-+        unsure_low_total[index]  += packet_count_of(word, index);
-+        unsure_high_total[index] += most - packet_count_of(word, index);
-+      end
++      int count;
++      count = packet_count_of(met_new ? word_new : word, index);
++      returned_total[index] += count;
++      taken_total[index]    -= packet_most(word, word_new, index) - count;
 +    end
 +  endfunction
 +
 +  function automatic void stats_mark_start();
-+    start_returned    = returned_total;
-+    start_unsure_low  = unsure_low_total;
-+    start_unsure_high = unsure_high_total;
++    start_returned = returned_total;
 +  endfunction
 +
 +  function automatic void stats_mark_taken();
-+    edge_taken       = taken_total;
-+    edge_unsure_low  = unsure_low_total;
-+    edge_unsure_high = unsure_high_total;
++    edge_taken = taken_total;
 +  endfunction
 +
 +  // With exactly four wait states the core's acknowledge was caught at the
@@ -194,15 +195,7 @@
 +  // half a cycle after that edge then bound the access more tightly than
 +  // those at its end.
 +  function automatic void stats_mark_end(input bit on_time);
-+    if (on_time) begin
-+      end_taken       = edge_taken;
-+      end_unsure_low  = edge_unsure_low;
-+      end_unsure_high = edge_unsure_high;
-+    end else begin
-+      end_taken       = taken_total;
-+      end_unsure_low  = unsure_low_total;
-+      end_unsure_high = unsure_high_total;
-+    end
++    end_taken = on_time ? edge_taken : taken_total;
 +  endfunction
 +
 +  // Counter read, judged modulo 2^32 against the value last written
@@ -215,8 +208,7 @@
 +    low = start_returned[index] - base_taken[index];
 +    if (low < 0)
 +      low = 0;
-+    low  -= start_unsure_low[index] - base_unsure_low[index];
-+    high  = end_taken[index] - base_returned[index] + end_unsure_high[index] - base_unsure_high[index];
++    high       = end_taken[index] - base_returned[index];
 +    difference = value - base_value[index];
 +    stats_last[index] = value;
 +    if (status != APB_OK)
@@ -234,19 +226,20 @@
 +      stats_read(index, value);
 +  endtask
 +
++  function automatic void stats_rebase(input int index, input logic [31:0] value);
++    base_value[index]    = value;
++    base_returned[index] = start_returned[index];
++    base_taken[index]    = end_taken[index];
++  endfunction
++
 +  task automatic stats_write(input int index, input logic [31:0] value);
 +    logic [31:0] rdata;
 +    int          status;
 +    apb_access(1'b1, stats_address(index), value, rdata, status);
-+    if (status != APB_OK) begin
++    if (status != APB_OK)
 +      fail($sformatf("%s write ended with status %0d", stats_names[index], status));
-+      return;
-+    end
-+    base_value[index]       = value;
-+    base_returned[index]    = start_returned[index];
-+    base_unsure_high[index] = start_unsure_high[index];
-+    base_taken[index]       = end_taken[index];
-+    base_unsure_low[index]  = end_unsure_low[index];
++    else
++      stats_rebase(index, value);
 +  endtask
 +
 +  // Half of one pass of the case carries each counter past zero
@@ -255,15 +248,42 @@
 +      stats_write(index, ~32'(case_sums[index] / 2));
 +  endtask
 +
-+  // The workload's false-positive rate, from the counters' own deltas
++  // Counts over the whole case against the model's totals, read at rest. A
++  // counter whose last write met no event of a packet in flight is exact.
++  // Across the table update only PROBE_COUNT is, and the other two lie
++  // between the totals of the two versions.
++  task automatic stats_case_check();
++    stats_read_all();
++    for (int index = 0; index < STATS; index++) begin
++      logic [31:0] difference;
++      longint      low;
++      longint      high;
++      if (base_taken[index] != base_returned[index]) begin
++        fail($sformatf("%s written during traffic, no case total", stats_names[index]));
++        continue;
++      end
++      difference          = stats_last[index] - base_value[index];
++      case_counted[index] = longint'(difference) + base_returned[index] - case_returned[index];
++      low  = case_totals[index];
++      high = case_totals[index];
++      if (update_planned && index > 0) begin
++        if (case_totals_new[index] < low)
++          low = case_totals_new[index];
++        else
++          high = case_totals_new[index];
++      end
++      if (case_counted[index] < low || case_counted[index] > high)
++        fail($sformatf("%s counted %0d over case %s, the model gives %0d to %0d", stats_names[index],
++                       case_counted[index], case_name, low, high));
++    end
++    $display("case %s counts: %s %0d, %s %0d, %s %0d", case_name, stats_names[0], case_counted[0],
++             stats_names[1], case_counted[1], stats_names[2], case_counted[2]);
++  endtask
++
++  // The workload's false-positive rate, from the counters alone
 +  task automatic report_false_positives();
 +    logic [31:0] probes;
 +    logic [31:0] falses;
-+    stats_read_all();
-+    for (int index = 0; index < STATS; index++)
-+      if (stats_last[index] - base_value[index] !== case_totals[index])
-+        fail($sformatf("%s moved by %0d over the case, the case totals give %0d", stats_names[index],
-+                       stats_last[index] - base_value[index], case_totals[index]));
 +    probes = stats_last[0] - base_value[0];
 +    falses = stats_last[2] - base_value[2];
 +    if (probes == 0) begin
@@ -282,10 +302,11 @@
 +    int          packet;
 +    realtime     accepted;
 +    logic [31:0] stats;
++    logic [31:0] stats_new;
    } sent_t;
  
    sent_t   in_flight [$];
-@@ -630,6 +840,7 @@
+@@ -630,6 +856,7 @@
      res_waiting     = 1'b0;
      headers_blocked = 1'b1;
      results_blocked = 1'b1;
@@ -293,25 +314,48 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -712,6 +923,7 @@
+@@ -695,23 +922,28 @@
+     sent_t sent;
+     bit    old_fits;
+     bit    new_fits;
+-    sent = in_flight[0];
++    bit    met_new;
++    sent    = in_flight[0];
++    met_new = 1'b0;
+     if (!has_new || $realtime < update_begin) begin
+       void'(result_matches(case_expected[sent.packet], "expected", 1'b1));
+       checked_old++;
+     end else if (sent.accepted > update_end) begin
+       void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
+       checked_new++;
++      met_new = 1'b1;
+     end else begin
+       old_fits = result_matches(case_expected[sent.packet], "expected", 1'b0);
+       new_fits = result_matches(case_new[sent.packet], "expected_new", 1'b0);
+       window_old += int'(old_fits);
+       window_new += int'(new_fits && !old_fits);
++      met_new     = new_fits && !old_fits;
+       if (!old_fits && !new_fits) begin
+         void'(result_matches(case_expected[sent.packet], "expected", 1'b1));
          void'(result_matches(case_new[sent.packet], "expected_new", 1'b1));
        end
      end
-+    stats_return(sent.stats, has_new && $realtime >= update_begin);
++    stats_return(sent.stats, sent.stats_new, met_new);
      void'(in_flight.pop_front());
      popped_now = 1'b1;
      completed++;
-@@ -884,7 +1096,8 @@
+@@ -884,7 +1116,9 @@
      if (header_pending && hdr_ready === 1'b1) begin
        if (in_flight.size() + int'(popped_now) >= 32)
          fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
 -      in_flight.push_back('{pending_packet, $realtime});
-+      in_flight.push_back('{pending_packet, $realtime, case_stats[pending_packet]});
-+      stats_accept(case_stats[pending_packet]);
++      in_flight.push_back('{pending_packet, $realtime, case_stats[pending_packet],
++                            case_stats_new[pending_packet]});
++      stats_accept(case_stats[pending_packet], case_stats_new[pending_packet]);
        header_pending    = 1'b0;
        last_accept_cycle = cycle;
        send_next++;
-@@ -983,6 +1196,7 @@
+@@ -983,6 +1217,7 @@
      read_status(value);
      if (value !== (CLEAR_BUSY | CORE_RESET))
        fail($sformatf("STATUS %08h after a core reset, expected %08h", value, CLEAR_BUSY | CORE_RESET));
@@ -319,7 +363,7 @@
      foreach (register_list[i]) begin
        apb_read(register_list[i], value, status);
        if (status != APB_OK || value !== 32'd0)
-@@ -1189,8 +1403,20 @@
+@@ -1189,8 +1424,20 @@
      end
      apb_read_check(REG_CMD);
  
@@ -341,7 +385,7 @@
      apb_checked(1'b1, 16'h0011, 32'hdead_beef);
      apb_checked(1'b1, 16'h0002, 32'h1);
      apb_checked(1'b1, 16'h8000, 32'h1);
-@@ -1200,6 +1426,7 @@
+@@ -1200,6 +1447,7 @@
      apb_read_check(REG_CTRL);
      apb_read_check(REG_DATA0);
      expect_status(32'h0);
@@ -349,15 +393,13 @@
  
      // bad ops and targets
      foreach (bad_commands[i]) begin
-@@ -1257,12 +1484,20 @@
+@@ -1257,12 +1505,18 @@
      valid_percent = 60;
      ready_percent = 70;
      send(packet_count, 0);
 -    read_back(3);
 +    stats_read_all();
-+    stats_write(0, $urandom);
 +    read_back(1);
-+    stats_write(1, $urandom);
 +    stats_read_all();
 +    read_back(2);
      wait_done(200000);
@@ -371,7 +413,11 @@
      wait_cycles(60);
      apb_write(REG_CTRL, 32'h0);
      headers_blocked = 1'b1;
-@@ -1277,15 +1512,36 @@
+@@ -1274,20 +1528,47 @@
+     read_back(2);
+     expect_status(32'h0);
+     wait_done(200000);
++    stats_case_check();
    endtask
  
    // Sustained traffic with hdr_valid and res_ready held high
@@ -389,9 +435,8 @@
 +      stats_in_traffic();
      wait_done(packet_count * 40 + 5000);
      report_rate(figure, limit, min_results);
-+    stats_read_all();
-+  endtask
-+
+   endtask
+ 
 +  // No peak packet has a false positive, so FALSE_POSITIVE_COUNT written in
 +  // mid-traffic reads back exactly.
 +  task automatic stats_in_traffic();
@@ -405,11 +450,51 @@
 +
 +  task automatic run_workload();
 +    run_rate("workload", "cycles_per_packet", 4.0);
++    stats_case_check();
 +    report_false_positives();
++  endtask
++
++  task automatic run_peak();
++    run_rate("peak", "peak_cycles_per_packet", 2.0, 1500, 1'b1);
++    stats_case_check();
++  endtask
++
+   task automatic run_matches();
+     run_rate("matches", "matches_cycles_per_packet", 0.0);
+     send_hold     = 1'b0;
+@@ -1295,6 +1576,7 @@
+     ready_percent = 40;
+     send(packet_count, 0);
+     wait_done(100000);
++    stats_case_check();
    endtask
  
-   task automatic run_matches();
-@@ -1393,6 +1649,7 @@
+   // Table update while traffic runs
+@@ -1304,9 +1586,11 @@
+     load_case("update");
+     power_on();
+     load_tables();
+-    send_hold     = 1'b1;
+-    ready_percent = 85;
++    send_hold      = 1'b1;
++    ready_percent  = 85;
++    update_planned = 1'b1;
+     send(packet_count, 0);
++    stats_read_all();
+     while (send_next < update_start)
+       @(negedge clk);
+     for (int i = 0; i < update_count; i++) begin
+@@ -1320,7 +1604,9 @@
+     end
+     update_end = $realtime;
+     $display("update applied between %0t and %0t, %0d headers sent", update_begin, update_end, send_next);
++    stats_read_all();
+     wait_done(200000);
++    stats_case_check();
+     $display("update: %0d packets checked against expected, %0d against expected_new, %0d in the window (%0d old, %0d new only)",
+              checked_old, checked_new, completed - checked_old - checked_new, window_old, window_new);
+     if (checked_old < update_start / 2 || checked_new < 100)
+@@ -1393,6 +1679,7 @@
        for (int i = 0; i < packet_count; i++) begin
          case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
          case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
@@ -417,7 +502,7 @@
        end
        first = completion_cycle.size();
        send(packet_count, 0);
-@@ -1415,10 +1672,11 @@
+@@ -1415,10 +1702,11 @@
      int          status;
      @(posedge pclk);
      #1.0 rst_n = 1'b1;
@@ -430,7 +515,7 @@
      wait_core_reset_seen();
    endtask
  
-@@ -1442,6 +1700,11 @@
+@@ -1442,6 +1730,11 @@
      send(packet_count, 0);
      wait_cycles(900);
  
@@ -442,7 +527,7 @@
      // reset in mid-traffic, with accesses during it
      while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
        @(negedge clk);
-@@ -1553,6 +1816,8 @@
+@@ -1553,6 +1846,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -451,7 +536,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1582,7 +1847,8 @@
+@@ -1582,7 +1877,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -461,7 +546,7 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1697,6 +1963,9 @@
+@@ -1697,6 +1993,9 @@
      wait_cycles(20);
      if (res_valid !== 1'b0)
        fail("res_valid high after the last result");
@@ -471,7 +556,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1713,7 +1982,7 @@
+@@ -1713,7 +2012,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -480,12 +565,12 @@
        ->run_done;
      end
    end
-@@ -1721,7 +1990,7 @@
+@@ -1721,7 +2020,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
 -      run_rate("peak", "peak_cycles_per_packet", 2.0, 1500);
-+      run_rate("peak", "peak_cycles_per_packet", 2.0, 1500, 1'b1);
++      run_peak();
        ->run_done;
      end
    end
