@@ -74,7 +74,8 @@
    "+test=backpressure",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=reset_edges"
+   "+test=reset_edges",
+   "+test=stats"
   ]
  },
  "spec": "doc/specification.rst",

@@ -100,7 +100,7 @@
          if (apb_status == APB_TIMEOUT)
            fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
  
-@@ -533,11 +567,203 @@
+@@ -533,11 +567,236 @@
    endtask
  
    // ==========================================================================
@@ -242,6 +242,39 @@
 +      stats_rebase(index, value);
 +  endtask
 +
++  // Counter write cut by an APB reset. The core takes a register access a few
++  // clk cycles after the request rises, so a reset two pclk edges into the
++  // access phase comes after the write has landed, and one in the setup
++  // phase keeps the request from rising at all.
++  task automatic stats_write_cut(input int index, input logic [31:0] value, input bit taken);
++    logic [31:0] rdata;
++    int          status;
++    fork
++      begin
++        apb_access(1'b1, stats_address(index), value, rdata, status);
++      end
++      begin
++        if (taken) begin
++          @(posedge apb_penable);
++          repeat (2) @(posedge pclk);
++          #3.1;
++        end else begin
++          @(posedge apb_psel);
++          #1.0;
++        end
++        presetn   = 1'b0;
++        apb_abort = 1'b1;
++        repeat (3) @(posedge pclk);
++        #1.0 presetn = 1'b1;
++      end
++    join
++    apb_abort = 1'b0;
++    if (status != APB_ABORTED)
++      fail($sformatf("%s write under an APB reset ended with status %0d", stats_names[index], status));
++    if (taken)
++      stats_rebase(index, value);
++  endtask
++
 +  // Half of one pass of the case carries each counter past zero
 +  task automatic stats_preload();
 +    for (int index = 0; index < STATS; index++)
@@ -306,7 +339,7 @@
    } sent_t;
  
    sent_t   in_flight [$];
-@@ -630,6 +856,7 @@
+@@ -630,6 +889,7 @@
      res_waiting     = 1'b0;
      headers_blocked = 1'b1;
      results_blocked = 1'b1;
@@ -314,7 +347,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -695,23 +922,28 @@
+@@ -695,23 +955,28 @@
      sent_t sent;
      bit    old_fits;
      bit    new_fits;
@@ -344,7 +377,7 @@
      void'(in_flight.pop_front());
      popped_now = 1'b1;
      completed++;
-@@ -884,7 +1116,9 @@
+@@ -884,7 +1149,9 @@
      if (header_pending && hdr_ready === 1'b1) begin
        if (in_flight.size() + int'(popped_now) >= 32)
          fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
@@ -355,7 +388,7 @@
        header_pending    = 1'b0;
        last_accept_cycle = cycle;
        send_next++;
-@@ -983,6 +1217,7 @@
+@@ -983,6 +1250,7 @@
      read_status(value);
      if (value !== (CLEAR_BUSY | CORE_RESET))
        fail($sformatf("STATUS %08h after a core reset, expected %08h", value, CLEAR_BUSY | CORE_RESET));
@@ -363,7 +396,7 @@
      foreach (register_list[i]) begin
        apb_read(register_list[i], value, status);
        if (status != APB_OK || value !== 32'd0)
-@@ -1189,8 +1424,20 @@
+@@ -1189,8 +1457,20 @@
      end
      apb_read_check(REG_CMD);
  
@@ -385,7 +418,7 @@
      apb_checked(1'b1, 16'h0011, 32'hdead_beef);
      apb_checked(1'b1, 16'h0002, 32'h1);
      apb_checked(1'b1, 16'h8000, 32'h1);
-@@ -1200,6 +1447,7 @@
+@@ -1200,6 +1480,7 @@
      apb_read_check(REG_CTRL);
      apb_read_check(REG_DATA0);
      expect_status(32'h0);
@@ -393,7 +426,7 @@
  
      // bad ops and targets
      foreach (bad_commands[i]) begin
-@@ -1257,12 +1505,18 @@
+@@ -1257,12 +1538,18 @@
      valid_percent = 60;
      ready_percent = 70;
      send(packet_count, 0);
@@ -413,7 +446,7 @@
      wait_cycles(60);
      apb_write(REG_CTRL, 32'h0);
      headers_blocked = 1'b1;
-@@ -1274,20 +1528,47 @@
+@@ -1274,20 +1561,47 @@
      read_back(2);
      expect_status(32'h0);
      wait_done(200000);
@@ -462,7 +495,7 @@
    task automatic run_matches();
      run_rate("matches", "matches_cycles_per_packet", 0.0);
      send_hold     = 1'b0;
-@@ -1295,6 +1576,7 @@
+@@ -1295,6 +1609,7 @@
      ready_percent = 40;
      send(packet_count, 0);
      wait_done(100000);
@@ -470,7 +503,7 @@
    endtask
  
    // Table update while traffic runs
-@@ -1304,9 +1586,11 @@
+@@ -1304,9 +1619,11 @@
      load_case("update");
      power_on();
      load_tables();
@@ -484,7 +517,7 @@
      while (send_next < update_start)
        @(negedge clk);
      for (int i = 0; i < update_count; i++) begin
-@@ -1320,7 +1604,9 @@
+@@ -1320,7 +1637,9 @@
      end
      update_end = $realtime;
      $display("update applied between %0t and %0t, %0d headers sent", update_begin, update_end, send_next);
@@ -494,7 +527,7 @@
      $display("update: %0d packets checked against expected, %0d against expected_new, %0d in the window (%0d old, %0d new only)",
               checked_old, checked_new, completed - checked_old - checked_new, window_old, window_new);
      if (checked_old < update_start / 2 || checked_new < 100)
-@@ -1393,6 +1679,7 @@
+@@ -1393,6 +1712,7 @@
        for (int i = 0; i < packet_count; i++) begin
          case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
          case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
@@ -502,7 +535,7 @@
        end
        first = completion_cycle.size();
        send(packet_count, 0);
-@@ -1415,10 +1702,11 @@
+@@ -1415,10 +1735,11 @@
      int          status;
      @(posedge pclk);
      #1.0 rst_n = 1'b1;
@@ -515,7 +548,7 @@
      wait_core_reset_seen();
    endtask
  
-@@ -1442,6 +1730,11 @@
+@@ -1442,6 +1763,11 @@
      send(packet_count, 0);
      wait_cycles(900);
  
@@ -527,7 +560,7 @@
      // reset in mid-traffic, with accesses during it
      while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
        @(negedge clk);
-@@ -1553,6 +1846,8 @@
+@@ -1553,6 +1879,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -536,7 +569,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1582,7 +1877,8 @@
+@@ -1582,7 +1910,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -546,7 +579,107 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1697,6 +1993,9 @@
+@@ -1678,6 +2007,92 @@
+     scan_mode_resets();
+   endtask
+ 
++  // Counter writes, wrap and both resets while traffic runs
++  task automatic run_stats();
++    logic [31:0] rdata;
++    int          status;
++    load_case("update");
++    power_on();
++    load_tables();
++    send_hold     = 1'b0;
++    valid_percent = 80;
++    ready_percent = 70;
++
++    // wrap in traffic, from a few events below 2^32
++    for (int index = 0; index < STATS; index++)
++      stats_write(index, 32'hffff_fff8 | 32'($urandom_range(7, 0)));
++    send(packet_count, 0);
++    for (int round = 0; round < 3; round++) begin
++      wait_cycles($urandom_range(300, 100));
++      stats_read_all();
++    end
++
++    // writes in traffic, the first of each counter near the top again
++    for (int round = 0; round < 2 * STATS; round++) begin
++      wait_cycles($urandom_range(200, 50));
++      stats_write(round % STATS, round < STATS ? 32'hffff_ff80 | 32'($urandom_range(127, 0)) : $urandom);
++      stats_read_all();
++    end
++    wait_done(200000);
++    stats_read_all();
++
++    // writes at rest read back exactly, and so do the counts after them
++    for (int index = 0; index < STATS; index++)
++      stats_write(index, $urandom);
++    stats_read_all();
++    send(300, 0);
++    wait_done(200000);
++    stats_read_all();
++
++    // APB resets alone in traffic, idle and cutting counter writes
++    send(packet_count, 0);
++    wait_cycles(300);
++    @(negedge pclk);
++    presetn = 1'b0;
++    repeat (3) @(posedge pclk);
++    #1.0 presetn = 1'b1;
++    stats_read_all();
++    wait_cycles(150);
++    stats_write_cut(1, 32'h8000_0000, 1'b0);
++    stats_read_all();
++    wait_cycles(150);
++    stats_write_cut(2, 32'hffff_fffc, 1'b1);
++    stats_read_all();
++    wait_done(200000);
++    stats_read_all();
++
++    // core reset alone in traffic, cutting a counter write, then counters at 0
++    send(packet_count, 0);
++    wait_cycles(300);
++    fork
++      begin
++        apb_access(1'b1, REG_PROBE_COUNT, 32'h1234_5678, rdata, status);
++      end
++      begin
++        @(posedge apb_penable);
++        @(posedge pclk);
++        #1.0 rst_n = 1'b0;
++        #4.0 rst_n = 1'b1;
++      end
++    join
++    if (status != APB_ERROR)
++      fail($sformatf("PROBE_COUNT write cut by a core reset ended with status %0d, expected an error", status));
++    wait_core_reset_seen();
++    stats_read_all();
++    wait_clear(1'b1);
++    if (lost == 0)
++      fail("no header was in flight at the core reset");
++
++    // counting starts again from 0 with the reloaded tables
++    apb_write(REG_STATUS, CORE_RESET);
++    load_tables();
++    send(300, 0);
++    wait_cycles(250);
++    stats_read_all();
++    wait_done(200000);
++    stats_read_all();
++  endtask
++
+   // ==========================================================================
+   // Main
+   // ==========================================================================
+@@ -1691,12 +2106,15 @@
+       void'($urandom(seed));
+     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
+     if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
+-                            "apb_reset", "reset_edges"}))
++                            "apb_reset", "reset_edges", "stats"}))
+       fail($sformatf("unknown test %s", test_name));
+     @(run_done);
      wait_cycles(20);
      if (res_valid !== 1'b0)
        fail("res_valid high after the last result");
@@ -556,7 +689,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1713,7 +2012,7 @@
+@@ -1713,7 +2131,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -565,7 +698,7 @@
        ->run_done;
      end
    end
-@@ -1721,7 +2020,7 @@
+@@ -1721,7 +2139,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -574,3 +707,18 @@
        ->run_done;
      end
    end
+@@ -1773,6 +2191,14 @@
+       ->run_done;
+     end
+   end
++
++  initial begin
++    #0.01;
++    if (test_name == "stats") begin
++      run_stats();
++      ->run_done;
++    end
++  end
+ 
+   // Watchdog, about twice the normal length of each run
+   initial begin
