@@ -560,7 +560,25 @@
      // reset in mid-traffic, with accesses during it
      while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
        @(negedge clk);
-@@ -1553,6 +1879,8 @@
+@@ -1509,11 +1835,14 @@
+       apb_read_check(REG_DATA0 + 4);
+     end
+ 
+-    // reload and run on
+-    load_case("update");
++    // Both passes of the matches case from this reset give its model totals.
++    // The case also gives every bank passed probes, which the update case
++    // does not, so a verify queue left out of the reset shows here.
++    load_case("matches");
+     load_tables();
+-    send(300, 0);
++    send(2 * packet_count, 0);
+     wait_done(200000);
++    stats_case_check();
+   endtask
+ 
+   // A presetn pulse between two pclk edges resets apb_port at one edge only.
+@@ -1553,6 +1882,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -569,7 +587,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1582,7 +1910,8 @@
+@@ -1582,7 +1913,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -579,7 +597,7 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1678,6 +2007,92 @@
+@@ -1678,6 +2010,92 @@
      scan_mode_resets();
    endtask
  
@@ -672,7 +690,7 @@
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1691,12 +2106,15 @@
+@@ -1691,12 +2109,15 @@
        void'($urandom(seed));
      $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
@@ -689,7 +707,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1713,7 +2131,7 @@
+@@ -1713,7 +2134,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -698,7 +716,7 @@
        ->run_done;
      end
    end
-@@ -1721,7 +2139,7 @@
+@@ -1721,7 +2142,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -707,7 +725,7 @@
        ->run_done;
      end
    end
-@@ -1773,6 +2191,14 @@
+@@ -1773,6 +2194,14 @@
        ->run_done;
      end
    end
