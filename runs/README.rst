@@ -34,6 +34,7 @@ R14  classifier     4f2d18f    clean run (PASS)    +42.5      0        +8.8     
 R15  classifier     5efb503    sign-off (PASS)     +40.1      0        +8.8     0         0      6,981       ``r15_budget_eco.rst``
 R16  bloom_bank     28fb04b    release (PASS)      +16.7      0        +14.6    0         0      2,199       ``r16_release.rst``
 R16  classifier     28fb04b    release (PASS)      +40.1      0        +8.8     0         0      6,981       ``r16_release.rst``
+R17  classifier     99a64d8    ECO bench, mutants  --         --       --       --        --     --          ``r17_stats_bench.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -55,3 +56,6 @@ crossings, slack and electrical checks only.
 R15 is the top's recorded run on the layout with the budget ECO; its
 partition is that of R14, rebuilt byte for byte. R16 is the release run from
 a fresh clone, with ``--release`` at both levels.
+
+R17 judges the bench of the release 1.1 top (filter statistics ECO) with the
+function checks only, on the patched sources.
