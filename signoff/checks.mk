@@ -1,7 +1,10 @@
 # ============================================================================
 # checks.mk -- the project's own checks beside sign-off
 # ============================================================================
-ifndef CHECKS
+# The release 1.1 checks run this file again in a sub-make with CHECKS and
+# the top's inputs on the command line, so the guard has a name of its own.
+ifndef CHECKS_MK
+CHECKS_MK := 1
 
 include flow/common/kit.mk
 include tools/checks.mk
