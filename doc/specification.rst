@@ -1446,3 +1446,41 @@ table.
 A testbench that does not reach inside the design checks the counters
 exactly at quiet points, with no packet in flight, and during traffic within
 the bounds of the interface description, section 7.
+
+10.7 Testbench
+--------------
+
+Release 1.1 runs the top testbench of section 9.2 with the bench patch of
+the filter statistics change applied, on the patched RTL. Every run of
+section 9.2 then also reads the three counters: ``basic``, ``workload``,
+``peak``, ``matches`` and ``update`` end with a read at rest that must give
+the case's totals of ``stats.hex`` (for ``update``, between ``stats.hex``
+and ``stats_new.hex``, counting each packet by the table version whose
+result it matched), and reads during traffic must lie within the counts of
+the packets accepted and returned around them. ``core_reset`` and
+``apb_reset`` read the counters in the first accesses after each reset,
+expecting 0 after a core reset and the old count after an APB reset. The
+``workload`` run prints ``FIGURE false_positive_permille``, the rate r of
+section 10.5 read from the counters, and fails when the counts differ from
+the model's. One run is added.
+
+============ =================================================================
+Run          Behaviour covered
+============ =================================================================
+``stats``    the update case with random gaps and back-pressure; each counter
+             written 1 to 8 events below 2^32 and read across the wrap while
+             traffic runs; each counter written twice in traffic and read
+             after each write; a write at rest read back exactly, then the
+             exact count of 300 more packets; three APB resets alone in
+             traffic (no access, a write cut in its setup phase that must
+             have no effect, a write cut in its access phase that must
+             land); a core reset alone in traffic that cuts a
+             ``PROBE_COUNT`` write, which must end with ``apb_pslverr``, the
+             counters read as 0 in the first accesses after it, and 300
+             packets counted from 0 with the reloaded tables
+============ =================================================================
+
+The cycle in which a write meets events (section 10.3) can't be seen at the
+ports, since the request crosses a synchronizer, so a write that dropped or
+doubled the events of its own cycle would read as a write taken one cycle
+earlier or later. The bench does not check that meeting.
