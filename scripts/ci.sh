@@ -33,6 +33,9 @@ step model make model
 # release 1.1 sources, patched from the frozen ones, and the patched model
 step stats_model bash -c "make classifier_stats_src && cd build/classifier_stats/src && /usr/bin/python3 -m pytest -q -p no:cacheprovider model/tests"
 
+# counters proved at unit level, and the proof seen to fail on bad variants
+step stats_counters make check_stats_counters check_stats_counters_bad
+
 # specification's limits
 step lock signoff lock
 
