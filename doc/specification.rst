@@ -1215,6 +1215,9 @@ Target                    Check                                             Limi
 ``check_channels``        routed partition utilization, plain channels at   52% within one point,
                           the top, and both floorplan checks on the final   12 um at most, no
                           layouts                                           floorplan fault
+``check_stats_counters``  proof of the three counters of ``filter_stats``  equal to the model in
+                          at its ports against a model of sections 10.1 to  every cycle after
+                          10.4, release 1.1                                 reset, unbounded
 ========================= ================================================= =======================
 
 The flows check the layout as they build it. The floorplan checks hold the
@@ -1226,6 +1229,12 @@ tree, repair, routing and ECOs, with the partition's routed utilization of
 51% to 53% and every wire within the level's routing layers, and
 ``check_channels`` fails on any fault that they report. ``make
 test`` runs the landing checks in the order of continuous integration.
+
+``make check_all_stats`` runs the same checks on the release 1.1 top, and
+then ``check_stats_counters``. Its self-test, ``make
+check_stats_counters_bad``, passes only if the proof fails on each of three
+bad variants of the unit: a write that drops the events of its edge, one
+that adds them twice, and a count that stops at 0xFFFFFFFF.
 
 9.4 Sign-off
 ------------
@@ -1445,4 +1454,6 @@ table.
 
 A testbench that does not reach inside the design checks the counters
 exactly at quiet points, with no packet in flight, and during traffic within
-the bounds of the interface description, section 7.
+the bounds of the interface description, section 7. The edge at which a write
+meets events can't be seen at the top's ports, and ``check_stats_counters``
+proves it at unit level instead (section 9.3).
