@@ -1215,6 +1215,9 @@ Target                    Check                                             Limi
 ``check_channels``        routed partition utilization, plain channels at   52% within one point,
                           the top, and both floorplan checks on the final   12 um at most, no
                           layouts                                           floorplan fault
+``check_stats_counters``  proof of the three counters of ``filter_stats``  equal to the model in
+                          at its ports against a model of sections 10.1 to  every cycle after
+                          10.4, release 1.1                                 reset, unbounded
 ========================= ================================================= =======================
 
 The flows check the layout as they build it. The floorplan checks hold the
@@ -1226,6 +1229,12 @@ tree, repair, routing and ECOs, with the partition's routed utilization of
 51% to 53% and every wire within the level's routing layers, and
 ``check_channels`` fails on any fault that they report. ``make
 test`` runs the landing checks in the order of continuous integration.
+
+``make check_all_stats`` runs the same checks on the release 1.1 top, and
+then ``check_stats_counters``. Its self-test, ``make
+check_stats_counters_bad``, passes only if the proof fails on each of three
+bad variants of the unit: a write that drops the events of its edge, one
+that adds them twice, and a count that stops at 0xFFFFFFFF.
 
 9.4 Sign-off
 ------------
@@ -1483,4 +1492,5 @@ Run          Behaviour covered
 The cycle in which a write meets events (section 10.3) can't be seen at the
 ports, since the request crosses a synchronizer, so a write that dropped or
 doubled the events of its own cycle would read as a write taken one cycle
-earlier or later. The bench does not check that meeting.
+earlier or later. ``check_stats_counters`` proves that meeting at unit level
+instead (section 9.3).
