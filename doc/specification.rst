@@ -1326,6 +1326,11 @@ end of cycle n  event register one bit a bank for each counter
 end of n + 1    counter        its count plus the events of the event register
 =============== ============== ==================================================
 
+Each counter is held as its low byte, the carry out of that byte and its
+upper 24 bits, which take the carry one cycle later, so that no carry runs
+through the whole word in the cycle of the event adder. The value that is
+read adds the waiting carry, so it is exact at every edge.
+
 A counter includes the event from cycle n + 2 on. For a filter result this
 is cycle 9 of the probe pipeline, one cycle after the crossbar's filter
 result register holds it. A passed probe is counted in ``PROBE_COUNT`` and
