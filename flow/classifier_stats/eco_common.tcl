@@ -198,3 +198,19 @@ proc route_in_detail {label} {
   puts "ROUTE $label violations $violations"
   if {$violations} { flow_fail "$label left $violations violations, see $report" }
 }
+
+# ----------------------------------------------------------------------------
+# End of a routed stage
+# ----------------------------------------------------------------------------
+# Extraction comes last, since it drops the router's patches from the
+# database in memory.
+proc finish_routed_stage {label checkpoint} {
+  check_macros
+  check_supplies
+  if {[report_changes $label]} {
+    flow_fail "$label stage moved start cells, see $::flow_reports/${label}_moved.txt"
+  }
+  report_figures $label
+  save_checkpoint $checkpoint
+  extract_wires $::flow_build/$checkpoint.spef
+}

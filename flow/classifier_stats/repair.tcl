@@ -45,7 +45,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 repair_design {*}$eco_repair_options {*}[tool_options repair_design]
 repair_scan_controls {*}$eco_repair_options
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_shift_hold $eco_hold_margin
 regions_to_registers
@@ -84,12 +84,4 @@ if {$antennas} {
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-check_macros
-check_supplies
-if {[report_changes repaired]} { flow_fail "repair moved start cells, see $flow_reports/repaired_moved.txt" }
-report_figures repaired
-save_checkpoint 6_repaired
-
-# Extraction comes last, since it drops the router's patches from the
-# database in memory.
-extract_wires $flow_build/6_repaired.spef
+finish_routed_stage repaired 6_repaired

@@ -25,12 +25,4 @@ set touched [lsort -unique $touched]
 route_nets $touched
 route_in_detail eco_route
 
-check_macros
-check_supplies
-if {[report_changes routed]} { flow_fail "routing stage moved start cells, see $flow_reports/routed_moved.txt" }
-report_figures routed
-save_checkpoint 5_routed
-
-# Extraction comes last, since it drops the router's patches from the
-# database in memory.
-extract_wires $flow_build/5_routed.spef
+finish_routed_stage routed 5_routed
