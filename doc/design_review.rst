@@ -257,3 +257,10 @@ Synthesis warns that the fourth entry of the counter read selection is never
 chosen. It is the unmapped 0x2C, and the RTL was left as it is. Timing of the
 change was not part of the review, and is judged by the sign-off of the
 release 1.1 top.
+
+The counters' adder was rebuilt after the review, for setup: each counter
+now holds its low byte, the carry out of it and its upper 24 bits apart, and
+the upper bits take the carry a cycle later (specification, section 10.2).
+The review's simulations were not run again on it. The counter proof
+``check_stats_counters`` (specification, section 9.3) and sign-off's bench
+and mutant checks passed on the rebuilt unit.

@@ -1315,23 +1315,27 @@ counted, even when the done record itself carries none.
 10.2 Pipeline
 -------------
 
-The counters lie two register stages behind the bank link register, as
-shown in the following table, where cycle n is the cycle in which the link
-register holds the event.
+The counters lie two register stages behind the bank link register, and
+the read registers that the control engine reads one more, as shown in the
+following table, where cycle n is the cycle in which the link register holds
+the event.
 
 =============== ============== ==================================================
 Edge            Register       Content
 =============== ============== ==================================================
 end of cycle n  event register one bit a bank for each counter
 end of n + 1    counter        its count plus the events of the event register
+end of n + 2    read register  the counter's count
 =============== ============== ==================================================
 
 Each counter is held as its low byte, the carry out of that byte and its
 upper 24 bits, which take the carry one cycle later, so that no carry runs
-through the whole word in the cycle of the event adder. The value that is
-read adds the waiting carry, so it is exact at every edge.
+through the whole word in the cycle of the event adder. The read register
+takes the count with the waiting carry added, so it holds the exact count of
+the edge before.
 
-A counter includes the event from cycle n + 2 on. For a filter result this
+A counter includes the event from cycle n + 2 on, and its read register from
+cycle n + 3 on. For a filter result this
 is cycle 9 of the probe pipeline, one cycle after the crossbar's filter
 result register holds it. A passed probe is counted in ``PROBE_COUNT`` and
 ``PASS_COUNT`` with its filter result, and in ``FALSE_POSITIVE_COUNT`` only
@@ -1339,7 +1343,7 @@ with its done record, at least 5 cycles later, since the done record leaves
 the bank 8 cycles after the probe's input port register and the filter
 result 3 cycles after it (interface description, section 2). The hit
 collector takes longer from the link register to its result register, so
-every event of a packet is counted at least three cycles
+every event of a packet reaches the read registers at least two cycles
 before the packet's first result beat is offered.
 
 10.3 Access
@@ -1349,9 +1353,10 @@ The counters are read and written like the other registers, with the same
 four wait states. The control engine takes an access in its idle state, in
 a cycle w after the request synchronizer has passed it on.
 
-* A read captures the counter into the read data register at the edge that
-  ends cycle w. The value includes every event added at earlier edges and
-  none of those added at that edge.
+* A read captures the counter's read register into the read data register
+  at the edge that ends cycle w. The value includes every event added to the
+  counter up to the edge that ends cycle w - 2, and none of those added at
+  later edges.
 * A write is registered in ``filter_stats`` at the edge that ends cycle w. At
   the next edge the counter takes the written value plus the events that the
   event register holds in that cycle. The written value replaces the count
@@ -1372,8 +1377,9 @@ differences of reads rather than clearing the counters.
 10.4 Reset and scan
 -------------------
 
-A core reset sets the three counters and the eight flags to 0 at the edge at
-which it acts, together with every other core register. The reset discards
+A core reset sets the three counters, their read registers and the eight
+flags to 0 at the edge at which it acts, together with every other core
+register. The reset discards
 every packet in flight, so counting starts again with the first header
 accepted after it. An APB reset leaves the counters unchanged, and they keep
 counting through it. A counter access that the core has already taken

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
 --- a/rtl/classifier.sv	2026-12-22 20:14:39.849984669 +0000
-+++ b/rtl/classifier.sv	2026-12-22 20:59:35.680402176 +0000
++++ b/rtl/classifier.sv	2026-12-22 22:08:46.699927116 +0000
 @@ -87,6 +87,10 @@
  
    logic                  stage_enable;
@@ -49,7 +49,7 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    logic [BANKS-1:0]              bank_probe_valid;
 diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
 --- a/rtl/control_engine.sv	2026-12-22 20:14:39.850175051 +0000
-+++ b/rtl/control_engine.sv	2026-12-22 20:59:35.680827171 +0000
++++ b/rtl/control_engine.sv	2026-12-22 22:08:46.700382089 +0000
 @@ -36,7 +36,12 @@
    input  logic [BANKS-1:0][31:0] ctl_rdata,
  
@@ -121,8 +121,8 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
  endmodule
 diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 --- a/rtl/filter_stats.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/filter_stats.sv	2026-12-22 20:59:35.896627555 +0000
-@@ -0,0 +1,145 @@
++++ b/rtl/filter_stats.sv	2026-12-22 22:08:46.911199260 +0000
+@@ -0,0 +1,150 @@
 +// ============================================================================
 +// filter_stats.sv -- filter result and false-positive counters
 +// ============================================================================
@@ -226,9 +226,10 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +  // the written value, so that no event is lost.
 +  //
 +  // Each counter is held as its low byte, the carry out of that byte and the
-+  // upper 24 bits, which take the carry one cycle later. The count that leaves
-+  // the unit adds the waiting carry, so it is exact at every edge, and no carry
-+  // runs from the event adder through the whole word in one cycle.
++  // upper 24 bits, which take the carry one cycle later, so that no carry runs
++  // from the event adder through the whole word in one cycle. The count with
++  // the waiting carry added is copied into a read register, which the control
++  // engine reads without an incrementer in its path.
 +  logic [COUNTERS-1:0][BANKS-1:0]   events;
 +  logic [COUNTERS-1:0][EVENT_W-1:0] event_count;
 +  logic [COUNTERS-1:0][7:0]         count_low;
@@ -237,6 +238,7 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +  logic [COUNTERS-1:0][23:0]        high_value;
 +  logic [COUNTERS-1:0][7:0]         low_base;
 +  logic [COUNTERS-1:0][8:0]         low_sum;
++  logic [COUNTERS-1:0][31:0]        count_read;
 +
 +  assign events = {event_false, event_pass, event_probe};
 +
@@ -247,7 +249,6 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +        event_count[counter] = event_count[counter] + EVENT_W'(events[counter][bank]);
 +      end
 +      high_value[counter]  = count_high[counter] + 24'(count_carry[counter]);
-+      stats_value[counter] = {high_value[counter], count_low[counter]};
 +      low_base[counter]    = write_select[counter] ? write_data[7:0] : count_low[counter];
 +      low_sum[counter]     = {1'b0, low_base[counter]} + 9'(event_count[counter]);
 +    end
@@ -258,13 +259,17 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +      count_low   <= '0;
 +      count_carry <= '0;
 +      count_high  <= '0;
++      count_read  <= '0;
 +    end else begin
 +      for (int counter = 0; counter < COUNTERS; counter++) begin
++        count_read[counter]  <= {high_value[counter], count_low[counter]};
 +        count_low[counter]   <= low_sum[counter][7:0];
 +        count_carry[counter] <= low_sum[counter][8];
 +        count_high[counter]  <= write_select[counter] ? write_data[31:8] : high_value[counter];
 +      end
 +    end
 +  end
++
++  assign stats_value = count_read;
 +
 +endmodule

@@ -76,11 +76,14 @@ module stats_counters_check
   // ==========================================================================
   // Shadow counters
   // ==========================================================================
+  // The count of each edge reaches the read register at the next edge
+  // (specification, section 10.2).
   logic [2:0][3:0]  staged_events;
   logic             write_pending;
   logic [1:0]       write_counter;
   logic [31:0]      write_value;
   logic [2:0][31:0] expected;
+  logic [2:0][31:0] expected_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +92,9 @@ module stats_counters_check
       write_counter <= '0;
       write_value   <= '0;
       expected      <= '0;
+      expected_read <= '0;
     end else begin
+      expected_read <= expected;
       staged_events <= cycle_events;
       write_pending <= stats_write;
       write_counter <= stats_index;
@@ -115,9 +120,9 @@ module stats_counters_check
 
   always_comb begin
     if (reset_seen) begin
-      probe_count:          assert (stats_value[PROBE_COUNT] == expected[PROBE_COUNT]);
-      pass_count:           assert (stats_value[PASS_COUNT] == expected[PASS_COUNT]);
-      false_positive_count: assert (stats_value[FALSE_POSITIVE_COUNT] == expected[FALSE_POSITIVE_COUNT]);
+      probe_count:          assert (stats_value[PROBE_COUNT] == expected_read[PROBE_COUNT]);
+      pass_count:           assert (stats_value[PASS_COUNT] == expected_read[PASS_COUNT]);
+      false_positive_count: assert (stats_value[FALSE_POSITIVE_COUNT] == expected_read[FALSE_POSITIVE_COUNT]);
     end
   end
 
