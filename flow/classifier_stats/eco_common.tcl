@@ -214,3 +214,108 @@ proc finish_routed_stage {label checkpoint} {
   save_checkpoint $checkpoint
   extract_wires $::flow_build/$checkpoint.spef
 }
+
+# ----------------------------------------------------------------------------
+# Leaves of the release clock tree
+# ----------------------------------------------------------------------------
+# A leaf net is driven by a tree buffer and clocks registers, as the release
+# clock stage found them. Only buffers reached from clk through buffers and
+# inverters qualify, so that no new flop lands behind a clock gate. Each
+# entry holds the net, its driver and its sink count.
+proc free_leaves {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set free [dict create]
+  set queue [list $clock_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set free [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
+    set driver ""
+    set sinks 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [$master getName]]} { set driver [$iterm getInst] }
+      } else {
+        incr sinks
+        if {[$master isSequential] && ![$master isBlock]} { incr registers }
+      }
+    }
+    if {$driver eq "" || !$registers || ![dict exists $free [[[$driver findITerm A] getNet] getName]]} continue
+    lappend leaves [list $net $driver $sinks]
+  }
+  if {![llength $leaves]} { flow_fail "clock: no leaf nets found" }
+  return $leaves
+}
+
+proc strong_leaf {driver} {
+  return [regexp {^BUFx([89]|[1-9][0-9])} [[$driver getMaster] getName]]
+}
+
+proc clock_latency {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# mean latency and the centre of a leaf's registers, in ps and dbu
+proc leaf_registers {net} {
+  set latency 0.0
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+    set latency [expr {$latency + [clock_latency $inst]}]
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  return [list [expr {$latency / $count}] [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# The latency that new flops aim at: the mean of the release registers that
+# the new logic meets, those that feed its cones and the changed registers.
+proc target_latency {} {
+  set block [ord::get_db_block]
+  set start [dict create]
+  foreach line [read_list $::flow_build/0_start.cells] {
+    dict set start [lindex [split $line \t] 0] 1
+  }
+  set partners [dict create]
+  foreach line [read_list $::flow_build/1_cone_import.changed] {
+    dict set partners [db_name $line] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [dict exists $start [$driver getName]] && [[$driver getMaster] isSequential]
+            && ![[$driver getMaster] isBlock]} {
+          dict set partners [$driver getName] 1
+        }
+      }
+    }
+  }
+  set sum 0.0
+  foreach name [dict keys $partners] { set sum [expr {$sum + [clock_latency [$block findInst $name]]}] }
+  set target [expr {$sum / [dict size $partners]}]
+  puts [format "ECO clock target latency %.1f ps, the mean of %d release registers next to the new logic" \
+          $target [dict size $partners]]
+  return $target
+}

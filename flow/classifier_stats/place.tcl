@@ -218,12 +218,9 @@ settle $new_cells [expr {$placement_rounds / 2}]
 # ----------------------------------------------------------------------------
 # Trie strips
 # ----------------------------------------------------------------------------
-# The channels between the trie SRAMs are reached only over the SRAMs, on M5
-# and M6, which the release's link buses already fill. New cells placed there
-# left shorts on M6 that the router could not clear, so every new cell is
-# kept out of each strip's SRAM rows, at its nearer side, and the strips are
-# blocked while the legalizer works.
-set strip_margin [ord::microns_to_dbu 2.0]
+# Each strip is the box of its SRAMs. The channels between them are reached
+# only over the SRAMs, on M5 and M6, which the release's link buses already
+# fill.
 set strips {}
 foreach prefix {u_trie_src u_trie_dst} {
   set boxes {}
@@ -240,6 +237,113 @@ foreach prefix {u_trie_src u_trie_dst} {
   lappend strips [list $x_min $y_min $x_max $y_max]
 }
 
+# The band between strips that an x lies in, counted from the left. A place
+# inside a strip belongs to the band on the side of the die's centre, where
+# the counters and the control engine lie.
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+proc strip_band {x} {
+  set band 0
+  foreach strip $::strips {
+    lassign $strip x_min y_min x_max y_max
+    if {$x > ($x_max < $::die_centre ? $x_min : $x_max)} { incr band }
+  }
+  return $band
+}
+
+# ----------------------------------------------------------------------------
+# Flops beside release leaves
+# ----------------------------------------------------------------------------
+# The new logic lies right of the source trie strip, where the release placed
+# few registers, 50 to 85 um from the nearest leaf buffers. Flops hung there
+# from where their loads put them gave leaf wires that reached 106 ps of
+# slew at SS once routed, against the 60 ps that sign-off allows at TT. Each
+# new flop therefore goes to the registers of a leaf, at most
+# leaf_new_flops to a leaf (one to a buffer under x8), chosen by distance
+# plus clock_latency_cost um for each ps of latency away from the target,
+# and the logic settles again around the flops. Leaves a few um apart
+# differ by up to 170 ps, since the release tree clocks the control
+# engine's corner early.
+set leaf_new_flops     6
+set leaf_sinks         32
+set clock_latency_cost 0.25
+#
+# A flop whose leaf lay across a trie strip from its logic gave wires over the
+# strip's SRAMs, on which the router left over 1,000 shorts on M6, so a leaf
+# across a strip costs as much as 1 mm of distance.
+set strip_crossing_cost [ord::microns_to_dbu 1000]
+
+# Latency is measured with the new flops off the clock port, whose wire on
+# the port would delay the whole tree.
+set clock_net [[$block findBTerm clk] getNet]
+set flops {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential]} {
+    [$inst findITerm CLK] disconnect
+    lappend flops $inst
+  }
+}
+set target [target_latency]
+set leaves {}
+set widest 0
+foreach entry [free_leaves] {
+  lassign $entry net driver sinks
+  lassign [leaf_registers $net] latency x y
+  lappend leaves [list [$net getName] $x $y $latency $sinks [strong_leaf $driver]]
+  set widest [expr {max($widest, $sinks)}]
+}
+foreach inst $flops { [$inst findITerm CLK] connect $clock_net }
+
+set chosen_leaves {}
+set taken [dict create]
+set moved_flops 0.0
+foreach inst $flops {
+  lassign $place([$inst getName]) x y
+  set ranked {}
+  foreach leaf $leaves {
+    lassign $leaf name leaf_x leaf_y latency sinks strong
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    set cost [expr {$distance + [ord::microns_to_dbu $clock_latency_cost] * abs($latency - $target)}]
+    if {[strip_band $leaf_x] != [strip_band $x]} { set cost [expr {$cost + $strip_crossing_cost}] }
+    lappend ranked [list $cost $distance $leaf]
+  }
+  set chosen ""
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry cost distance leaf
+    lassign $leaf name leaf_x leaf_y latency sinks strong
+    set count [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
+    if {$count >= ($strong ? $leaf_new_flops : 1) || $sinks + $count >= ($strong ? $leaf_sinks : $widest)} continue
+    set chosen $name
+    break
+  }
+  if {$chosen eq ""} { flow_fail "eco: no leaf has room for [plain_name $inst]" }
+  dict incr taken $chosen
+  set place([$inst getName]) [list $leaf_x $leaf_y]
+  set moved_flops [expr {$moved_flops + [ord::dbu_to_microns $distance]}]
+  lappend chosen_leaves "[$inst getName]\t$chosen"
+}
+write_list $flow_build/2_placed.leaves $chosen_leaves
+puts [format "ECO placement %d new flops beside the registers of %d leaves, moved %.1f um on average" \
+        [llength $flops] [dict size $taken] [expr {$moved_flops / max(1, [llength $flops])}]]
+
+# the logic settles around the placed flops
+foreach inst $flops {
+  lassign $place([$inst getName]) x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+settle [lmap inst $new_cells { if {[[$inst getMaster] isSequential]} continue; set inst }] $placement_rounds
+
+# ----------------------------------------------------------------------------
+# Cells out of the trie strips
+# ----------------------------------------------------------------------------
+# New cells placed between the trie SRAMs left shorts on M6 that the router
+# could not clear, so every new cell is kept out of each strip's SRAM rows,
+# and the strips are blocked while the legalizer works. A cell goes to the
+# side toward the die's centre: put on the nearer side, cells on both sides
+# of the source strip sent new wires across its SRAMs, and the router left
+# 668 violations on M6 there after three rounds.
+set strip_margin [ord::microns_to_dbu 2.0]
+
 set kept_out 0
 foreach inst $new_cells {
   set name [$inst getName]
@@ -247,10 +351,10 @@ foreach inst $new_cells {
   foreach strip $strips {
     lassign $strip x_min y_min x_max y_max
     if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} continue
-    if {$x - $x_min < $x_max - $x} {
-      set x [expr {$x_min - $strip_margin}]
-    } else {
+    if {$x_max < $die_centre} {
       set x [expr {$x_max + $strip_margin}]
+    } else {
+      set x [expr {$x_min - $strip_margin}]
     }
     set place($name) [list $x $y]
     incr kept_out

@@ -20,3 +20,30 @@ close $in
 puts "ECO $stage limits $violations pins over a slew, load or fanout limit"
 report_changes $stage
 report_figures $stage
+
+# Routed slew of the leaves that took new flops, at SS. The slow corner is
+# held to the 60 ps that sign-off allows at TT, since slew on a long leaf
+# wire changes little between the corners.
+if {$stage in {6_repaired final}} {
+  set block [ord::get_db_block]
+  set lines {}
+  set over 0
+  foreach name [read_list $flow_build/3_clock.nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr sinks
+    }
+    if {!$sinks} continue
+    lappend lines [format "%-22s sinks %3d slew %5.1f ps" $name $sinks $worst]
+    if {$worst > $clock_max_slew} { incr over }
+  }
+  write_list $flow_reports/${stage}_clock_leaves.txt $lines
+  puts "ECO $stage clock leaves over $clock_max_slew ps: $over of [llength $lines]"
+  if {$over} { flow_fail "$over touched clock leaves over $clock_max_slew ps, see $flow_reports/${stage}_clock_leaves.txt" }
+}
