@@ -35,6 +35,7 @@ R15  classifier     5efb503    sign-off (PASS)     +40.1      0        +8.8     
 R16  bloom_bank     28fb04b    release (PASS)      +16.7      0        +14.6    0         0      2,199       ``r16_release.rst``
 R16  classifier     28fb04b    release (PASS)      +40.1      0        +8.8     0         0      6,981       ``r16_release.rst``
 R17  classifier     99a64d8    ECO bench, mutants  --         --       --       --        --     --          ``r17_stats_bench.rst``
+R18  classifier     4dd3d4d    ECO 1.1, partial    -42.6      -197.5   +14.5    0         --     --          ``r18_stats_eco.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -59,3 +60,7 @@ a fresh clone, with ``--release`` at both levels.
 
 R17 judges the bench of the release 1.1 top (filter statistics ECO) with the
 function checks only, on the patched sources.
+
+R18 is the filter statistics ECO of release 1.1 on the release 1.0 top. Its
+figures are sign-off's, from a run of the frozen, slack, clocks and
+electrical checks alone. No whole sign-off run judged it.
