@@ -1215,9 +1215,9 @@ Target                    Check                                             Limi
 ``check_channels``        routed partition utilization, plain channels at   52% within one point,
                           the top, and both floorplan checks on the final   12 um at most, no
                           layouts                                           floorplan fault
-``check_stats_counters``  proof of the three counters of ``filter_stats``  equal to the model in
-                          at its ports against a model of sections 10.1 to  every cycle after
-                          10.4, release 1.1                                 reset, unbounded
+``check_stats_counters``  proof of the three counters of the unit           equal to the model in
+                          ``filter_stats`` at its ports against a model of  every cycle after
+                          sections 10.1 to 10.4, release 1.1                reset, unbounded
 ========================= ================================================= =======================
 
 The flows check the layout as they build it. The floorplan checks hold the
