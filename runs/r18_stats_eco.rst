@@ -180,9 +180,14 @@ run on this layout.
 
 - The release 1.1 top misses setup by 42.6 ps at SS (sign-off) on the
   counters' 24-bit incrementer, which synthesis builds as a chain of 19
-  gates, and is not signed off. The next step is
-  to keep each counter's flops on neighbouring leaves of one latency, so
-  that the incrementer's cells stay together.
+  gates, and is not signed off. A trial with up to 12 new flops a leaf and
+  1 um of cost for each ps of latency, made from the files of commit
+  ``c537a58`` outside the repository, came out worse (-62.1 ps at the flow's
+  extraction, every touched leaf under 60 ps) and was not kept. The
+  incrementer's 19 gates and the flops' moves to their leaves (64 um on
+  average) leave too little of the cycle, so the next step is a shallower
+  carry into the upper bits in the RTL, proved by the counter proof, with
+  the flops kept close to the logic that they feed.
 - No whole sign-off run of the release 1.1 top has been made, so
   ``runs/signoff.csv`` holds no figures for it and its ``record`` check has
   nothing to compare.
