@@ -23,17 +23,6 @@ foreach entry [free_leaves] {
   set widest [expr {max($widest, $sinks)}]
 }
 
-# worst slew at the register clock pins of a leaf
-proc leaf_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
-}
-
 set release_slew 0.0
 foreach leaf $leaves {
   set net [lindex $leaf 0]

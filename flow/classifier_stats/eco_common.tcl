@@ -265,6 +265,17 @@ proc strong_leaf {driver} {
   return [regexp {^BUFx([89]|[1-9][0-9])} [[$driver getMaster] getName]]
 }
 
+# worst slew at the register clock pins of a leaf
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 proc clock_latency {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }

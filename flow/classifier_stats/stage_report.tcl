@@ -31,15 +31,9 @@ if {$stage in {6_repaired final}} {
   foreach name [read_list $flow_build/3_clock.nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set worst 0.0
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      incr sinks
-    }
-    if {!$sinks} continue
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    set worst [leaf_slew $net]
+    if {$worst == 0.0} continue
     lappend lines [format "%-22s sinks %3d slew %5.1f ps" $name $sinks $worst]
     if {$worst > $clock_max_slew} { incr over }
   }
