@@ -261,6 +261,8 @@ release 1.1 top.
 The counters' adder was rebuilt after the review, for setup: each counter
 now holds its low byte, the carry out of it and its upper 24 bits apart, and
 the upper bits take the carry a cycle later (specification, section 10.2).
-The review's simulations were not run again on it. The counter proof
+The upper bits were then split into three bytes, with two registered flags
+that say whether the lower upper bytes are all ones, so that no carry chain
+is longer than a byte. The review's simulations were not run again on it. The counter proof
 ``check_stats_counters`` (specification, section 9.3) and sign-off's bench
 and mutant checks passed on the rebuilt unit.

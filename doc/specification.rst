@@ -1330,9 +1330,13 @@ end of n + 2    read register  the counter's count
 
 Each counter is held as its low byte, the carry out of that byte and its
 upper 24 bits, which take the carry one cycle later, so that no carry runs
-through the whole word in the cycle of the event adder. The read register
-takes the count with the waiting carry added, so it holds the exact count of
-the edge before.
+through the whole word in the cycle of the event adder. The upper 24 bits
+are incremented as three bytes: two registered flags a counter say whether
+the lowest 8 and the lowest 16 of them are all ones, so the carry reaches
+each byte through one gate and no carry chain is longer than a byte. The
+flags are taken from the written value on a write and follow the count on
+each increment. The read register takes the count with the waiting carry
+added, so it holds the exact count of the edge before.
 
 A counter includes the event from cycle n + 2 on, and its read register from
 cycle n + 3 on. For a filter result this

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
---- a/rtl/classifier.sv	2026-12-22 20:14:39.849984669 +0000
-+++ b/rtl/classifier.sv	2026-12-22 22:08:46.699927116 +0000
+--- a/rtl/classifier.sv	2026-12-23 00:25:38.206160024 +0000
++++ b/rtl/classifier.sv	2026-12-23 00:25:38.218820468 +0000
 @@ -87,6 +87,10 @@
  
    logic                  stage_enable;
@@ -48,8 +48,8 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    // --------------------------------------------------------------------------
    logic [BANKS-1:0]              bank_probe_valid;
 diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
---- a/rtl/control_engine.sv	2026-12-22 20:14:39.850175051 +0000
-+++ b/rtl/control_engine.sv	2026-12-22 22:08:46.700382089 +0000
+--- a/rtl/control_engine.sv	2026-12-23 00:25:38.206352911 +0000
++++ b/rtl/control_engine.sv	2026-12-23 00:25:38.219507475 +0000
 @@ -36,7 +36,12 @@
    input  logic [BANKS-1:0][31:0] ctl_rdata,
  
@@ -121,8 +121,8 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
  endmodule
 diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 --- a/rtl/filter_stats.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/filter_stats.sv	2026-12-22 22:08:46.911199260 +0000
-@@ -0,0 +1,150 @@
++++ b/rtl/filter_stats.sv	2026-12-23 00:25:48.179439365 +0000
+@@ -0,0 +1,179 @@
 +// ============================================================================
 +// filter_stats.sv -- filter result and false-positive counters
 +// ============================================================================
@@ -230,12 +230,21 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +  // from the event adder through the whole word in one cycle. The count with
 +  // the waiting carry added is copied into a read register, which the control
 +  // engine reads without an incrementer in its path.
++  //
++  // The upper 24 bits are incremented as three bytes. Two flags a counter,
++  // registered with the count, tell whether its lowest 8 and lowest 16 upper
++  // bits are all ones, so that the carry reaches each byte through one gate
++  // and no carry chain is longer than a byte.
 +  logic [COUNTERS-1:0][BANKS-1:0]   events;
 +  logic [COUNTERS-1:0][EVENT_W-1:0] event_count;
 +  logic [COUNTERS-1:0][7:0]         count_low;
 +  logic [COUNTERS-1:0]              count_carry;
 +  logic [COUNTERS-1:0][23:0]        count_high;
 +  logic [COUNTERS-1:0][23:0]        high_value;
++  logic [COUNTERS-1:0]              ones_8;
++  logic [COUNTERS-1:0]              ones_16;
++  logic [COUNTERS-1:0]              ones_8_next;
++  logic [COUNTERS-1:0]              ones_16_next;
 +  logic [COUNTERS-1:0][7:0]         low_base;
 +  logic [COUNTERS-1:0][8:0]         low_sum;
 +  logic [COUNTERS-1:0][31:0]        count_read;
@@ -248,7 +257,23 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +      for (int bank = 0; bank < BANKS; bank++) begin
 +        event_count[counter] = event_count[counter] + EVENT_W'(events[counter][bank]);
 +      end
-+      high_value[counter]  = count_high[counter] + 24'(count_carry[counter]);
++      high_value[counter][7:0]   = count_high[counter][7:0] + 8'(count_carry[counter]);
++      high_value[counter][15:8]  = count_high[counter][15:8]
++                                 + 8'(count_carry[counter] & ones_8[counter]);
++      high_value[counter][23:16] = count_high[counter][23:16]
++                                 + 8'(count_carry[counter] & ones_16[counter]);
++      // the flags of the next count: after a write, of the written value;
++      // after an increment, set where the bits were all ones but the lowest
++      if (write_select[counter]) begin
++        ones_8_next[counter]  = &write_data[15:8];
++        ones_16_next[counter] = &write_data[23:8];
++      end else if (count_carry[counter]) begin
++        ones_8_next[counter]  = count_high[counter][7:0] == 8'hFE;
++        ones_16_next[counter] = count_high[counter][15:0] == 16'hFFFE;
++      end else begin
++        ones_8_next[counter]  = ones_8[counter];
++        ones_16_next[counter] = ones_16[counter];
++      end
 +      low_base[counter]    = write_select[counter] ? write_data[7:0] : count_low[counter];
 +      low_sum[counter]     = {1'b0, low_base[counter]} + 9'(event_count[counter]);
 +    end
@@ -259,6 +284,8 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +      count_low   <= '0;
 +      count_carry <= '0;
 +      count_high  <= '0;
++      ones_8      <= '0;
++      ones_16     <= '0;
 +      count_read  <= '0;
 +    end else begin
 +      for (int counter = 0; counter < COUNTERS; counter++) begin
@@ -266,6 +293,8 @@ diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 +        count_low[counter]   <= low_sum[counter][7:0];
 +        count_carry[counter] <= low_sum[counter][8];
 +        count_high[counter]  <= write_select[counter] ? write_data[31:8] : high_value[counter];
++        ones_8[counter]      <= ones_8_next[counter];
++        ones_16[counter]     <= ones_16_next[counter];
 +      end
 +    end
 +  end
