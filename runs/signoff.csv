@@ -28,3 +28,20 @@ classifier,setup_slack_ns,0.040125
 classifier,synth_cells,25949
 classifier,timed_endpoints,40469
 classifier,wire_length_um,1.01816e+06
+classifier_stats,bench_cycles_per_packet,3.524
+classifier_stats,bench_false_positive_permille,10.35
+classifier_stats,bench_matches_cycles_per_packet,20.654
+classifier_stats,bench_peak_cycles_per_packet,2
+classifier_stats,cell_area_um2,7197.15
+classifier_stats,core_area_um2,241394
+classifier_stats,die_area_um2,241394
+classifier_stats,excepted_endpoints,1282
+classifier_stats,exceptions,10
+classifier_stats,hold_slack_ns,0.009287
+classifier_stats,max_delays_ns,32.823
+classifier_stats,period_ns,0.941
+classifier_stats,power_mw,593.258
+classifier_stats,setup_slack_ns,0.041348
+classifier_stats,synth_cells,26711
+classifier_stats,timed_endpoints,41541
+classifier_stats,wire_length_um,1.06589e+06
