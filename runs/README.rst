@@ -36,6 +36,7 @@ R16  bloom_bank     28fb04b    release (PASS)      +16.7      0        +14.6    
 R16  classifier     28fb04b    release (PASS)      +40.1      0        +8.8     0         0      6,981       ``r16_release.rst``
 R17  classifier     99a64d8    ECO bench, mutants  --         --       --       --        --     --          ``r17_stats_bench.rst``
 R18  classifier     4dd3d4d    ECO 1.1, partial    -42.6      -197.5   +14.5    0         --     --          ``r18_stats_eco.rst``
+R19  classifier     125a30a    ECO 1.1, recorded   +41.3      0        +14.4    0         --     7,197       ``r19_stats_eco_flags.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -64,3 +65,8 @@ function checks only, on the patched sources.
 R18 is the filter statistics ECO of release 1.1 on the release 1.0 top. Its
 figures are sign-off's, from a run of the frozen, slack, clocks and
 electrical checks alone. No whole sign-off run judged it.
+
+R19 is the same ECO with the counters' upper bits incremented a byte at a
+time. Its figures are sign-off's, from the runs with ``--record`` of the
+checks that give the recorded figures, routing included. No whole sign-off
+run judged it.
