@@ -595,3 +595,45 @@ views              the views of ``make handoff`` on the final layouts were not r
                    this datasheet
 chip context       abutment, the chip's tree and DRC across the block's edges are not checked
 ================== ===========================================================================
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the three filter statistics counters at 0x20 to 0x28 of
+the register map (Header-rule stage: interface description, section 3.1;
+Header-rule stage: specification, section 10). It was made as a functional
+ECO on the routed layout of release 1.0, and the partition is unchanged.
+``make handoff`` hands off release 1.1, and ``make handoff
+HO_TOP=build/classifier`` release 1.0. The figures of this section are those
+of the release run R20 (commit ``97f7076``); the sections above keep
+those of release 1.0, and the following table lists what release 1.1
+changes in them.
+
+======================== ====================================================================
+Item                     Release 1.1
+======================== ====================================================================
+outline, pins, supply,   unchanged: sign-off's frozen check finds no change of ports, pins,
+keep-outs                pin order or outline against release 1.0, and no start cell moved
+                         or resized
+register map             ``PROBE_COUNT``, ``PASS_COUNT`` and ``FALSE_POSITIVE_COUNT``,
+                         32 bits, read-write, cleared by a core reset and kept through an
+                         APB reset
+scan chains              chains 4 to 7 hold 2,291, 2,342, 2,374 and 2,417 flops, in place of
+                         2,289 each; chains 0 to 3 and 8 are unchanged
+``clk`` insertion        mean arrival at the 341 ``clk`` port registers 522.9 ps at SS, 398.7 ps
+                         at TT and 328.4 ps at FF (release 1.0: 521.2, 397.4 and 327.3 ps),
+                         spread 23.8 ps at SS; ``pclk`` unchanged; clock slew 37.9 ps at TT
+margins                  setup +41.3 ps at SS from ``hdr_data[64]``, hold +14.4 ps at FF from
+                         ``apb_paddr[0]``, removal in shift at FF +9.3 ps, output setup
+                         +184.0 ps, output hold +64.0 ps; flat timing of both levels +43.1 ps
+                         of setup at SS, and +14.0 ps (func) and +1.9 ps (shift) of hold at
+                         FF
+power and drop           593.3 mW on the workload at TT; static drop 2.00% on VDD and 2.02% on
+                         VSS at the top, 2.15% and 2.18% with the partition's added
+port budgets             all 13,056 bounds met, worst margin +6.9 ps at ``u_bank3/probe_data[35]``,
+                         early, FF
+======================== ====================================================================
+
+The release 1.1 top ended SIGNOFF PASS under the release bars in R20, with
+31 checks passed and three not applicable, and the project's checks passed
+on it. The estimates and partial checks of section 11 hold for it too.

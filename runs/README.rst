@@ -36,7 +36,10 @@ R16  bloom_bank     28fb04b    release (PASS)      +16.7      0        +14.6    
 R16  classifier     28fb04b    release (PASS)      +40.1      0        +8.8     0         0      6,981       ``r16_release.rst``
 R17  classifier     99a64d8    ECO bench, mutants  --         --       --       --        --     --          ``r17_stats_bench.rst``
 R18  classifier     4dd3d4d    ECO 1.1, partial    -42.6      -197.5   +14.5    0         --     --          ``r18_stats_eco.rst``
-R19  classifier     125a30a    ECO 1.1, recorded   +41.3      0        +14.4    0         --     7,197       ``r19_stats_eco_flags.rst``
+R19  classifier     125a30a    ECO 1.1, recorded   +41.3      0        +9.3     0         --     7,197       ``r19_stats_eco_flags.rst``
+R20  bloom_bank     97f7076    release (PASS)      +16.7      0        +14.6    0         0      2,199       ``r20_release_1_1.rst``
+R20  classifier     97f7076    release 1.0 (PASS)  +40.1      0        +8.8     0         0      6,981       ``r20_release_1_1.rst``
+R20  classifier     97f7076    release 1.1 (PASS)  +41.3      0        +9.3     0         0      7,197       ``r20_release_1_1.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -70,3 +73,10 @@ R19 is the same ECO with the counters' upper bits incremented a byte at a
 time. Its figures are sign-off's, from the runs with ``--record`` of the
 checks that give the recorded figures, routing included. No whole sign-off
 run judged it.
+
+R20 is the release run of release 1.1 from a fresh clone, with
+``--release`` at the partition, the release 1.0 top and the release 1.1
+top. As for R13 to R16, the hold column of the tops in R19 and R20 is
+sign-off's hold figure, which is the removal check in shift mode at FF;
+hold in ``func`` at FF is +13.1 ps at release 1.0 and +14.4 ps at
+release 1.1.
