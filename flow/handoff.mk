@@ -140,9 +140,12 @@ ho_views = $(addprefix $(HO)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HO_CORNER
 HO_VIEWS := $(call ho_views,bloom_bank) $(call ho_views,classifier)
 
 # The check must also be seen to fail, on an empty, a truncated and a missing
-# file and on a view that lacks ports.
+# file, on a view that lacks ports, and on a fast view that carries the slow
+# corner's delays (as one written with several corners loaded does), beside
+# slow and typical views that are whole and ordered.
 HO_BAD := $(HO)/bad
-$(HO)/check_bad.pass: scripts/handoff_check tests/cases/handoff/truncated.v tests/cases/handoff/bad.lef
+HO_BAD_CASES := $(addprefix tests/cases/handoff/,truncated.v bad.lef slow_view.lib typical_view.lib)
+$(HO)/check_bad.pass: scripts/handoff_check $(HO_BAD_CASES)
 	@mkdir -p $(HO_BAD)
 	rm -f $@ $(HO_BAD)/bloom_bank.gds
 	: > $(HO_BAD)/bloom_bank_SS.lib
@@ -153,6 +156,14 @@ $(HO)/check_bad.pass: scripts/handoff_check tests/cases/handoff/truncated.v test
 	grep -q "truncated.v: truncated" $(HO)/check_bad.log
 	grep -q "bad.lef: no port hit_data" $(HO)/check_bad.log
 	grep -q "bloom_bank.gds: missing" $(HO)/check_bad.log
+	@mkdir -p $(HO_BAD)/corners
+	cp tests/cases/handoff/slow_view.lib $(HO_BAD)/corners/bloom_bank_SS.lib
+	cp tests/cases/handoff/typical_view.lib $(HO_BAD)/corners/bloom_bank_TT.lib
+	cp tests/cases/handoff/slow_view.lib $(HO_BAD)/corners/bloom_bank_FF.lib
+	! scripts/handoff_check --design bloom_bank --ports "$(HO_PORTS_bloom_bank)" \
+	  $(addprefix $(HO_BAD)/corners/bloom_bank_,SS.lib TT.lib FF.lib) >> $(HO)/check_bad.log
+	grep -q "corners/bloom_bank_FF.lib: 12 of 12 clock arcs not faster than at TT" $(HO)/check_bad.log
+	test "$$(grep -c 'FAIL $(HO_BAD)/corners/' $(HO)/check_bad.log)" = 1
 	touch $@
 
 .PHONY: handoff handoff_check_bad
