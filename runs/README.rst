@@ -40,6 +40,7 @@ R19  classifier     125a30a    ECO 1.1, recorded   +41.3      0        +9.3     
 R20  bloom_bank     97f7076    release (PASS)      +16.7      0        +14.6    0         0      2,199       ``r20_release_1_1.rst``
 R20  classifier     97f7076    release 1.0 (PASS)  +40.1      0        +8.8     0         0      6,981       ``r20_release_1_1.rst``
 R20  classifier     97f7076    release 1.1 (PASS)  +41.3      0        +9.3     0         0      7,197       ``r20_release_1_1.rst``
+R21  both levels    63c1e0b    hand-off views      --         --       --       --        --     --          ``r21_handoff_corners.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -80,3 +81,6 @@ top. As for R13 to R16, the hold column of the tops in R19 and R20 is
 sign-off's hold figure, which is the removal check in shift mode at FF;
 hold in ``func`` at FF is +13.1 ps at release 1.0 and +14.4 ps at
 release 1.1.
+
+R21 checks the corner order of the hand-off timing models of both tops and
+the partition, on the layouts of R20; it made no layout.
