@@ -555,9 +555,8 @@ the smallest slew and load) is faster at FF than at TT and at TT than at
 SS. A model written with several corners loaded gets the slow corner's
 delays at the fast one and so hides hold misses at the top; the models here
 are written one corner a session. On the release 1.1 views the order held
-for 320 arcs of the partition and 448 of the top (``make handoff`` on
-layouts whose final DEF equal those of release run R20, recorded in the
-run table as R21). ``make
+for 320 arcs of the partition and 448 of the top (run R21, ``make handoff``
+on layouts whose final DEF equal those of release run R20). ``make
 handoff_check_bad`` shows the same check failing on bad views (an empty
 Liberty file, a truncated netlist, a LEF without ``hit_data``, a missing
 GDS, and a fast model that carries the slow corner's delays).
