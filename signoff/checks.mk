@@ -338,10 +338,11 @@ check_selftest: $(CHECKS)/cells/models.f check_top_netlist
 	$(call check_flat_run,func,SS,$(CHECK_CASES)/flat_timing_bad.sdc,$(CHECK_SELFTEST))
 	@grep -q "^check_flat_timing func SS: FAIL" $(CHECK_SELFTEST)/func_SS.log
 
-	@echo "== channels: a partition over 52% and a 20 um channel"
+	@echo "== channels: a partition over 52%, a 20 um channel and a top of 2.2:1"
 	@! $(call check_channels_run,$(CHECK_CASES)/channels_bad_bank.def,$(CHECK_CASES)/channels_bad_top.def) \
 	  > $(CHECK_SELFTEST)/channels.log
 	@grep "^check_channels: FAIL" $(CHECK_SELFTEST)/channels.log
+	@grep -q "^FAULT floorplan_check_top: outline: 2.214:1, not within 2% of 4:1" $(CHECK_SELFTEST)/channels.log
 
 	@echo "== channels: a final partition with an SRAM turned, a cell in a keep-out, a wire on M6, a cut chain"
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f signoff/checks.mk check_channels_bad

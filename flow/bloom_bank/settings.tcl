@@ -137,3 +137,12 @@ set rule_sram_pattern     {*rule*}
 proc load_repair_settings {} {}
 proc repair_shift_hold {margin} {}
 proc delay_reset_clears {} {}
+
+# ----------------------------------------------------------------------------
+# Derivative outline
+# ----------------------------------------------------------------------------
+# A derivative of this level runs the same stages on its own outline, with
+# the settings that differ in FLOW_DERIVATIVE/bloom_bank.tcl.
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} {
+  source $::env(FLOW_DERIVATIVE)/bloom_bank.tcl
+}

@@ -265,3 +265,12 @@ proc delay_reset_clears {} {
 # budgets lies under the target (classifier.mk), each with its delay at FF
 # into a partition pin's load, rounded down, smallest first.
 set budget_delay_cells   {{HB1xp67_ASAP7_75t_R 12} {HB2xp67_ASAP7_75t_R 18} {HB3xp67_ASAP7_75t_R 25} {HB4xp67_ASAP7_75t_R 33}}
+
+# ----------------------------------------------------------------------------
+# Derivative outline
+# ----------------------------------------------------------------------------
+# A derivative of this level runs the same stages on its own outline, with
+# the settings that differ in FLOW_DERIVATIVE/classifier.tcl.
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} {
+  source $::env(FLOW_DERIVATIVE)/classifier.tcl
+}

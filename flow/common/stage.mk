@@ -6,9 +6,11 @@ ifndef content_stamp
 # $(call content_stamp,INPUTS) in the recipe of a .sum file that depends on
 # FORCE: the file is rewritten only when the inputs' contents change, so a
 # stage that depends on it reruns on a changed input, not on a newer date.
+# The settings of a derivative outline count as an input of every layout
+# stage of its level.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) $(if $(and $(FLOW_DERIVATIVE),$(filter-out synth.sum,$(@F))),$(wildcard $(FLOW_DERIVATIVE)/$(FLOW_DESIGN).tcl)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
