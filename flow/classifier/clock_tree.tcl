@@ -170,7 +170,7 @@ proc chain_flops {chain} {
                     set next $inst
                 } elseif {[regexp {^(BUF|HB)} $master]} {
                     lappend queue [[$inst findITerm Y] getNet] $inverted
-                } elseif {[string match INV* $master]} {
+                } elseif {[regexp {^(CK)?INV} $master]} {
                     lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
                 }
             }
@@ -184,7 +184,7 @@ proc chain_flops {chain} {
 proc release_dead_buffers {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         set driver [scan_driver $net]
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} return
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} return
         set input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net

@@ -100,7 +100,32 @@ set_dont_touch $buffer
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
+
+# A partition's bins count only at the target density, so global placement
+# can leave cells deep inside one, where legal placement then takes them to
+# the nearest row, often far from their nets. Such cells go to the spine
+# edge of their partition, for legal placement to spread them there.
+if {$pull_cells_to_spine} {
+    set pulled 0
+    foreach name [lmap i {0 1 2 3 4 5 6 7} { string cat u_bank $i }] row $bank_rows {
+        set box [bank_box $name]
+        set edge [expr {$row eq "north" ? $spine_top : $spine_bottom}]
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                $inst setLocation $x [expr {$row eq "north" ? $edge - [[$inst getMaster] getHeight] : $edge}]
+                incr pulled
+            }
+        }
+    }
+    puts "placement: $pulled cells pulled out of the partitions to the spine"
+
+    # The partitions' reset buffer goes back to the middle of the spine, from
+    # which global placement drew it 70 um north on the compact die.
+    [$block findInst [get_full_name $buffer]] setLocation $middle [expr {($spine_bottom + $spine_top) / 2}]
+}
 
 # Endpoints are judged once the chains are stitched: until then every SI pin
 # is open and untimed.

@@ -194,6 +194,8 @@ set chain_end_exclude    {*sync*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.60
+set place_options        {}
+set pull_cells_to_spine  0
 
 # spine regions: the APB port at the west end of the band, each bank_link
 # in a strip along the band's edge under its partition
