@@ -36,3 +36,13 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_reports/final_limits.txt
 report_clock_skew > $flow_reports/final_clock_skew.txt
 report_figures final
+
+# The repairs before this stage measured the layout before their own route,
+# which can move neighbouring nets onto longer paths, so a pin left over its
+# slew, load or fanout limit here stops the flow.
+set limits [open $flow_reports/final_limits.txt]
+set violators [regexp -all -line {\(VIOLATED\)} [read $limits]]
+close $limits
+if {$violators} {
+  flow_fail "final: $violators pins over their slew, load or fanout limits, see $flow_reports/final_limits.txt"
+}
