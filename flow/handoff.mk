@@ -166,10 +166,10 @@ $(HO)/check_bad.pass: scripts/handoff_check $(HO_BAD_CASES)
 	test "$$(grep -c 'FAIL $(HO_BAD)/corners/' $(HO)/check_bad.log)" = 1
 	touch $@
 
-.PHONY: handoff handoff_check_bad
+.PHONY: handoff_views handoff_check_bad
 handoff_check_bad: $(HO)/check_bad.pass
 
-handoff: $(HO_VIEWS) $(HO)/check_bad.pass
+handoff_views: $(HO_VIEWS) $(HO)/check_bad.pass
 	scripts/handoff_check --design bloom_bank --ports "$(HO_PORTS_bloom_bank)" $(call ho_views,bloom_bank)
 	scripts/handoff_check --design classifier --ports "$(HO_PORTS_classifier)" $(call ho_views,classifier)
 	@ls -l $(HO_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'

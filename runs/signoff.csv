@@ -12,6 +12,19 @@ bloom_bank,setup_slack_ns,0.016695
 bloom_bank,synth_cells,8493
 bloom_bank,timed_endpoints,16438
 bloom_bank,wire_length_um,137530
+bloom_bank_compact,bench_bank_probes_per_cycle,1
+bloom_bank_compact,cell_area_um2,2205.53
+bloom_bank_compact,core_area_um2,9931.01
+bloom_bank_compact,die_area_um2,10366.8
+bloom_bank_compact,excepted_endpoints,0
+bloom_bank_compact,exceptions,2
+bloom_bank_compact,hold_slack_ns,0.014327
+bloom_bank_compact,period_ns,0.941
+bloom_bank_compact,power_mw,57.9944
+bloom_bank_compact,setup_slack_ns,0.005453
+bloom_bank_compact,synth_cells,8493
+bloom_bank_compact,timed_endpoints,16438
+bloom_bank_compact,wire_length_um,140039
 classifier,bench_cycles_per_packet,3.524
 classifier,bench_matches_cycles_per_packet,20.654
 classifier,bench_peak_cycles_per_packet,2

@@ -39,24 +39,23 @@ step stats_counters make check_stats_counters check_stats_counters_bad
 # specification's limits
 step lock signoff lock
 
-# function at both levels
-step bank_function signoff run signoff/bloom_bank.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_bloom_bank -j "${THREADS:-8}"
-# The release 1.0 top's function is frozen and recorded in its release run;
-# the release 1.1 top, which holds it, takes its place here.
-step stats_function signoff run signoff/classifier_stats.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_classifier_stats -j "${THREADS:-8}"
+# function at both levels of release 2.0; the release 1.0 and 1.1 levels
+# hold the same RTL, and their function is recorded in their release runs
+step bank_function signoff run signoff/bloom_bank_compact.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_bloom_bank_compact -j "${THREADS:-8}"
+step top_function signoff run signoff/classifier_compact.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_classifier_compact -j "${THREADS:-8}"
 
-# partition flow through global placement, equivalence, floorplan targets
-step bank_flow make bloom_bank_ci
+# compact partition flow through global placement, equivalence, floorplan targets
+step bank_flow make compact_bloom_bank_ci
 
 # constraints and taps before routing
-step bank_early signoff run signoff/bloom_bank.toml --early build/bloom_bank/6_scan_stitch.def \
-  --out build/signoff/early_bloom_bank
-step bank_views make bloom_bank_views
-step stats_synth make classifier_stats_synth
-step stats_early signoff run signoff/classifier_stats.toml --early build/classifier_stats/synth.v \
-  --out build/signoff/early_classifier_stats
+step bank_early signoff run signoff/bloom_bank_compact.toml --early build/compact/bloom_bank/6_scan_stitch.def \
+  --out build/signoff/early_bloom_bank_compact
+step bank_views make compact_bloom_bank_views
+step top_synth make compact_classifier_synth
+step top_early signoff run signoff/classifier_compact.toml --early build/compact/classifier/synth.v \
+  --out build/signoff/early_classifier_compact
 
 # the hand-off check seen to fail on bad views
 step handoff_check make handoff_check_bad
