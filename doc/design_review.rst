@@ -266,3 +266,122 @@ that say whether the lower upper bytes are all ones, so that no carry chain
 is longer than a byte. The review's simulations were not run again on it. The counter proof
 ``check_stats_counters`` (specification, section 9.3) and sign-off's bench
 and mutant checks passed on the rebuilt unit.
+
+4 Review of the release 2.0 floorplan
+=====================================
+
+The compact floorplan of release 2.0 (floorplan note, release 2.0) was
+reviewed by a review that had no part in the study, on the study, the
+release 1.0 and 1.1 layouts and the compact layouts of its first candidates.
+It worked through the static drop at the die's ends and over the centre
+block, the wires that cross the narrower trie strips, the header and result
+pins over the narrower logic column, hold and skew between the mirrored
+partitions and the spine, the partition's port budgets in their new places,
+the scan chains and the partition's horizontal routing. Its findings are
+listed in the following table with their fixes and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The partition of 97.2 um never closed. Its final stage read setup
+       -134.1 ps at SS and 104 slew violations (657 ps against 250 ps at
+       ``_10895_/A3``). Its detailed route already left 45 nets over 150 um
+       (8 in release 1.0), and the routed layout's repair then moved net
+       ``_05110_`` from 74.7 to 261.9 um, up the verify channel, over the
+       north band and down again. Its routed M2 and M4 in the south band
+       under the index and rule 0 columns fill 57 to 59% of both layers
+       (48 to 49% in release 1.0).
+     - high
+     - The study made three attempts at the target's outline: the release
+       1.0 arrangement at 97.2 um with larger repair margins, more band in
+       the same outline (abutted stacks, wider channels and bands, the index
+       SRAM turned to a channel of its own), and a taller partition paid for
+       by the spine band and the ratio's tolerance, up to 102.33 um. None
+       closed, and the height was raised until the partition of 107.19 um
+       closed. Release 2.0 has that partition, the die misses the target
+       (215,240 um2 against 193,100 um2), and the goal stays on
+       ``signoff/pending``.
+     - runs R22 (27 partition candidates) and R23 (the partition's sign-off,
+       SIGNOFF PASS)
+   * - F2
+     - The routed layout's repair reports its slack and limits before the
+       route that it starts, so the partition's ECO stage read +20.5 ps and
+       no limit violation while its final stage read -134.1 ps and 104.
+     - medium
+     - The final stage stops the flow on any pin over its slew, load or
+       fanout limit. It failed the 97.2 um partition's fill stage (59 pins)
+       and the 100.71 um candidate (29 pins), and passes the release 1.0
+       layouts, which have none.
+     - every flow run from commit ``217a2f1`` on, run R22
+   * - F3
+     - The drop estimate scaled release 1.0's sign-off figures by ratios of
+       the flow's estimate, whose worst points lie beside the hit store and
+       which models each partition as one point, where sign-off found the
+       worst points inside the end partitions. The centre block keeps 130 mW
+       on 120 bumps in place of 189 (57% more current a bump), and the
+       estimate bounds none of it.
+     - medium
+     - The note calls the scaled figures an unverified estimate, and the
+       drop is judged by sign-off's ``ir`` check on the compact top, at the
+       partitions and over the centre block.
+     - sign-off of the compact top, ``ir``, run R23: 2.75% and 2.72% inside
+       ``u_bank7``, over the limit, on ``signoff/pending``
+   * - F4
+     - The ``rst_n`` late margin at ``u_bank0`` and ``u_bank7`` fell from
+       130.5 to 26.9 ps. Global placement drew the partitions' kept reset
+       buffer ``partition_reset1`` 70 um north of the spine's middle, to
+       (449.5, 142.0), so the trunk behind it grew from 8 to 10 stages.
+     - medium
+     - The buffer goes back to the middle of the spine after global
+       placement, where the release 1.0 flow places it.
+     - port budgets on the compact top, run R23: ``rst_n`` late margin at
+       least 159.2 ps
+   * - F5
+     - The note gave the partition's pin groups as spread over the wider
+       edge, while the pin placer packs each group at 0.192 um (probe pins
+       at x = 29.2 to 45.4), and the top's header and result pins as spread
+       over the logic column, where the result pins lie within 11.5 um. The
+       integration datasheet still gave release 1.0's outline and pins.
+     - low
+     - The note gives the allowed and the placed ranges, read from the
+       compact LEF and DEF, and the integration datasheet has a section for
+       release 2.0.
+     - the floorplan note, section 3.2 and 6, the integration datasheet
+   * - F6
+     - The placed widths differ from the settings by snapping: keep-outs of
+       7.830 and 7.750 um, gaps of 3.862 um, pin channels of 18.118 um.
+     - low
+     - The note quotes the placed widths.
+     - the floorplan note, section 4.1
+
+The cases in the following table held on the compact layouts of the study.
+
+============================================ ===========================================================
+Case                                         Outcome
+============================================ ===========================================================
+outline arithmetic                           876.042 x 219.240 um, 192,063 um2, 20.4% below 241,394 um2,
+                                             3.996:1
+wires across the trie strips                 pin channel M5 at 18.8% and 14.6%, gaps' M6 at 26.8% and
+                                             23.6%, keep-outs' M6 at 12.9% and 11.3%, spine band's M6
+                                             over the centre block at 49.6% (release 1.1: 50.2%), no
+                                             route violation
+header and result pins                       worst ``hdr_*`` path +39.4 ps at SS on the global routes
+                                             (release 1.0: +7.35 ps), no ``res_*`` path among the worst
+partition clock against the links            partition clock pins 226.5 ps against 559.4 ps at the link
+                                             flops (release 1.0: 286.9 and 623.6 ps), the offset that
+                                             the partition's insertion delay needs
+early budget margins                         worst -11.9 ps at FF before the budget ECO (release 1.0:
+                                             -8.5 ps), 558 pins padded (756 in release 1.0)
+late budget margins                          at least 71 ps at SS apart from ``rst_n``, the scan hop from
+                                             ``u_bank1`` to ``u_bank2`` 532 um (676 um in release 1.0)
+top scan chains                              four chains of 2,356 flops and the APB chain of 90, the
+                                             counters' flops among them (release 1.1: 2,291 to 2,417)
+bumps over the end partitions                16 bump sites over each end partition, 12 in release 1.0
+============================================ ===========================================================

@@ -15,6 +15,7 @@ Document                           Content
 ``design_review.rst``              findings of the plan's reviews, their fixes and
                                    the runs that cover them
 ``floorplan.rst``                  top floorplan, flow and results
+``floorplan_compact.rst``          release 2.0 outline, its study and results
 ``integration.rst``                outline, pins, clocks, resets, scan, supply,
                                    port budgets and views for chip integration
 ``../flow/bloom_bank/README.rst``  partition floorplan, layout and results

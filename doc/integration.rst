@@ -645,3 +645,52 @@ port budgets             all 13,056 bounds met, worst margin +6.9 ps at ``u_bank
 The release 1.1 top ended SIGNOFF PASS under the release bars in R20, with
 31 checks passed and three not applicable, and the project's checks passed
 on it. The estimates and partial checks of section 11 hold for it too.
+
+13 Release 2.0
+==============
+
+Release 2.0 is release 1.1's function on a smaller outline (Header-rule
+stage: release 2.0 compact floorplan). The partition keeps its area, its
+pins on one edge and its views, on a lower and wider outline, and the top
+keeps its arrangement of mirrored pairs on a shorter and lower strip. Ports,
+clocks, resets, scan order, supply layers and port budgets are those of the
+sections above. ``make handoff`` writes its views into
+``build/compact/handoff/``, with the same files and checks as section 10.
+The figures of this section are those of run R23 (commit ``45566c0``), and
+the following table lists what release 2.0 changes.
+
+======================== ====================================================================
+Item                     Release 2.0
+======================== ====================================================================
+die                      920.538 by 233.820 um (215,240 um2), 3.937:1, 10.8% below release
+                         1.0's 241,394 um2
+partition                96.714 by 107.190 um (10,366.8 um2), pins on its south edge on M3
+                         and M5 at x = 25.0 to 79.5 um (release 1.0: 93.852 by 110.430 um,
+                         x = 23.9 to 77.0 um)
+partitions placed        columns at x = 0.000, 108.432, 715.392 and 823.824 um, the north
+                         row R0 at y = 126.630 um, the south row MX at y = 0
+spine band               y = 107.190 to 126.630 um (19.44 um, release 1.0: 24.84 um)
+header pins              123 and ``rst_n`` on M5 at x = 336.396 to 507.948 um on the north
+                         edge, ``clk`` at x = 460.092 um
+result pins              67 on M5 at x = 442.572 to 459.372 um on the south edge
+west pins                107 on M4 at y = 109.260 to 124.620 um
+M9 supply pins           142 VDD straps centred at x = 4.240 + 6.48 k um and 142 VSS straps
+                         at x = 1.000 + 6.48 k um
+bumps                    33 columns and 8 rows, 132 of each supply, at x = 13.948 +
+                         27.895 i um (i = 0 to 32) and y = 14.614 + 29.227 j um (j = 0 to
+                         7), 16 um wide, VDD where column plus row is even
+scan chains              chains 4 to 7 of 2,356 flops each, chains 0 to 3 and 8 as in release 1.0
+margins                  setup +51.5 ps at SS, hold +14.2 ps at FF, flat timing of both levels
+                         +49.4 ps of setup at SS and +14.1 ps of hold at FF in both modes;
+                         partition setup +5.5 ps, hold +14.3 ps
+power and drop           593.4 mW on the workload at TT; static drop 2.75% on VDD and 2.72% on
+                         VSS at the top, over its share of 2.4%, and 0.24% in the partition
+port budgets             all 13,056 bounds met, worst margin +8.2 ps at
+                         ``u_bank3/probe_data[33]``, early, FF
+======================== ====================================================================
+
+The partition's LEF (``bloom_bank.lef`` of the hand-off) gives its pins and
+keep-outs, and the top's LEF its own. The release 2.0 top is not signed
+off: sign-off fails its static drop and the die goal of 193,100 um2, and
+the drop of this section holds only with the chip's supply at least as
+strong as the bumps above.
