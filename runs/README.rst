@@ -41,6 +41,9 @@ R20  bloom_bank     97f7076    release (PASS)      +16.7      0        +14.6    
 R20  classifier     97f7076    release 1.0 (PASS)  +40.1      0        +8.8     0         0      6,981       ``r20_release_1_1.rst``
 R20  classifier     97f7076    release 1.1 (PASS)  +41.3      0        +9.3     0         0      7,197       ``r20_release_1_1.rst``
 R21  both levels    63c1e0b    hand-off views      --         --       --       --        --     --          ``r21_handoff_corners.rst``
+R22  bloom_bank     217a2f1    27 outlines, final  +10.2      0        +15.2    0         --     --          ``r22_compact_outline.rst``
+R23  bloom_bank     45566c0    sign-off (PASS)     +5.5       0        +14.3    0         0      2,206       ``r23_release_2_0_layouts.rst``
+R23  classifier     45566c0    sign-off (FAIL)     +51.5      0        +14.2    0         0      6,855       ``r23_release_2_0_layouts.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -84,3 +87,9 @@ release 1.1.
 
 R21 checks the corner order of the hand-off timing models of both tops and
 the partition, on the layouts of R20; it made no layout.
+
+R22 lays out the partition on 27 compact outlines and settings and the top
+on the first of them. The target's outline of 97.4 um did not close, and
+the lowest partition that closed is 107.19 um. R23 builds both release 2.0
+levels on that outline and signs them off: the partition passes, and the
+top fails its static drop and its die goal, both pending.
