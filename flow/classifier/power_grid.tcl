@@ -27,6 +27,53 @@ proc straps {grid layer values} {
 }
 
 # ----------------------------------------------------------------------------
+# M6 pairs over the partitions' middles
+# ----------------------------------------------------------------------------
+# Sign-off's drop analysis feeds each partition's current into the middle of
+# its M5 supply pins, which span the partition's height, and those pins are
+# 0.12 um wide: the distance from that middle row to the top's nearest M6
+# strap counts. A layout whose settings set grid_m6_bank_middles to 1 moves
+# the regular M6 pairs to straddle the last partition row's middle, and gives
+# each other row one pair of its own across its middle. Without it the M6
+# straps are the regular ones of grid_m6 alone.
+proc bank_middles {} {
+    set middles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::bank_master} continue
+        set box [$inst getBBox]
+        lappend middles [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+    }
+    return [lsort -real -unique $middles]
+}
+
+proc m6_values {} {
+    if {![info exists ::grid_m6_bank_middles] || !$::grid_m6_bank_middles} { return $::grid_m6 }
+    lassign $::grid_m6 width spacing pitch offset
+    set half [expr {($width + $spacing) / 2.0}]
+    set offset [format %.3f [expr {fmod([lindex [bank_middles] end] - $half, $pitch)}]]
+    return [list $width $spacing $pitch $offset]
+}
+
+proc m6_middle_pairs {} {
+    if {![info exists ::grid_m6_bank_middles] || !$::grid_m6_bank_middles} return
+    lassign [m6_values] width spacing pitch offset
+    set half [expr {($width + $spacing) / 2.0}]
+    foreach middle [lrange [bank_middles] 0 end-1] {
+        # Distance from the middle to the nearest regular pair's centre: the
+        # two pairs need their own width and a micron between them.
+        set shift [expr {fmod($middle - $half - $offset + 100 * $pitch, $pitch)}]
+        set apart [expr {min($shift, $pitch - $shift)}]
+        if {$apart < 2 * ($width + $spacing) + 1.0} {
+            flow_fail [format "power grid: an M6 pair at %.3f um would stand %.3f um from a regular pair" $middle $apart]
+        }
+        set start [format %.3f [expr {$middle - $half}]]
+        add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch \
+            -offset $start -number_of_straps 1
+        puts [format "power grid: M6 pair across the partitions' middle at %.3f um" $middle]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 # M1 and M2 rails on the rows, M3 straps down to them in the standard cell
@@ -36,7 +83,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 straps core M3 $grid_m3
-straps core M6 $grid_m6
+straps core M6 [m6_values]
+m6_middle_pairs
 straps core M7 $grid_m7
 straps core M8 $grid_m8
 straps core M9 $grid_m9

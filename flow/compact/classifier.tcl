@@ -30,3 +30,12 @@ set aspect_ratio         3.940
 # it still leaves inside a partition go to its spine edge.
 set place_options        {-overflow 0.05}
 set pull_cells_to_spine  1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The first compact top dropped 2.75% (VDD) and 2.72% (VSS) in the south
+# partitions at sign-off, where the middle of their supply pins lay 2.3 and
+# 3.1 um from the nearest M6 strap (run R23): the M6 pairs straddle each
+# partition row's middle (power grid script).
+set grid_m6_bank_middles 1
