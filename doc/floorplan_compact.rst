@@ -284,7 +284,33 @@ partition as one point, where sign-off found release 1.0's worst points
 inside the end partitions, so its ratio does not carry release 1.0's
 sign-off figures (2.00% and 2.02%) over to release 2.0, and the drop is
 judged by sign-off's ``ir`` check on the release 2.0 top, which failed it
-(section 8).
+on the first compact top (section 8).
+
+7.1 Straps across the partitions' middle
+----------------------------------------
+
+The current report of that sign-off run (run R23) shows where the drop
+lies. Sign-off's solver feeds each partition's current into its M5 supply
+pins, which span the partition's height, at their middle row, and each of
+the 36 pins of a net then carries about 2.3 mA along M5, 0.12 um wide and
+3.9 ohm a um, to the nearest M6 straps of the top. In ``u_bank7`` the M5
+segments on both sides of that row carried 1.4 mA each and the rest of the
+pins a few uA. The middle row of the south partitions lay 3.1 and 2.3 um
+from the nearest M6 straps, and that of the north partitions 0.15 um
+(VDD) and 0.52 um (VSS), so the south partitions read 19.3 mV on VDD against
+9.8 mV in the north, with the same grid above them. The bumps and the M7 to
+M9 mesh set the remaining 8 to 10 mV.
+
+Release 2.0's top therefore places its M6 pairs by the partitions
+(``grid_m6_bank_middles`` in ``flow/compact/classifier.tcl``): the power
+grid script moves the regular pairs of 5.4 um to straddle the north row's
+middle (offset 1.833 um in place of 1.5 um) and adds one pair across the
+south row's middle, at 53.403 um (VSS) and 53.787 um (VDD), which stands
+2.4 um or more from the regular pairs. Each middle row then lies 0.19 um
+from a strap of each net. Release 1.0's middle rows lay 0.67 and 0.40 um
+from a VDD strap, which is part of why it read 2.00% on the same grid. The
+setting is off for releases 1.0 and 1.1, whose layouts come out byte for
+byte as before (run R24).
 
 8 Results
 =========
