@@ -330,9 +330,14 @@ listed in the following table with their fixes and the runs that cover them.
      - medium
      - The note calls the scaled figures an unverified estimate, and the
        drop is judged by sign-off's ``ir`` check on the compact top, at the
-       partitions and over the centre block.
-     - sign-off of the compact top, ``ir``, run R23: 2.75% and 2.72% inside
-       ``u_bank7``, over the limit, on ``signoff/pending``
+       partitions and over the centre block. It failed on the first compact
+       top, where the middle row of the south partitions' supply pins, at
+       which sign-off feeds their current, lay 2.3 to 3.1 um from the
+       nearest M6 strap; the top's M6 pairs now straddle each partition
+       row's middle (floorplan note of release 2.0, section 7.1).
+     - sign-off of the compact top, ``ir``: run R23 2.75% and 2.72% inside
+       ``u_bank7``, over the limit; run R24 1.48% (VDD, ``u_bank7``) and
+       1.60% (VSS, ``u_bank3``), met
    * - F4
      - The ``rst_n`` late margin at ``u_bank0`` and ``u_bank7`` fell from
        130.5 to 26.9 ps. Global placement drew the partitions' kept reset
