@@ -325,3 +325,11 @@ bumps does not set the drop, and the grid over the bank columns is the next
 thing to change. Both failures stand on ``signoff/pending``, so release 2.0's
 top is not signed off. The project's checks all passed on both levels, and
 the run record gives the cell counts against release 1.1.
+
+The top's M6 pairs were then moved across the partitions' middle rows
+(section 7.1), and the release run R24 built both levels again from an
+empty folder. The partition ended SIGNOFF PASS with ``--release`` as
+before. The top met its static drop, 1.48% on VDD and 1.60% on VSS, and its
+timing (setup +2.0 ps at SS, hold +12.8 ps at FF), passed 29 checks and
+failed only ``goals`` on the die area of section 2, which stays on
+``signoff/pending``; release 2.0's top is therefore not signed off.

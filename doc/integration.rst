@@ -656,7 +656,7 @@ keeps its arrangement of mirrored pairs on a shorter and lower strip. Ports,
 clocks, resets, scan order, supply layers and port budgets are those of the
 sections above. ``make handoff`` writes its views into
 ``build/compact/handoff/``, with the same files and checks as section 10.
-The figures of this section are those of run R23 (commit ``45566c0``), and
+The figures of this section are those of run R24 (commit ``4b6e481``), and
 the following table lists what release 2.0 changes.
 
 ======================== ====================================================================
@@ -680,17 +680,20 @@ bumps                    33 columns and 8 rows, 132 of each supply, at x = 13.94
                          27.895 i um (i = 0 to 32) and y = 14.614 + 29.227 j um (j = 0 to
                          7), 16 um wide, VDD where column plus row is even
 scan chains              chains 4 to 7 of 2,356 flops each, chains 0 to 3 and 8 as in release 1.0
-margins                  setup +51.5 ps at SS, hold +14.2 ps at FF, flat timing of both levels
-                         +49.4 ps of setup at SS and +14.1 ps of hold at FF in both modes;
+margins                  setup +2.0 ps at SS, hold +12.8 ps at FF, flat timing of both levels
+                         +21.7 ps of setup at SS and +12.8 ps of hold at FF in both modes;
                          partition setup +5.5 ps, hold +14.3 ps
-power and drop           593.4 mW on the workload at TT; static drop 2.75% on VDD and 2.72% on
-                         VSS at the top, over its share of 2.4%, and 0.24% in the partition
-port budgets             all 13,056 bounds met, worst margin +8.2 ps at
-                         ``u_bank3/probe_data[33]``, early, FF
+power and drop           592.9 mW on the workload at TT; static drop 1.48% on VDD and 1.60% on
+                         VSS at the top, within its share of 2.4%, and 0.24% in the partition;
+                         the top's M6 pairs straddle each partition row's middle (VSS and VDD
+                         at 53.403 and 53.787 um in the south row, 180.033 and 180.417 um in
+                         the north row)
+port budgets             all 13,056 bounds met, worst margin +9.1 ps at
+                         ``u_bank1/hit_data[16]``, early, FF
 ======================== ====================================================================
 
 The partition's LEF (``bloom_bank.lef`` of the hand-off) gives its pins and
 keep-outs, and the top's LEF its own. The release 2.0 top is not signed
-off: sign-off fails its static drop and the die goal of 193,100 um2, and
-the drop of this section holds only with the chip's supply at least as
-strong as the bumps above.
+off: sign-off fails its die goal of 193,100 um2 alone. The drop of this
+section holds only with the chip's supply at least as strong as the bumps
+above.

@@ -44,6 +44,8 @@ R21  both levels    63c1e0b    hand-off views      --         --       --       
 R22  bloom_bank     217a2f1    27 outlines, final  +10.2      0        +15.2    0         --     --          ``r22_compact_outline.rst``
 R23  bloom_bank     45566c0    sign-off (PASS)     +5.5       0        +14.3    0         0      2,206       ``r23_release_2_0_layouts.rst``
 R23  classifier     45566c0    sign-off (FAIL)     +51.5      0        +14.2    0         0      6,855       ``r23_release_2_0_layouts.rst``
+R24  bloom_bank     4b6e481    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r24_release_2_0.rst``
+R24  classifier     4b6e481    release (FAIL)      +2.0       0        +12.8    0         0      6,879       ``r24_release_2_0.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -93,3 +95,9 @@ on the first of them. The target's outline of 97.4 um did not close, and
 the lowest partition that closed is 107.19 um. R23 builds both release 2.0
 levels on that outline and signs them off: the partition passes, and the
 top fails its static drop and its die goal, both pending.
+
+R24 is the release run of release 2.0 from a fresh clone with the locked
+limits beside it and ``--release`` at both levels, after the top's M6 pairs
+were moved across the partitions' middle rows. The partition passes; the
+top passes its static drop and every other check but the die goal, which
+stands on ``signoff/pending``.
