@@ -121,7 +121,10 @@ height was raised until the partition closed, each candidate through the
 partition's whole flow on four threads (run R22). A candidate closed when
 its global route left no overflow and its final stage no pin over a slew,
 load or fanout limit (F2 of the design review, section 4), with setup and
-hold met on the flow's extraction. The results are listed in the following
+hold met on the flow's extraction. Attempt 1 keeps release 1.0's arrangement
+at 97.2 um with the spine band kept, attempt 2 gives the bands more room in
+the same outline, and attempt 3 pays for a taller partition with the spine
+band and the outline's ratio. The results are listed in the following
 table, with the router's fullest spot and the share of the die over what
 detailed routing can fill, and the worst setup slack at SS on the global
 routes and on the final extraction.
@@ -133,13 +136,13 @@ routes and on the final extraction.
                                          route      share          routes
    ===================================== ========== ============== ========== =====================
    release 1.0, 110.43 um                closed     133%, 10.1%    +19.2      +26.5, none over
-   **Attempt 1**, the arrangement of release 1.0 at 97.2 um, spine band kept
+   **Attempt 1**, release 1.0's layout
    97.2 um                               closed     133%, 5.0%     -22.5      -134.1, 104 over
    97.2 um, repair margin 45%            closed     133%, 5.0%     -56.9      not closed
    on the routes
    97.2 um, ECO slew margin 10%          closed     133%, 5.0%     -22.5      -136.3
    94.5 um                               overflow   143%, 6.3%     \-         \-
-   **Attempt 2**, more band in the same outline
+   **Attempt 2**, more band
    stacks abutted                        overflow   137%, 5.6%     \-         \-
    stacks abutted, north band 4.05 um    overflow   138%, 6.3%     \-         \-
    counter channel 12.96 um              overflow   170%, 10.4%    \-         \-
@@ -148,7 +151,7 @@ routes and on the final extraction.
    index SRAM turned to a channel of     overflow   193%, 14.3%    \-         \-
    its own, 12 um
    placement density 0.65                overflow   144%, 6.7%     \-         \-
-   **Attempt 3**, a taller partition paid by the spine band and the ratio
+   **Attempt 3**, a taller partition
    98.82 um (spine band 21.6 um)         closed     135%, 6.4%     -74.7      -196.7
    99.9 um (19.44 um)                    closed     133%, 7.3%     -347.9     not run
    100.71 um (19.44 um, 3.94:1)          closed     133%, 7.4%     -40.7      -137.4, 29 over
