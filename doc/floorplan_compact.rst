@@ -313,7 +313,11 @@ south row's middle, at 53.403 um (VSS) and 53.787 um (VDD), which stands
 from a strap of each net. Release 1.0's middle rows lay 0.67 and 0.40 um
 from a VDD strap, which is part of why it read 2.00% on the same grid. The
 setting is off for releases 1.0 and 1.1, whose layouts come out byte for
-byte as before (run R24).
+byte as before (run R24). The script stops when such a pair would stand
+closer than its own width and a micron to a regular pair; ``make
+compact_file FILE=classifier/power_grid_bad.pass``, a step of ``make ci``,
+shows it stopping on an M6 pitch of 5.5057 um, which puts the south row's
+pair 0.001 um from a regular one.
 
 8 Results
 =========

@@ -30,3 +30,33 @@ compact_classifier_%: $(CS_SRC)/patched FORCE
 # such as FILE=classifier/10_global_route.odb.
 compact_file: $(CS_SRC)/patched FORCE
 	$(call compact_make,$(COMPACT)/$(FILE) CL_RTL="$(CS_RTL)")
+
+# ----------------------------------------------------------------------------
+# The power grid's check on the M6 pairs, seen to fail
+# ----------------------------------------------------------------------------
+# The power grid script stops when a pair across a partition row's middle
+# would stand closer than its own width and a micron to a regular pair.
+# An M6 pitch of 5.5057 um, which divides the 126.63 um between the two rows'
+# middles 23 times, puts the south row's pair on a regular one. Run as
+# make compact_file FILE=classifier/power_grid_bad.pass.
+GRID_BAD := $(CL)/power_grid_bad
+
+$(GRID_BAD)/%: export FLOW_BUILD      := $(abspath $(GRID_BAD))
+$(GRID_BAD)/%: export FLOW_DERIVATIVE := $(abspath $(GRID_BAD))/settings
+
+# The layout copy has no prerequisite, since prerequisites would inherit
+# its folder and settings.
+$(GRID_BAD)/3_power_grid.odb: FORCE
+	rm -rf $(GRID_BAD) && mkdir -p $(GRID_BAD)/settings
+	cp $(CL)/2_floorplan.odb $(GRID_BAD)/2_floorplan.odb
+	{ cat $(COMPACT_SETTINGS)/classifier.tcl; echo 'set grid_m6 {0.288 0.096 5.5057 1.500}'; } \
+	  > $(GRID_BAD)/settings/classifier.tcl
+	$(call layout_stage,$(CL_FLOW)/power_grid.tcl,$(GRID_BAD)/power_grid.log,$@)
+
+$(CL)/power_grid_bad.pass: $(CL)/2_floorplan.odb FORCE
+	@if $(MAKE) --no-print-directory $(GRID_BAD)/3_power_grid.odb > $(CL)/power_grid_bad.log 2>&1; then \
+	  echo "power grid check: the bad M6 pitch passed"; exit 1; fi
+	@grep -h "would stand" $(GRID_BAD)/power_grid.log \
+	  || { echo "power grid check: the bad M6 pitch failed for another reason"; tail -5 $(CL)/power_grid_bad.log; exit 1; }
+	@echo "power grid check: PASS (the bad M6 pitch stops the stage)"
+	@touch $@

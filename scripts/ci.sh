@@ -57,6 +57,9 @@ step top_synth make compact_classifier_synth
 step top_early signoff run signoff/classifier_compact.toml --early build/compact/classifier/synth.v \
   --out build/signoff/early_classifier_compact
 
+# the power grid's check on the M6 pairs seen to fail on a bad pitch
+step grid_check_bad make compact_file FILE=classifier/power_grid_bad.pass
+
 # the hand-off check seen to fail on bad views
 step handoff_check make handoff_check_bad
 
