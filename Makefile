@@ -83,5 +83,20 @@ releases:
 	@echo "$(RELEASE_1_0_TOP)  $(BUILD)/classifier/final.def" | sha256sum --check
 	@echo "$(RELEASE_1_1_TOP)  $(BUILD)/classifier_stats/final.def" | sha256sum --check
 
+# cells and routed wires of a top layout by floorplan region (pin channels,
+# gaps, keep-outs, plain channels, logic column, spine band), read in place
+# and never built: compact_classifier_region_usage for release 2.0's top, and
+# REGION_DEF=build/classifier_stats/final.def for release 1.1's
+REGION_DEF      ?= $(CL)/final.def
+REGION_BANK_LEF ?= $(CL)/views/bloom_bank.lef
+
+.PHONY: classifier_region_usage
+classifier_region_usage:
+	@mkdir -p $(CL)/reports
+	$(PYTHON) scripts/region_usage.py --def $(REGION_DEF) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  $(call kit_macro_views,lef,$(CL_MACROS)) $(abspath $(REGION_BANK_LEF)) > $(CL)/reports/region_usage.tmp
+	@mv $(CL)/reports/region_usage.tmp $(CL)/reports/region_usage.txt
+	@cat $(CL)/reports/region_usage.txt
+
 clean:
 	rm -rf $(BUILD)/*

@@ -199,9 +199,10 @@ its layout is kept to the four threads on which it was made
 4.1 Trie strips
 ---------------
 
-``scripts/region_usage.py`` measures the cells and the routed wires of a top
-layout in each region of its floorplan. On the release 1.1 layout of run R20
-it gave the figures of the following table for the trie strips. A layer's
+``scripts/region_usage.py`` (``make classifier_region_usage``) measures the
+cells and the routed wires of a top layout in each region of its floorplan.
+On the release 1.1 layout of run R20
+(``REGION_DEF=build/classifier_stats/final.def``) it gave the figures of the following table for the trie strips. A layer's
 use is its wire length over the track length of the region along its
 direction.
 

@@ -15,6 +15,8 @@ import os
 import re
 import sys
 
+from def_lines import section_lines, unescape
+
 # Longest prefix first. Anything not listed lands in "other".
 ADDED_PREFIXES = [
     ("clkbuf_sram", "SRAM clock buffers"),
@@ -97,34 +99,16 @@ def read_netlist(path):
     return cells
 
 
-def unescape(name):
-    return name.replace("\\", "")
-
-
 def read_def(path, with_nets=True):
     design = {"units": 1000.0, "die": None, "components": {}, "nets": {}}
-    section = None
     component = ""
     net = None
     connecting = False
     pair = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-    for line in open_input(path, "DEF"):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            continue
-        if section is None:
-            if words[0] == "UNITS":
-                design["units"] = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-                design["die"] = [value / design["units"] for value in numbers[:4]]
-            elif words[0] in ("COMPONENTS", "NETS"):
-                section = words[0]
-                if section == "NETS" and not with_nets:
-                    break
+    for section, words, line in section_lines(open_input(path, "DEF"), design):
+        if words is None:
+            if section == "NETS" and not with_nets:
+                break
             continue
 
         if section == "COMPONENTS":

@@ -16,6 +16,8 @@ import collections
 import re
 import sys
 
+from def_lines import section_lines, unescape
+
 # First match wins. Cells not listed fall to delay cells by master, or to logic.
 NAME_CLASSES = [
     ("hold", "hold"),
@@ -85,10 +87,6 @@ def read_lefs(paths):
                     layers[layer["name"]] = (layer["direction"], across)
                 layer = None
     return macros, layers
-
-
-def unescape(name):
-    return name.replace("\\", "")
 
 
 def cell_class(name, master):
@@ -194,9 +192,8 @@ def merged_length(pieces):
 # Layout
 # ----------------------------------------------------------------------------
 def measure(path, lefs, layers, partition, trie):
-    units = 1000.0
-    die = None
-    section = None
+    design = {"units": 1000.0, "die": None}
+    units = die = None
     statement = ""
     cells = []
     macros = []
@@ -205,22 +202,10 @@ def measure(path, lefs, layers, partition, trie):
     wire = collections.defaultdict(float)
     crossings = collections.defaultdict(set)
     net = layer = last = None
-    number = re.compile(r"-?\d+")
 
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            continue
-        if section is None:
-            if words[0] == "UNITS":
-                units = float(words[3])
-            elif words[0] == "DIEAREA":
-                die = [int(value) / units for value in number.findall(line)[:4]]
-            elif len(words) == 3 and words[1].isdigit() and words[2] == ";":
-                section = words[0]
+    for section, words, line in section_lines(open(path), design):
+        if words is None:
+            units, die = design["units"], design["die"]
             if section == "NETS":
                 regions, edges, band = derive_regions(die, macros, partition, trie)
                 lines = crossing_lines(die, regions, edges, band)
