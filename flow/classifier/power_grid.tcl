@@ -34,7 +34,10 @@ proc straps {grid layer values} {
 # 0.12 um wide: the distance from that middle row to the top's nearest M6
 # strap counts. A layout whose settings set grid_m6_bank_middles to 1 moves
 # the regular M6 pairs to straddle the last partition row's middle, and gives
-# each other row one pair of its own across its middle. Without it the M6
+# each other row one pair of its own across its middle. With 2 every row gets
+# a pair of its own, and the regular pairs take the offset, in steps of
+# 0.01 um, that leaves the most room between them and those pairs, for rows
+# whose middles lie too close to a regular pair under 1. Without it the M6
 # straps are the regular ones of grid_m6 alone.
 proc bank_middles {} {
     set middles {}
@@ -46,11 +49,33 @@ proc bank_middles {} {
     return [lsort -real -unique $middles]
 }
 
+# distance from a middle row to the nearest regular pair's centre
+proc m6_apart {middle half offset pitch} {
+    set shift [expr {fmod($middle - $half - $offset + 100 * $pitch, $pitch)}]
+    return [expr {min($shift, $pitch - $shift)}]
+}
+
 proc m6_values {} {
     if {![info exists ::grid_m6_bank_middles] || !$::grid_m6_bank_middles} { return $::grid_m6 }
     lassign $::grid_m6 width spacing pitch offset
     set half [expr {($width + $spacing) / 2.0}]
-    set offset [format %.3f [expr {fmod([lindex [bank_middles] end] - $half, $pitch)}]]
+    if {$::grid_m6_bank_middles == 2} {
+        set middles [bank_middles]
+        set best -1.0
+        for {set step 0} {$step < round($pitch * 100)} {incr step} {
+            set candidate [expr {$step / 100.0}]
+            set room [expr {$pitch}]
+            foreach middle $middles {
+                set room [expr {min($room, [m6_apart $middle $half $candidate $pitch])}]
+            }
+            if {$room > $best + 1e-9} {
+                set best $room
+                set offset [format %.3f $candidate]
+            }
+        }
+    } else {
+        set offset [format %.3f [expr {fmod([lindex [bank_middles] end] - $half, $pitch)}]]
+    }
     return [list $width $spacing $pitch $offset]
 }
 
@@ -58,11 +83,12 @@ proc m6_middle_pairs {} {
     if {![info exists ::grid_m6_bank_middles] || !$::grid_m6_bank_middles} return
     lassign [m6_values] width spacing pitch offset
     set half [expr {($width + $spacing) / 2.0}]
-    foreach middle [lrange [bank_middles] 0 end-1] {
+    set middles [bank_middles]
+    if {$::grid_m6_bank_middles != 2} { set middles [lrange $middles 0 end-1] }
+    foreach middle $middles {
         # Distance from the middle to the nearest regular pair's centre: the
         # two pairs need their own width and a micron between them.
-        set shift [expr {fmod($middle - $half - $offset + 100 * $pitch, $pitch)}]
-        set apart [expr {min($shift, $pitch - $shift)}]
+        set apart [m6_apart $middle $half $offset $pitch]
         if {$apart < 2 * ($width + $spacing) + 1.0} {
             flow_fail [format "power grid: an M6 pair at %.3f um would stand %.3f um from a regular pair" $middle $apart]
         }
