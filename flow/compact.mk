@@ -36,9 +36,10 @@ compact_file: $(CS_SRC)/patched FORCE
 # ----------------------------------------------------------------------------
 # The power grid script stops when a pair across a partition row's middle
 # would stand closer than its own width and a micron to a regular pair.
-# An M6 pitch of 5.5057 um, which divides the 126.63 um between the two rows'
-# middles 23 times, puts the south row's pair on a regular one. Run as
-# make compact_file FILE=classifier/power_grid_bad.pass.
+# An M6 pitch of 5.484 um, which divides the 123.39 um between the two rows'
+# middles 22.5 times, sets the rows' pairs half a pitch apart in phase, so
+# that no offset of the regular pairs leaves more than 1.37 um to both. Run
+# as make compact_file FILE=classifier/power_grid_bad.pass.
 GRID_BAD := $(CL)/power_grid_bad
 
 $(GRID_BAD)/%: export FLOW_BUILD      := $(abspath $(GRID_BAD))
@@ -49,7 +50,7 @@ $(GRID_BAD)/%: export FLOW_DERIVATIVE := $(abspath $(GRID_BAD))/settings
 $(GRID_BAD)/3_power_grid.odb: FORCE
 	rm -rf $(GRID_BAD) && mkdir -p $(GRID_BAD)/settings
 	cp $(CL)/2_floorplan.odb $(GRID_BAD)/2_floorplan.odb
-	{ cat $(COMPACT_SETTINGS)/classifier.tcl; echo 'set grid_m6 {0.288 0.096 5.5057 1.500}'; } \
+	{ cat $(COMPACT_SETTINGS)/classifier.tcl; echo 'set grid_m6 {0.288 0.096 5.484 1.500}'; } \
 	  > $(GRID_BAD)/settings/classifier.tcl
 	$(call layout_stage,$(CL_FLOW)/power_grid.tcl,$(GRID_BAD)/power_grid.log,$@)
 

@@ -15,10 +15,14 @@ set pin_channel         18.000
 set pair_gap             4.000
 
 # The partition could not come as low as the outline's target asks, so the
-# spine band gives up 5.4 um, which its busiest layer can carry, and the
-# ratio keeps 1.5% of the 2% that the outline may differ from 4:1.
-set spine_height        19.440
-set aspect_ratio         3.940
+# spine band gives up 8.64 um and the ratio goes to the edge of the 2% that
+# the outline may differ from 4:1 (3.921:1 once the width is snapped). At
+# 16.2 um the band's M4 strip on the west edge holds the 107 APB and scan
+# pins from end to end (at 13.5 um the pin placer had too few slots), and the
+# band's busiest layer, M6 over the west banks, carries 56.5% of its tracks
+# (52.2% at 19.44 um, run R25).
+set spine_height        16.200
+set aspect_ratio         3.925
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -37,5 +41,7 @@ set pull_cells_to_spine  1
 # The first compact top dropped 2.75% (VDD) and 2.72% (VSS) in the south
 # partitions at sign-off, where the middle of their supply pins lay 2.3 and
 # 3.1 um from the nearest M6 strap (run R23): the M6 pairs straddle each
-# partition row's middle (power grid script).
-set grid_m6_bank_middles 1
+# partition row's middle (power grid script). With the 16.2 um band the
+# south row's middle lies 0.81 um from a regular pair, too close for a pair
+# of its own, so each row gets one and the regular pairs stand between.
+set grid_m6_bank_middles 2
