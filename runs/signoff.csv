@@ -53,7 +53,7 @@ classifier_compact,exceptions,10
 classifier_compact,hold_slack_ns,0.008693
 classifier_compact,max_delays_ns,32.823
 classifier_compact,period_ns,0.941
-classifier_compact,power_mw,592.949
+classifier_compact,power_mw,594.391
 classifier_compact,setup_slack_ns,0.037422
 classifier_compact,synth_cells,26658
 classifier_compact,timed_endpoints,41541
