@@ -305,11 +305,11 @@ listed in the following table with their fixes and the runs that cover them.
        SRAM turned to a channel of its own), and a taller partition paid for
        by the spine band and the ratio's tolerance, up to 102.33 um. None
        closed, and the height was raised until the partition of 107.19 um
-       closed. Release 2.0 has that partition, the die misses the target
-       (215,240 um2 against 193,100 um2), and the goal stays on
-       ``signoff/pending``.
-     - runs R22 (27 partition candidates) and R23 (the partition's sign-off,
-       SIGNOFF PASS)
+       closed. Release 2.0 has that partition and a spine band of 16.2 um,
+       the die misses the target (208,472 um2 against 193,100 um2), and the
+       goal stays on ``signoff/pending``.
+     - runs R22 (27 partition candidates), R23 (the partition's sign-off,
+       SIGNOFF PASS), R25 (the spine band) and R26 (release run)
    * - F2
      - The routed layout's repair reports its slack and limits before the
        route that it starts, so the partition's ECO stage read +20.5 ps and

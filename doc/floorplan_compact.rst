@@ -19,8 +19,11 @@ The target of 193,100 um2, 20% below release 1.0, needs a partition of at
 most 97.4 um. The partition did not close below 107.19 um, because every
 wire between its two halves crosses its SRAM columns in the bands above and
 below them (section 3). Release 2.0 therefore has the partition of 96.714 by
-107.190 um, the lowest that closed, and the top gives up 5.4 um of its spine
-band and 1.5% of the outline's ratio, for a die of 920.538 by 233.820 um (215,240 um2), 10.8% below release 1.0.
+107.190 um, the lowest that closed, and the top gives up 8.64 um of its
+spine band and the 2% of the outline's ratio, for a die of 904.122 by
+230.580 um (208,472 um2), 13.6% below release 1.0. The release run R24 had
+a band of 19.44 um at 3.94:1 (215,240 um2, 10.8% below), and run R25 then
+laid the top out on lower bands (section 5).
 
 Both levels run the stages of release 1.0 (the floorplan note of release 1.0,
 section 7) with the settings that differ in ``flow/compact/``, which each
@@ -66,8 +69,10 @@ height                         tracks       spine at 4:1       spine at 3.94:1
 
 The bands are the rows above and below the SRAM columns, the horizontal
 tracks their M2 and M4 tracks at 48.6 a um, and the areas are um2. The
-102.33 um row has the stacked SRAMs abutted. The release 2.0 outline is the
-last row.
+102.33 um row has the stacked SRAMs abutted. The last row is the partition
+of release 2.0, and its die in the last column that of run R24. With the
+spine band of 16.2 um at 3.921:1 that release 2.0 has (section 5), the same
+partition gives 904.122 by 230.580 um, 208,472 um2.
 
 3 Partition
 ===========
@@ -241,8 +246,8 @@ trie strip            151.32       121.32       121.42
 4.2 Logic column
 ----------------
 
-The logic column takes what the ratio leaves, 251.40 um (x = 334.394 to
-585.792). In release 1.1
+The logic column takes what the ratio leaves, 235.41 um (x = 334.394 to
+569.808; 251.40 um in run R24). In release 1.1
 it held 5,370 um2 of the top's 7,197 um2 of cells over 63,042 um2 (8.5%),
 with its busiest layers M4 and M6 at 10.9% and 10.8%. Its rows run the whole
 die height, but for the hit store. The trie SRAMs are centred on the height.
@@ -258,14 +263,26 @@ block. A first compact top with the band kept at 24.84 um read M6 over the
 centre block at 49.6%. The band carries the request buses and the links'
 registers over the whole length, on three horizontal layers (M2, M4 and M6)
 to the partition's two, so once the partition's height was set by its bands,
-the top's band gave up 5.4 um. At 19.44 um the same wires use M6 at about
-64% over the centre block. The links' strips keep 5.4 um at each edge, and
-8.64 um stay between them for repeaters, scan and the clock trunk.
+the top's band gave up height. The release run R24 had 19.44 um, with the
+links' strips of 5.4 um at each edge and 8.64 um between them for
+repeaters, scan and the clock trunk, and its routed band used M4 at 51.2%
+and M6 at 52.2% over the west banks and M6 at 48.9% over the centre block
+(``make compact_classifier_region_usage``).
+
+Run R25 then laid the top out on lower bands. The west pins, 107 APB and
+scan pins on M4 along the band less 2 um at each end, set the lowest: at
+13.5 um the pin placer found 99 slots for them, and bands between 13.5 and
+16.2 um were not laid out. At 16.2 um the links' strips keep their 5.4 um
+and 5.4 um stay between them. That top closed with setup +42.0 ps at SS on
+the flow's extraction and +37.4 ps at sign-off, against +2.0 ps at 19.44 um,
+and its band used M4 at 57.9% and M6 at 56.5% over the west banks and M6 at
+54.0% over the centre block, with no overflow at global route. Release 2.0
+has that band, at the ratio of 3.925 that the width snaps to 3.921:1.
 
 6 Pins
 ======
 
-The header pins (123 and ``rst_n``) and the result pins (67) stay on the
+The header pins (122 ``hdr_*`` pins and ``rst_n``) and the result pins (67) stay on the
 logic column less 2 um at each side, on M5, and the west pins on the spine
 band less 2 um, on M4. ``clk`` enters at the middle of the logic column. The
 placed ranges are given in the integration datasheet, section 13.
@@ -278,7 +295,8 @@ The grid is release 1.0's (section 5 of its note), with the bump pitch of
 58 mW on the same area, and an end partition covers 16 bump sites (12 in
 release 1.0), while the centre block carries the same 130 mW of trie SRAMs,
 hit store and top cells on about 64% of its former area, with 57% more
-current a bump there.
+current a bump there. Release 2.0's die of 904.122 by 230.580 um carries 32
+by 8 bump sites, 128 of each supply (integration datasheet, section 13).
 
 The flow's estimate (``make classifier_ir``, section 5.3 of the release 1.0
 note) compares grids on one die. On the placed layouts of release 1.0 and of
@@ -314,11 +332,21 @@ south row's middle, at 53.403 um (VSS) and 53.787 um (VDD), which stands
 from a strap of each net. Release 1.0's middle rows lay 0.67 and 0.40 um
 from a VDD strap, which is part of why it read 2.00% on the same grid. The
 setting is off for releases 1.0 and 1.1, whose layouts come out byte for
-byte as before (run R24). The script stops when such a pair would stand
-closer than its own width and a micron to a regular pair; ``make
-compact_file FILE=classifier/power_grid_bad.pass``, a step of ``make ci``,
-shows it stopping on an M6 pitch of 5.5057 um, which puts the south row's
-pair 0.001 um from a regular one.
+byte as before (runs R24 and R26). The script stops when such a pair would
+stand closer than its own width and a micron to a regular pair.
+
+That was the grid of run R24, with the spine band of 19.44 um. With the
+band of 16.2 um the two rows' middles, at 53.595 um and 176.985 um, stand
+22.85 pitches apart, so a pair across the south row's middle would stand
+0.81 um from a regular pair, and the script stops (run R25). Release 2.0
+therefore uses the setting's second form: each row gets a pair across its
+middle (VSS at 53.403 and 176.793 um, VDD at 53.787 and 177.177 um), and
+the regular pairs take the offset that leaves both the most room, 1.7 um
+in 0.01 um steps, which puts the nearest regular pair 2.3 um from each.
+``make compact_file FILE=classifier/power_grid_bad.pass``, a step of ``make
+ci``, shows the script stopping on an M6 pitch of 5.484 um, which divides
+the 123.39 um between the middles 22.5 times, so that no offset leaves
+more than 1.37 um to both.
 
 8 Results
 =========
@@ -341,3 +369,12 @@ before. The top met its static drop, 1.48% on VDD and 1.60% on VSS, and its
 timing (setup +2.0 ps at SS, hold +12.8 ps at FF), passed 29 checks and
 failed only ``goals`` on the die area of section 2, which stays on
 ``signoff/pending``; release 2.0's top is therefore not signed off.
+
+Run R25 then lowered the spine band to 16.2 um (section 5) with the grid's
+second form (section 7.1), and the release run R26 built both levels again
+from an empty folder. The partition ended SIGNOFF PASS with ``--release``.
+The top, 904.122 by 230.580 um (208,472 um2), met its static drop, 1.50% on the worse rail,
+and its timing (setup +37.4 ps at SS, hold +15.2 ps at FF, removal +8.7 ps
+in ``shift`` at FF), passed 29 checks and failed only ``goals`` on
+the die area of section 2, which stays on ``signoff/pending``; release
+2.0's top is therefore not signed off.

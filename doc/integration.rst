@@ -656,40 +656,39 @@ keeps its arrangement of mirrored pairs on a shorter and lower strip. Ports,
 clocks, resets, scan order, supply layers and port budgets are those of the
 sections above. ``make handoff`` writes its views into
 ``build/compact/handoff/``, with the same files and checks as section 10.
-The figures of this section are those of run R24 (commit ``4b6e481``), and
-the following table lists what release 2.0 changes.
+The figures of this section are those of the release run R26 (commit
+``9ad5fc6``), and the following table lists what release 2.0 changes.
 
 ======================== ====================================================================
 Item                     Release 2.0
 ======================== ====================================================================
-die                      920.538 by 233.820 um (215,240 um2), 3.937:1, 10.8% below release
+die                      904.122 by 230.580 um (208,472 um2), 3.921:1, 13.6% below release
                          1.0's 241,394 um2
 partition                96.714 by 107.190 um (10,366.8 um2), pins on its south edge on M3
                          and M5 at x = 25.0 to 79.5 um (release 1.0: 93.852 by 110.430 um,
                          x = 23.9 to 77.0 um)
-partitions placed        columns at x = 0.000, 108.432, 715.392 and 823.824 um, the north
-                         row R0 at y = 126.630 um, the south row MX at y = 0
-spine band               y = 107.190 to 126.630 um (19.44 um, release 1.0: 24.84 um)
-header pins              123 and ``rst_n`` on M5 at x = 336.396 to 507.948 um on the north
-                         edge, ``clk`` at x = 460.092 um
-result pins              67 on M5 at x = 442.572 to 459.372 um on the south edge
-west pins                107 on M4 at y = 109.260 to 124.620 um
-M9 supply pins           142 VDD straps centred at x = 4.240 + 6.48 k um and 142 VSS straps
+partitions placed        columns at x = 0.000, 108.432, 698.976 and 807.408 um, the north
+                         row R0 at y = 123.390 um, the south row MX at y = 0
+spine band               y = 107.190 to 123.390 um (16.2 um, release 1.0: 24.84 um)
+header pins              122 ``hdr_*`` and ``rst_n`` on M5 at x = 336.396 to 512.940 um on
+                         the north edge, ``clk`` at x = 452.124 um
+result pins              67 on M5 at x = 437.100 to 450.540 um on the south edge
+west pins                107 on M4 at y = 109.260 to 121.356 um
+M9 supply pins           139 VDD straps centred at x = 4.240 + 6.48 k um and 140 VSS straps
                          at x = 1.000 + 6.48 k um
-bumps                    33 columns and 8 rows, 132 of each supply, at x = 13.948 +
-                         27.895 i um (i = 0 to 32) and y = 14.614 + 29.227 j um (j = 0 to
+bumps                    32 columns and 8 rows, 128 of each supply, at x = 14.127 +
+                         28.254 i um (i = 0 to 31) and y = 14.411 + 28.823 j um (j = 0 to
                          7), 16 um wide, VDD where column plus row is even
 scan chains              chains 4 to 7 of 2,356 flops each, chains 0 to 3 and 8 as in release 1.0
-margins                  setup +2.0 ps at SS, hold +12.8 ps at FF, flat timing of both levels
-                         +21.7 ps of setup at SS and +12.8 ps of hold at FF in both modes;
+margins                  setup +37.4 ps at SS, hold +15.2 ps at FF, removal of ``rst_n`` +8.7 ps
+                         in shift at FF; flat timing of both levels +37.3 ps of setup at SS, +14.3 ps of hold at FF in func and +9.6 ps in shift;
                          partition setup +5.5 ps, hold +14.3 ps
-power and drop           592.9 mW on the workload at TT; static drop 1.48% on VDD and 1.60% on
-                         VSS at the top, within its share of 2.4%, and 0.24% in the partition;
+power and drop           594.4 mW on the workload at TT; static drop 1.50% on the worse rail
+                         at the top, within its share of 2.4%, and 0.24% in the partition;
                          the top's M6 pairs straddle each partition row's middle (VSS and VDD
-                         at 53.403 and 53.787 um in the south row, 180.033 and 180.417 um in
+                         at 53.403 and 53.787 um in the south row, 176.793 and 177.177 um in
                          the north row)
-port budgets             all 13,056 bounds met, worst margin +9.1 ps at
-                         ``u_bank1/hit_data[16]``, early, FF
+port budgets             all 13,056 bounds met, worst margin +8.2 ps at ``u_bank2/probe_data[24]``, early, FF
 ======================== ====================================================================
 
 The partition's LEF (``bloom_bank.lef`` of the hand-off) gives its pins and

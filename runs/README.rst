@@ -46,6 +46,9 @@ R23  bloom_bank     45566c0    sign-off (PASS)     +5.5       0        +14.3    
 R23  classifier     45566c0    sign-off (FAIL)     +51.5      0        +14.2    0         0      6,855       ``r23_release_2_0_layouts.rst``
 R24  bloom_bank     4b6e481    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r24_release_2_0.rst``
 R24  classifier     4b6e481    release (FAIL)      +2.0       0        +12.8    0         0      6,879       ``r24_release_2_0.rst``
+R25  classifier     7a75199    band 16.2, partial  +37.4      0        +8.7     0         --     7,168       ``r25_spine_band.rst``
+R26  bloom_bank     9ad5fc6    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r26_release_2_0.rst``
+R26  classifier     9ad5fc6    release (FAIL)      +37.4      0        +8.7     0         0      7,168       ``r26_release_2_0.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -101,3 +104,11 @@ limits beside it and ``--release`` at both levels, after the top's M6 pairs
 were moved across the partitions' middle rows. The partition passes; the
 top passes its static drop and every other check but the die goal, which
 stands on ``signoff/pending``.
+
+R25 lays out the release 2.0 top on lower spine bands, with the partition
+and the top's netlist of R24. The band of 16.2 um closes, with sign-off's
+placement, slack, electrical, clocks and routing checks passed on it; at
+13.5 um the west pins find too few slots. R26 is the release run of release
+2.0 on that band, from a fresh clone with the locked limits beside it and
+``--release`` at both levels. The partition passes; the top passes every
+check but the die goal, which stands on ``signoff/pending``.
