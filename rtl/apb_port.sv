@@ -22,6 +22,7 @@ module apb_port (
   output logic        apb_req_write,
   output logic [15:0] apb_req_addr,
   output logic [31:0] apb_req_wdata,
+  output logic        apb_core_running,
   input  logic        core_ack,
   input  logic [31:0] core_ack_rdata,
   input  logic        core_ack_error
@@ -43,6 +44,14 @@ module apb_port (
     .rst_out_n (core_running)
   );
 
+  // The control engine waits after a core reset until this copy has shown
+  // the reset, so that it never takes a request that was raised before the
+  // port saw the reset. The copy has no reset of its own, since an APB reset
+  // must not hide a core reset from the engine.
+  always_ff @(posedge pclk) begin
+    apb_core_running <= core_running;
+  end
+
   sync_2ff u_ack_sync (
     .clk   (pclk),
     .rst_n (rst_n),
@@ -56,15 +65,15 @@ module apb_port (
   // access phase not yet completed
   assign transfer = apb_psel && apb_penable && !apb_pready;
 
+  // The request bus has no reset. The control engine reads it for up to
+  // three clk edges after an APB reset has dropped apb_req, so the reset
+  // must not change it under the engine. It is loaded only as apb_req rises.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      apb_req       <= 1'b0;
-      apb_req_write <= 1'b0;
-      apb_req_addr  <= '0;
-      apb_req_wdata <= '0;
-      apb_pready    <= 1'b0;
-      apb_pslverr   <= 1'b0;
-      apb_prdata    <= '0;
+      apb_req     <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -81,6 +90,11 @@ module apb_port (
           apb_req_addr  <= apb_paddr;
           apb_req_wdata <= apb_pwdata;
         end
+      end else if (!transfer) begin
+        // The access phase ended without completion, so the master was
+        // reset. The request is dropped, and its acknowledge completes
+        // nothing.
+        apb_req <= 1'b0;
       end else if (!core_running) begin
         // core reset during the request
         apb_req     <= 1'b0;

@@ -64,6 +64,7 @@ module classifier
   logic                  apb_req_write;
   logic [15:0]           apb_req_addr;
   logic [31:0]           apb_req_wdata;
+  logic                  apb_core_running;
   logic                  core_ack;
   logic [31:0]           core_ack_rdata;
   logic                  core_ack_error;
@@ -104,6 +105,7 @@ module classifier
     .apb_req_write  (apb_req_write),
     .apb_req_addr   (apb_req_addr),
     .apb_req_wdata  (apb_req_wdata),
+    .apb_core_running (apb_core_running),
     .core_ack       (core_ack),
     .core_ack_rdata (core_ack_rdata),
     .core_ack_error (core_ack_error)
@@ -119,6 +121,7 @@ module classifier
     .core_ack        (core_ack),
     .core_ack_rdata  (core_ack_rdata),
     .core_ack_error  (core_ack_error),
+    .apb_core_running (apb_core_running),
     .src_table_read  (src_table_read),
     .src_table_write (src_table_write),
     .dst_table_read  (dst_table_read),

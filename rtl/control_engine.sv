@@ -15,6 +15,7 @@ module control_engine
   output logic                  core_ack,
   output logic [31:0]           core_ack_rdata,
   output logic                  core_ack_error,
+  input  logic                  apb_core_running,
 
   // trie table ports
   output logic [3:0]            src_table_read,
@@ -61,6 +62,8 @@ module control_engine
   state_t              state;
   logic                request;
   logic                abandoned;
+  logic                port_running;
+  logic                port_saw_reset;
 
   logic                ctrl_enable;
   logic                status_core_reset;
@@ -96,6 +99,29 @@ module control_engine
     .d     (apb_req),
     .q     (request)
   );
+
+  // APB port's view of the core reset
+  // After a core reset the engine takes no request until the APB port has
+  // seen that reset and run again. A short reset ends here within eight clk
+  // cycles, while the port sees it two or three pclk edges after rst_n
+  // falls, and could raise a request in between for an access that then
+  // completes with apb_pslverr.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_port_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_core_running),
+    .q     (port_running)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_saw_reset <= 1'b0;
+    end else if (!port_running) begin
+      port_saw_reset <= 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Request decode
@@ -206,13 +232,14 @@ module control_engine
   // --------------------------------------------------------------------------
   // Command and access sequencer
   // --------------------------------------------------------------------------
+  // The core reset leaves core_ack_rdata and core_ack_error as they are. The
+  // APB port can still take them for two pclk edges after the reset has
+  // dropped core_ack, so the reset must not change them under the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state              <= STATE_RELEASE;
       abandoned          <= 1'b0;
       core_ack           <= 1'b0;
-      core_ack_rdata     <= '0;
-      core_ack_error     <= 1'b0;
       ctrl_enable        <= 1'b0;
       status_core_reset  <= 1'b1;
       status_cmd_error   <= 1'b0;
@@ -269,7 +296,9 @@ module control_engine
         STATE_RELEASE: begin
           if (!request) begin
             core_ack <= 1'b0;
-            state    <= STATE_IDLE;
+          end
+          if (!request && port_saw_reset && port_running) begin
+            state <= STATE_IDLE;
           end
         end
 

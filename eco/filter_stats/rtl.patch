@@ -1,7 +1,7 @@
 diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
---- a/rtl/classifier.sv	2026-12-23 00:25:38.206160024 +0000
-+++ b/rtl/classifier.sv	2026-12-23 00:25:38.218820468 +0000
-@@ -87,6 +87,10 @@
+--- a/rtl/classifier.sv	2026-12-24 15:12:04.639463581 +0000
++++ b/rtl/classifier.sv	2026-12-24 15:12:04.641927894 +0000
+@@ -88,6 +88,10 @@
  
    logic                  stage_enable;
  
@@ -12,7 +12,7 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    apb_port u_apb (
      .pclk           (pclk),
      .rst_n          (apb_rst_n),
-@@ -134,7 +138,10 @@
+@@ -137,7 +141,10 @@
      .ctl_wdata       (ctl_wdata),
      .ctl_done        (link_ctl_done),
      .ctl_rdata       (link_ctl_rdata),
@@ -24,7 +24,7 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -321,6 +328,22 @@
+@@ -324,6 +331,22 @@
    );
  
    // --------------------------------------------------------------------------
@@ -48,9 +48,9 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    // --------------------------------------------------------------------------
    logic [BANKS-1:0]              bank_probe_valid;
 diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
---- a/rtl/control_engine.sv	2026-12-23 00:25:38.206352911 +0000
-+++ b/rtl/control_engine.sv	2026-12-23 00:25:38.219507475 +0000
-@@ -36,7 +36,12 @@
+--- a/rtl/control_engine.sv	2026-12-24 15:12:04.639545214 +0000
++++ b/rtl/control_engine.sv	2026-12-24 15:12:04.642009637 +0000
+@@ -37,7 +37,12 @@
    input  logic [BANKS-1:0][31:0] ctl_rdata,
  
    // header admission
@@ -64,7 +64,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
  );
  
    localparam logic [2:0] REG_CTRL   = 3'd0;
-@@ -44,6 +49,8 @@
+@@ -45,6 +50,8 @@
    localparam logic [2:0] REG_ADDR   = 3'd2;
    localparam logic [2:0] REG_CMD    = 3'd3;
  
@@ -73,7 +73,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    localparam int TRIE_ROWS = 2048;
  
    typedef enum logic [2:0] {
-@@ -101,6 +108,7 @@
+@@ -127,6 +134,7 @@
    // Request decode
    // --------------------------------------------------------------------------
    logic        offset_mapped;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    logic [2:0]  offset_index;
    logic        data_select;
    logic [1:0]  data_word;
-@@ -112,6 +120,8 @@
+@@ -138,6 +146,8 @@
    logic [31:0] read_value;
  
    assign offset_mapped      = (apb_req_addr[15:5] == '0) && (apb_req_addr[1:0] == 2'b00);
@@ -90,7 +90,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    assign offset_index       = apb_req_addr[4:2];
    assign data_select        = offset_index[2];
    assign data_word          = offset_index[1:0];
-@@ -278,14 +288,17 @@
+@@ -307,14 +317,17 @@
            if (request) begin
              core_ack_rdata <= '0;
              core_ack_error <= 1'b0;
@@ -110,7 +110,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
              end else if (!request_is_command) begin
                if (data_select) begin
                  data[data_word] <= apb_req_wdata;
-@@ -404,4 +417,8 @@
+@@ -433,4 +446,8 @@
  
    assign stage_enable = ctrl_enable & ~clear_busy;
  
@@ -121,7 +121,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
  endmodule
 diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 --- a/rtl/filter_stats.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/filter_stats.sv	2026-12-23 00:25:48.179439365 +0000
++++ b/rtl/filter_stats.sv	2026-12-24 15:12:04.642094396 +0000
 @@ -0,0 +1,179 @@
 +// ============================================================================
 +// filter_stats.sv -- filter result and false-positive counters
