@@ -195,7 +195,7 @@ CHECK_FLAT_TREES ?= $(if $(filter %7_placed.v,$(CHECK_FLAT_TOP_NETLIST) $(CHECK_
 # every flavour's cells, then the SRAMs, which have a typical view only
 check_libs = $(sort $(call kit_libs,$(1)) $(subst _RVT_,_SLVT_,$(filter %_RVT_$(1)_%,$(call kit_libs,$(1)))))
 CHECK_MACRO_LIBS := $(call kit_macro_views,lib,fakeram_256x64 fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64)
-CHECK_FLAT_SDC   ?= constraints/classifier.sdc
+CHECK_FLAT_SDC   ?= constraints/classifier_flat.sdc
 
 # $(call check_flat_run,MODE,CORNER,SDC,DIR): one session; a failure is noted in
 # DIR/failed and the next session still runs
