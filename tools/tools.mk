@@ -71,8 +71,12 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 # $(call simulate,FILELIST,TOP,SEED,LOG)
+# Registers start at 0. The top testbench judges its outputs from the third
+# clk cycle, before the first reset has reached every register, and four
+# states would show them unknown there.
 define simulate
-	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --x-initial 0 --threads $(TOOL_THREADS) \
+	  --build-threads $(TOOL_THREADS) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
