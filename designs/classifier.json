@@ -73,7 +73,8 @@
    "+test=backpressure",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=reset_edges"
+   "+test=reset_edges",
+   "+test=handshake"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1678,6 +1678,189 @@ module classifier_tb;
     scan_mode_resets();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Request and acknowledge handshake
+  // --------------------------------------------------------------------------
+  // P0, P1 and so on are successive rising pclk edges. An access whose setup
+  // phase is driven after P0 is sampled in setup at P1 and in its access
+  // phase at P2. The engine drives the setup phase at the falling edge after P0.
+
+  // Engine access with a core reset pulse placed after edge P(edge_number)
+  task automatic access_with_core_reset(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                        input int edge_number, input real offset, input real length,
+                                        output logic [31:0] rdata, output int status);
+    fork
+      begin
+        apb_access(write, address, wdata, rdata, status);
+      end
+      begin
+        @(posedge apb_psel);
+        #(edge_number * PCLK_PERIOD + offset - PCLK_PERIOD / 2.0);
+        rst_n = 1'b0;
+        #(length);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_reset_seen();
+    clear_model();
+  endtask
+
+  // Direct drive, for an access that must start at a given pclk edge. The
+  // engine must be idle. Signals change 1 ns after the edge.
+  task automatic direct_setup(input bit write, input logic [15:0] address, input logic [31:0] wdata);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+  endtask
+
+  task automatic direct_complete(output logic [31:0] rdata, output int status, output int waited);
+    @(posedge pclk);
+    #1.0 apb_penable = 1'b1;
+    status = APB_TIMEOUT;
+    rdata  = '0;
+    waited = 0;
+    while (waited < 40) begin
+      @(negedge pclk);
+      #(PCLK_PERIOD / 2.0 - 1.0);
+      if (apb_pready === 1'b1) begin
+        rdata  = apb_prdata;
+        status = (apb_pslverr === 1'b1) ? APB_ERROR : APB_OK;
+        break;
+      end
+      waited++;
+    end
+    @(posedge pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // An ADDR write is acknowledged by the core, then abandoned by a 2.4 ns
+  // presetn pulse after P1. The next access starts at P2, the first edge
+  // after presetn rises, while apb_port still waits for its reset at P4.
+  task automatic access_after_abandoned_write(input bit write, input logic [15:0] address,
+                                              input logic [31:0] wdata, output logic [31:0] rdata,
+                                              output int status, output int waited);
+    // ADDR write, sampled in its access phase at P0
+    repeat (3) @(posedge pclk);
+    direct_setup(1'b1, REG_ADDR, 32'h0000_3a6c);
+    @(posedge pclk);
+    #1.0 apb_penable = 1'b1;
+    repeat (2) @(posedge pclk);
+
+    // presetn pulse after P1
+    #1.1;
+    presetn     = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    #2.4 presetn = 1'b1;
+
+    // next access from P2
+    @(posedge pclk);
+    direct_setup(write, address, wdata);
+    direct_complete(rdata, status, waited);
+    $display("%0s of %04h after an abandoned write: status %0d, %08h, %0d wait states",
+             write ? "write" : "read", address, status, rdata, waited);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic run_handshake();
+    logic [31:0] rdata;
+    logic [31:0] word;
+    int          status;
+    int          waited;
+    power_on();
+
+    // read of STATUS answered, then a 59.5 ns core reset after P3
+    access_with_core_reset(1'b0, REG_STATUS, 32'd0, 3, 3.6, 59.5, rdata, status);
+    if (!(status == APB_ERROR || (status == APB_OK && rdata === CORE_RESET)))
+      fail($sformatf("STATUS read cut by a core reset ended with status %0d and %08h, expected %08h or an error",
+                     status, rdata, CORE_RESET));
+    expect_registers_after_reset();
+
+    // the same with DATA0, long and short pulses
+    for (int round = 0; round < 2; round++) begin
+      word = 32'h6e1f_4c00 | round;
+      apb_write(REG_DATA0, word);
+      access_with_core_reset(1'b0, REG_DATA0, 32'd0, 3, 3.6, round == 0 ? 59.5 : 3.7, rdata, status);
+      if (!(status == APB_ERROR || (status == APB_OK && rdata === word)))
+        fail($sformatf("DATA0 read cut by a %0s core reset ended with status %0d and %08h, expected %08h or an error",
+                       round == 0 ? "long" : "short", status, rdata, word));
+    end
+
+    // writes cut by a 3.7 ns core reset between P0 and P1
+    access_with_core_reset(1'b1, REG_DATA0 + 12, 32'h28a6_3469, 0, 6.1, 3.7, rdata, status);
+    if (status != APB_ERROR)
+      fail($sformatf("DATA3 write cut by a core reset ended with status %0d, expected an error", status));
+    apb_read(REG_DATA0 + 12, rdata, status);
+    if (status != APB_OK || rdata !== 32'd0)
+      fail($sformatf("DATA3 reads %08h (status %0d) after a write that failed in a core reset", rdata, status));
+
+    access_with_core_reset(1'b1, REG_CTRL, 32'h1, 0, 6.1, 3.7, rdata, status);
+    if (status != APB_ERROR)
+      fail($sformatf("CTRL write cut by a core reset ended with status %0d, expected an error", status));
+    apb_read(REG_CTRL, rdata, status);
+    if (status != APB_OK || rdata !== 32'd0) begin
+      fail($sformatf("CTRL reads %08h (status %0d) after a write that failed in a core reset", rdata, status));
+      apb_write(REG_CTRL, 32'h0);
+    end
+
+    // TRIE_WRITE waiting for the clear, abandoned in an APB reset
+    apb_write(REG_ADDR, 32'h0000_2155);
+    apb_write(REG_DATA0, 32'h8d3e_17a2);
+    apb_write(REG_DATA0 + 4, 32'h0000_0041);
+    expect_status(CLEAR_BUSY | CORE_RESET);
+    fork
+      begin
+        apb_access(1'b1, REG_CMD, {28'd0, CMD_TRIE_WRITE}, rdata, status);
+      end
+      begin
+        repeat (20) @(posedge pclk);
+        #2.0;
+        presetn   = 1'b0;
+        apb_abort = 1'b1;
+        repeat (2) @(posedge pclk);
+        #1.0;
+        presetn   = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
+    if (status != APB_ABORTED)
+      fail($sformatf("TRIE_WRITE under an APB reset ended with status %0d", status));
+    apb_write(REG_DATA0 + 8, 32'h19c4_5b70);
+    apb_read_check(REG_DATA0 + 8);
+    apb_read_check(REG_DATA0);
+    apb_read_check(REG_ADDR);
+
+    // access started right after an APB reset that cut an acknowledged write
+    apb_write(REG_DATA0 + 12, 32'h3717_ceba);
+    access_after_abandoned_write(1'b0, REG_DATA0 + 12, 32'h0, rdata, status, waited);
+    if (status != APB_OK || rdata !== 32'h3717_ceba)
+      fail($sformatf("DATA3 read after an abandoned write ended with status %0d and %08h, expected 3717ceba",
+                     status, rdata));
+
+    apb_write(REG_DATA0 + 8, 32'h6d29_e0a4);
+    access_after_abandoned_write(1'b1, REG_DATA0 + 8, 32'h52b8_71c3, rdata, status, waited);
+    if (status != APB_OK)
+      fail($sformatf("DATA2 write after an abandoned write ended with status %0d", status));
+    apb_read(REG_DATA0 + 8, rdata, status);
+    if (status != APB_OK || rdata !== 32'h52b8_71c3)
+      fail($sformatf("DATA2 reads %08h (status %0d) after a write that completed, expected 52b871c3", rdata,
+                     status));
+
+    // the abandoned TRIE_WRITE either ran or was never taken
+    wait_clear(1'b1);
+    apb_write(REG_ADDR, 32'h0000_2155);
+    apb_write(REG_CMD, {28'd0, CMD_TRIE_READ});
+    apb_read(REG_DATA0, rdata, status);
+    apb_read(REG_DATA0 + 4, word, status);
+    if (!({word, rdata} inside {64'd0, 64'h41_8d3e_17a2}))
+      fail($sformatf("trie row of the abandoned TRIE_WRITE reads %02h_%08h", word[6:0], rdata));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1691,7 +1874,7 @@ module classifier_tb;
       void'($urandom(seed));
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
-                            "apb_reset", "reset_edges"}))
+                            "apb_reset", "reset_edges", "handshake"}))
       fail($sformatf("unknown test %s", test_name));
     @(run_done);
     wait_cycles(20);
@@ -1774,6 +1957,14 @@ module classifier_tb;
     end
   end
 
+  initial begin
+    #0.01;
+    if (test_name == "handshake") begin
+      run_handshake();
+      ->run_done;
+    end
+  end
+
   // Watchdog, about twice the normal length of each run
   initial begin
     real limit_us;
@@ -1785,6 +1976,7 @@ module classifier_tb;
       "matches":   limit_us = 150.0;
       "update":    limit_us = 60.0;
       "core_reset": limit_us = 250.0;
+      "handshake":  limit_us = 40.0;
       default:     limit_us = 150.0;
     endcase
     #(limit_us * 1000.0);
