@@ -75,6 +75,7 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=reset_edges",
+   "+test=handshake",
    "+test=stats"
   ]
  },

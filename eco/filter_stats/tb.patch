@@ -687,15 +687,15 @@
 +    stats_read_all();
 +  endtask
 +
-   // ==========================================================================
-   // Main
-   // ==========================================================================
-@@ -1691,12 +2109,15 @@
+   // --------------------------------------------------------------------------
+   // Request and acknowledge handshake
+   // --------------------------------------------------------------------------
+@@ -1874,12 +2292,15 @@
        void'($urandom(seed));
      $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
--                            "apb_reset", "reset_edges"}))
-+                            "apb_reset", "reset_edges", "stats"}))
+-                            "apb_reset", "reset_edges", "handshake"}))
++                            "apb_reset", "reset_edges", "handshake", "stats"}))
        fail($sformatf("unknown test %s", test_name));
      @(run_done);
      wait_cycles(20);
@@ -707,7 +707,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1713,7 +2134,7 @@
+@@ -1896,7 +2317,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -716,7 +716,7 @@
        ->run_done;
      end
    end
-@@ -1721,7 +2142,7 @@
+@@ -1904,7 +2325,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -725,7 +725,7 @@
        ->run_done;
      end
    end
-@@ -1773,6 +2194,14 @@
+@@ -1964,6 +2385,14 @@
        ->run_done;
      end
    end
