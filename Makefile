@@ -20,6 +20,7 @@ include flow/handoff.mk
 include signoff/checks.mk
 include signoff/checks_stats.mk
 include signoff/checks_compact.mk
+include signoff/checks_crossing.mk
 
 PYTHON     ?= python3
 

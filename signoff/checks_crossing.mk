@@ -1,0 +1,42 @@
+# ============================================================================
+# checks_crossing.mk -- held data across the APB handshake
+# ============================================================================
+# The top testbench with tb/crossing_checks.sv bound into apb_port and
+# control_engine, in the simulator. Sign-off's bench may not reach inside the
+# design, so these assertions run here only. The design file names the RTL
+# and the bench: release 2.0's patched copy by default, and
+# CROSSING_DESIGN=designs/classifier.json for the frozen sources. Runs start
+# from the project's root, where the bench finds its cases.
+CROSSING_DESIGN ?= designs/classifier_stats.json
+CROSSING_RUNS   := handshake core_reset apb_reset
+CROSSING        := $(CHECKS)/crossing
+
+crossing_field = $(shell python3 -B -c 'import json; d = json.load(open("$(CROSSING_DESIGN)")); print(" ".join($(1)))')
+
+CROSSING_RTL   = $(call crossing_field,d["files"])
+CROSSING_BENCH = $(call crossing_field,d["bench"]["files"])
+CROSSING_TOP   = $(call crossing_field,[d["bench"]["top"]])
+
+# Every run and then the verdict, so that one failed run does not hide the
+# others.
+.PHONY: check_crossing
+check_crossing:
+	@failed=""; \
+	for run in $(CROSSING_RUNS); do \
+	  $(MAKE) --no-print-directory check_crossing_$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_crossing: FAIL (failed:$$failed)"; exit 1; fi; \
+	echo "check_crossing: PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN))"
+
+.PHONY: $(addprefix check_crossing_,$(CROSSING_RUNS))
+$(addprefix check_crossing_,$(CROSSING_RUNS)): check_crossing_%: $(CHECKS)/cells/models.f
+	@$(call check_inputs,check_crossing $*,$(CROSSING_RTL) $(CROSSING_BENCH))
+	@rm -rf $(CROSSING)/$* && mkdir -p $(CROSSING)/$*
+	$(call check_file_list,$(CROSSING)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) tb/crossing_checks.sv +test=$*)
+	@( $(call simulate,$(CROSSING)/$*/files.f,$(CROSSING_TOP),1,$(CROSSING)/$*/simulation.log) ) \
+	  || { grep -h "^ERROR\|^BENCH" $(CROSSING)/$*/simulation.log | head -20; \
+	       echo "check_crossing $*: FAIL (see $(CROSSING)/$*/simulation.log)"; exit 1; }
+	@grep -q "^BENCH PASS" $(CROSSING)/$*/simulation.log \
+	  || { grep -h "^ERROR\|^BENCH" $(CROSSING)/$*/simulation.log | head -20; \
+	       echo "check_crossing $*: FAIL (the bench did not pass)"; exit 1; }
+	@echo "check_crossing $*: PASS"
