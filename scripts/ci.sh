@@ -46,6 +46,10 @@ step bank_function signoff run signoff/bloom_bank_compact.toml --only lock,desig
 step top_function signoff run signoff/classifier_compact.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_classifier_compact -j "${THREADS:-8}"
 
+# request bus and answer held across the APB handshake, checked inside the
+# design on the release 2.0 RTL
+step crossing make check_crossing
+
 # compact partition flow through global placement, equivalence, floorplan targets
 step bank_flow make compact_bloom_bank_ci
 

@@ -29,7 +29,7 @@ check_crossing:
 	echo "check_crossing: PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN))"
 
 .PHONY: $(addprefix check_crossing_,$(CROSSING_RUNS))
-$(addprefix check_crossing_,$(CROSSING_RUNS)): check_crossing_%: $(CHECKS)/cells/models.f
+$(addprefix check_crossing_,$(CROSSING_RUNS)): check_crossing_%: $(CHECKS)/cells/models.f $(CS_SRC)/patched
 	@$(call check_inputs,check_crossing $*,$(CROSSING_RTL) $(CROSSING_BENCH))
 	@rm -rf $(CROSSING)/$* && mkdir -p $(CROSSING)/$*
 	$(call check_file_list,$(CROSSING)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) tb/crossing_checks.sv +test=$*)
