@@ -148,7 +148,7 @@ same run repeats every top run (18 of 18) and every partition run (12 of
 
 A second review of the plan found the cases in the following table. The fixes
 are part of the specification and the interface description, and the last
-column names the check of run R16 that covers each.
+column names the check that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -178,18 +178,29 @@ column names the check of run R16 that covers each.
        ``make check_reset_x`` in R16
    * - S3
      - A core reset during an APB access leaves ``req`` high, and the core
-       leaves reset, sees it and executes the old command again.
+       leaves reset, sees it and executes the old command again. A short core
+       reset also ends in the core before ``apb_port`` sees it, so the core
+       can execute an access that ``apb_port`` then ends with
+       ``apb_pslverr``, or clear the read data that ``apb_port`` is about to
+       return.
      - high
-     - The core ignores ``req`` until it has seen it low. ``apb_port``
-       catches even a short core reset and ends the access with
-       ``apb_pslverr``.
-     - ``classifier_tb +test=core_reset`` in R16
+     - The core takes no request until it has seen ``req`` low and has seen
+       ``apb_port`` catch the reset. ``apb_port`` catches even a short core
+       reset and ends the access with ``apb_pslverr``. The core reset leaves
+       the read data and error in place.
+     - ``classifier_tb +test=core_reset`` and ``+test=handshake`` in R27
    * - S4
      - After an APB reset, the core's acknowledge of the abandoned command
-       can complete the next access with the old result.
+       can complete the next access with the old result, also before
+       ``apb_port`` enters its own reset. That reset also cleared the request
+       bus while the core still saw ``req``.
      - high
      - A command whose ``req`` falls is finished without ``ack``.
-     - ``classifier_tb +test=apb_reset`` in R16
+       ``apb_port`` completes an access only in its access phase and drops
+       ``req`` when an access phase ends without completion. The request bus
+       has no reset.
+     - ``classifier_tb +test=apb_reset`` and ``+test=handshake`` in R27,
+       ``make check_crossing`` in R27
 
 3 Review of the release 1.1 change
 ==================================

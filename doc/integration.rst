@@ -213,11 +213,11 @@ header          ``hdr_ready`` falls on the ``clk`` edge at    unaffected
 result          ``res_valid`` falls on the same edge, so a    unaffected
                 packet can end without ``res_last``. The
                 next packet starts with beat 0.
-APB             an access in progress, or started during the  ``apb_pready``, ``apb_pslverr`` and
-                reset or in the first ``pclk`` cycle after    ``apb_prdata`` are 0. An access in progress
-                it, completes with ``apb_pslverr`` and has no is abandoned. A command that the core had
-                effect. The command is not run again after    taken still completes in the core, but it is
-                the reset.                                    not reported and its read data is lost.
+APB             an access that completes while ``apb_port``   ``apb_pready``, ``apb_pslverr`` and
+                sees the reset ends with ``apb_pslverr`` and  ``apb_prdata`` are 0. An access in progress
+                has no effect, as Header-rule stage:          is abandoned. A command that the core had
+                interface, section 6.1, gives in full.        taken still completes in the core, but it is
+                                                              not reported and its read data is lost.
 registers       ``CTRL``, ``ADDR`` and DATA read 0, and       unchanged
                 ``STATUS.CORE_RESET`` reads 1.
 tables          cleared, to be reloaded by software           unchanged

@@ -39,7 +39,8 @@ Port                 Dir Width Description                                      
 
 A header transfers at a rising ``clk`` edge at which ``hdr_valid`` and
 ``hdr_ready`` are both high. ``hdr_ready`` comes from a register and does not
-depend on ``hdr_valid``. It is high only while ``CTRL.ENABLE`` is 1, the table
+depend on ``hdr_valid``. ``hdr_valid`` may fall before its header is taken,
+and another header may be offered in its place. ``hdr_ready`` is high only while ``CTRL.ENABLE`` is 1, the table
 clear has ended, the header input buffer has room and fewer than 32 packets
 are in flight. A packet is in flight from its header transfer to the transfer
 of its beat with ``res_last``. A result beat transfers at an edge at which
@@ -70,6 +71,7 @@ lasts until its command has completed. ``apb_prdata`` is valid on the
 completing cycle of a read. ``apb_pslverr`` is high on the completing cycle of
 an access to an unmapped address, a command with a bad op or target (section
 4), and any access while the core is in reset. Such an access has no effect.
+``pclk`` may stop while no access is in progress.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run
 at 10 ns. The nine chains are given in the specification, section 7.2. While
@@ -198,7 +200,7 @@ Register                 Bits   Field             Reset  Description
 ======================== ====== ================= ====== =================================================
 
 ``CLEAR_BUSY`` reads 1 from the end of a core reset until the table clear has
-ended, about 2,050 ``clk`` cycles. Writing 1 to ``CORE_RESET`` or
+ended, at the 2,052nd or 2,053rd ``clk`` edge after ``rst_n`` rises. Writing 1 to ``CORE_RESET`` or
 ``CMD_ERROR`` clears it, and writing 0 leaves it. Writing ``CTRL.ENABLE`` to 0
 stops header admission, and no header is accepted after that write has
 completed. Headers already accepted complete normally.
@@ -208,7 +210,8 @@ completed. Headers already accepted complete normally.
 
 A write to ``CMD`` starts the command in the following table, using ``ADDR``
 and DATA as written before. The APB write completes when the command has
-completed, and ``DATA`` then holds any read result.
+completed, and ``DATA`` then holds any read result. Other commands leave
+DATA unchanged.
 
 == ==================== ==================================================================
 Op Name                 Action
@@ -306,12 +309,15 @@ result          ``res_valid`` falls at the same edge, so a packet can end withou
                 ``res_last``. A beat taken at that edge is delivered. The next packet
                 after the reset starts with beat 0.
 APB             An access in progress when ``apb_port`` sees the reset, or started while
-                it is in reset, completes with ``apb_pslverr`` and has no effect.
-                ``apb_port`` sees the reset from the second or third ``pclk`` edge after
-                ``rst_n`` falls until the third or fourth edge after it rises, so an
-                access in the first ``pclk`` cycle after the reset ends gets
-                ``apb_pslverr``. Later accesses proceed. Register accesses are served during the table clear,
-                and a write to ``CMD`` waits until the clear has ended.
+                it is in reset, completes with ``apb_pslverr`` and has no effect. One
+                started while it is in reset has one wait state. ``apb_port`` sees the
+                reset from the second or third ``pclk`` edge after ``rst_n`` falls until
+                the third or fourth edge after it rises, so an access in the first
+                ``pclk`` cycle after the reset ends gets ``apb_pslverr``. An access that
+                completes before ``apb_port`` sees the reset is served normally, with
+                the data that the core read before the reset. Later accesses proceed.
+                Register accesses are served during the table clear, and a write to
+                ``CMD`` waits until the clear has ended.
 registers       ``CTRL``, ``ADDR`` and DATA read 0. ``STATUS`` reads
                 ``CORE_RESET`` = 1 and ``CLEAR_BUSY`` = 1 until the clear ends.
 tables          every trie word, counter, index entry and rule entry reads 0 after the
@@ -321,9 +327,10 @@ statistics      release 1.1, ``PROBE_COUNT``, ``PASS_COUNT`` and ``FALSE_POSITIV
 =============== ===========================================================================
 
 A core reset during a command ends the command's APB access with
-``apb_pslverr``. The core does not execute that command again after the
-reset, because it ignores ``req`` until ``req`` has been low. Its request
-synchronizer resets to 1, so the reset value can't stand in for that low.
+``apb_pslverr``. After the reset the core takes no request until it has seen
+``req`` low and has seen that ``apb_port`` caught the reset (specification,
+section 7.3). So it does not execute that command again, and no access that
+ends with ``apb_pslverr`` is executed after the reset.
 
 6.2 APB reset alone
 -------------------
@@ -348,8 +355,10 @@ core            A command or register access that the core has already taken com
                 in the core and changes the tables or registers as it would have. It is
                 not reported on the APB and its read data is lost. Its acknowledge cannot
                 complete a later access, because the core drops ``ack``, or never raises
-                it, once it sees ``req`` low. An access that the core had not taken has
-                no effect. Software reads back what it needs after an APB reset.
+                it, once it sees ``req`` low, and ``apb_port`` completes an access only
+                in its access phase. An access that the core had not taken has no
+                effect. A write to ``CMD`` that waits for the table clear has not been
+                taken. Software reads back what it needs after an APB reset.
 header, result  unaffected. Traffic runs on through the APB reset.
 registers       unchanged, since they are in the core domain.
 statistics      release 1.1, the three counters are unchanged and keep counting the traffic

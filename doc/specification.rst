@@ -837,8 +837,9 @@ through a ``reset_sync``, whose first flop is cleared asynchronously by the
 pin and whose two plain flops follow it. The synchronized core reset
 ``core_rst_n`` is therefore both asserted and released on ``clk`` edges, and
 ``hdr_ready`` and ``res_valid`` change only on ``clk`` edges. Apart from the
-first flop of each such chain, every register at both levels has a
-synchronous reset, because ASAP7 scan flops have no asynchronous reset.
+synchronizer chains and the handshake registers below, every register at
+both levels has a synchronous reset, because ASAP7 scan flops have no
+asynchronous reset.
 Clock gate enables are forced on while their domain is in reset, so every
 gated register is reset.
 
@@ -854,23 +855,38 @@ Each access crosses to the core by a four-phase handshake of levels through
 ``sync_2ff`` synchronizers. ``apb_port`` latches the address, direction and
 data and raises ``req``. The core executes the access, registers its read
 data and error, and raises ``ack``. ``apb_port`` completes the access and
-drops ``req``, and the core drops ``ack`` when it sees ``req`` low. Address
-and data are stable while ``req`` is high, and read data and error are stable
-while ``ack`` is high. ``apb_port`` never raises ``req`` while its
-synchronized ``ack`` is high.
+drops ``req``, and the core drops ``ack`` when it sees ``req`` low.
+``apb_port`` never raises ``req`` while its synchronized ``ack`` is high.
+Address, direction and data are loaded only as ``req`` rises, and read data
+and error only as the core takes a request. These registers have no reset,
+so a reset of one domain never changes them under the other. Address and
+data are therefore stable while the core's synchronized ``req`` is high, and
+read data and error while the synchronized ``ack`` of ``apb_port`` is high.
 
-Three rules keep the handshake correct when one side is reset.
+Four rules keep the handshake correct when one side is reset.
 
-* After a core reset, the core ignores ``req`` until it has seen its
-  synchronized ``req`` low. The request synchronizer resets to 1, so only a
-  real low of ``req`` after the reset counts. This matters because
-  ``apb_port`` may still hold the old ``req`` high for a ``pclk`` cycle after
-  the core has left a short reset.
 * ``apb_port`` catches even a short core reset with its own chain in the
   ``pclk`` domain, a flop cleared asynchronously by ``rst_n`` followed by two
   plain flops. While the chain's output is low, a pending access ends with
-  ``apb_pslverr``, ``req`` drops, and new accesses complete at once with
-  ``apb_pslverr``.
+  ``apb_pslverr``, ``req`` drops, and new accesses complete with
+  ``apb_pslverr`` after one wait state. An access that completes before the
+  chain has seen the reset is served with the core's answer, which the reset
+  left in place.
+* After a core reset, the core takes no request until it has seen its
+  synchronized ``req`` low and has seen a registered copy of that chain's
+  output, passed through a synchronizer, low and then high again. A short
+  core reset ends in the core within eight ``clk`` cycles, while the chain
+  sees it only at the second or third ``pclk`` edge, and ``apb_port`` can
+  raise ``req`` in between for an access that it then ends with
+  ``apb_pslverr``. The copy stays low until the third or fourth ``pclk``
+  edge after ``rst_n`` rises, which the core sees because the ``pclk`` period
+  is more than three ``clk`` periods. The request synchronizer resets to 1,
+  so only a real low of ``req`` after the reset counts.
+* ``apb_port`` completes an access only in its access phase. A master that
+  presetn resets ends the access phase without completion two or three
+  ``pclk`` edges before ``apb_port`` enters its own reset, and ``apb_port``
+  then drops ``req`` at once, so the acknowledge of that access completes
+  nothing.
 * If the synchronized ``req`` falls while the core is executing a command,
   as it does after an APB reset, the core finishes the command without
   raising ``ack`` and returns to idle.
