@@ -13,10 +13,17 @@ set_signoff_parts -noise_cures 0
 # left three APB inputs on logic with no buffer, against sign-off's rule.
 set_opt_config -keep_port_buffers 1
 
-# Cells take 5% of the core, so area is cheap: repair may spend 20% of area
-# on 1% of the period, where its default of 2.6% stopped the ECO 9 ps short
-# of its margin on the control engine's reads from the inner links.
-set_opt_config -area_per_period 20
+# Cells take 5% of the core, so area is cheap: repair may spend 30% of area
+# on 1% of the period. Its default of 2.6% stopped the ECO 9 ps short of its
+# margin on the control engine's reads from the inner links, and 20% stopped
+# it 29 ps short on the reads from link 0, which sign-off then timed 4.9 ps
+# late (run R27).
+set_opt_config -area_per_period 30
+
+# Those reads cross the die on wires of up to 800 um. Setup repair on the
+# global routes keeps the tracks beside its long late nets free, which takes
+# coupling off them.
+set_opt_config -wide_late_nets 1
 
 # The stages that repair source this file again and repair setup at high
 # effort: at normal effort the ECO left the control engine's reads from the
