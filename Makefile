@@ -24,7 +24,7 @@ include signoff/checks_crossing.mk
 
 PYTHON     ?= python3
 
-.PHONY: all model test ci signoff signoff_release_1_1 handoff handoff_release_1_1 releases clean
+.PHONY: all model test ci signoff handoff clean
 all: bloom_bank_placed classifier_placed
 
 # reference model and its own checks
@@ -49,40 +49,15 @@ signoff:
 	$(MAKE) check_all_compact || failed="$$failed check_all_compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-# releases 1.0 and 1.1 as their release run R20 signed them off: every level
-# to GDS, the sign-off command at the partition and both tops, and the own
-# checks at both tops
-signoff_release_1_1:
-	$(MAKE) bloom_bank_final bloom_bank_views_final
-	$(MAKE) classifier_routed
-	$(MAKE) classifier_stats_routed
-	failed=""; \
-	signoff run signoff/bloom_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed bloom_bank"; \
-	signoff run signoff/classifier.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed classifier"; \
-	signoff run signoff/classifier_stats.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed classifier_stats"; \
-	$(MAKE) check_all || failed="$$failed check_all"; \
-	$(MAKE) check_all_stats || failed="$$failed check_all_stats"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-
 # the hand-off views of release 2.0, after make signoff, in
-# build/compact/handoff; release 1.1's as R20 wrote them, after make
-# signoff_release_1_1, in build/handoff (HO_TOP=build/classifier for 1.0's)
+# build/compact/handoff
 handoff:
 	$(call compact_make,handoff_views HO_TOP=$(COMPACT)/classifier)
 
-handoff_release_1_1: handoff_views
-
-# releases 1.0 and 1.1 rebuilt, and their tops held to the final.def of
-# their release runs R16 and R20
-RELEASE_1_0_TOP := a4dcbba7d82cfe5e5b14f24400ab7e9e12549e6b74781b3668837f2a7ade2f5e
-RELEASE_1_1_TOP := 4281fad6b6b29b6032ae563a5ca9fea69f74f6af14ba6c61de8a45c45d6a85c1
-
-releases:
-	$(MAKE) bloom_bank_final bloom_bank_views_final
-	$(MAKE) classifier_routed
-	$(MAKE) classifier_stats_routed
-	@echo "$(RELEASE_1_0_TOP)  $(BUILD)/classifier/final.def" | sha256sum --check
-	@echo "$(RELEASE_1_1_TOP)  $(BUILD)/classifier_stats/final.def" | sha256sum --check
+# Releases 1.0 and 1.1 are built, signed off and checked at commit c0dc7df
+# (make releases, make signoff_release_1_1, make handoff_release_1_1), whose
+# RTL they were released from. This tree's RTL carries the APB handshake
+# mend, so its release 1.0 and 1.1 stages no longer rebuild those layouts.
 
 # cells and routed wires of a top layout by floorplan region (pin channels,
 # gaps, keep-outs, plain channels, logic column, spine band), read in place

@@ -1171,6 +1171,11 @@ Run              Behaviour covered
 ``reset_edges``  core resets asserted between ``clk`` edges as a header is
                  taken, no output unknown after them, and the first run's
                  traffic replayed after each and compared cycle by cycle
+``handshake``    the APB handshake across a reset of one domain: writes and
+                 reads cut by short and long core resets, which must end with
+                 ``apb_pslverr`` and no effect or with the answer read before
+                 the reset, and accesses begun in the first ``pclk`` edge
+                 after a short APB reset, which must be served in full
 ================ =================================================================
 
 The partition testbench ``bloom_bank_tb`` drives one bank at its ports. In
