@@ -378,3 +378,9 @@ and its timing (setup +37.4 ps at SS, hold +15.2 ps at FF, removal +8.7 ps
 in ``shift`` at FF), passed 29 checks and failed only ``goals`` on
 the die area of section 2, which stays on ``signoff/pending``; release
 2.0's top is therefore not signed off.
+
+Run R27 laid the top out again on the same outline and grid, from the RTL
+with the APB handshake mended and with the router's repair allowed more
+area for period. The top met its static drop, 1.50% on VDD and 1.33% on VSS,
+and its timing (setup +31.6 ps at SS, hold +14.8 ps at FF), and again
+failed only ``goals``.

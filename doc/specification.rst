@@ -878,7 +878,7 @@ Four rules keep the handshake correct when one side is reset.
   core reset ends in the core within eight ``clk`` cycles, while the chain
   sees it only at the second or third ``pclk`` edge, and ``apb_port`` can
   raise ``req`` in between for an access that it then ends with
-  ``apb_pslverr``. The copy stays low until the third or fourth ``pclk``
+  ``apb_pslverr``. The copy stays low until the fourth or fifth ``pclk``
   edge after ``rst_n`` rises, which the core sees because the ``pclk`` period
   is more than three ``clk`` periods. The request synchronizer resets to 1,
   so only a real low of ``req`` after the reset counts.

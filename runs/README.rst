@@ -49,6 +49,9 @@ R24  classifier     4b6e481    release (FAIL)      +2.0       0        +12.8    
 R25  classifier     7a75199    band 16.2, partial  +37.4      0        +8.7     0         --     7,168       ``r25_spine_band.rst``
 R26  bloom_bank     9ad5fc6    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r26_release_2_0.rst``
 R26  classifier     9ad5fc6    release (FAIL)      +37.4      0        +8.7     0         0      7,168       ``r26_release_2_0.rst``
+R27  classifier     ed1fbf0    slack alone (FAIL)  -4.9       -12.0    --       --        --     --          ``r27_handshake_mend.rst``
+R27  bloom_bank     361ae4e    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r27_handshake_mend.rst``
+R27  classifier     361ae4e    release (FAIL)      +31.6      0        +14.8    0         0      6,888       ``r27_handshake_mend.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -112,3 +115,12 @@ placement, slack, electrical, clocks and routing checks passed on it; at
 2.0 on that band, from a fresh clone with the locked limits beside it and
 ``--release`` at both levels. The partition passes; the top passes every
 check but the die goal, which stands on ``signoff/pending``.
+
+R27 lays out the release 2.0 top again on the RTL with the APB handshake
+mended. Its first layout, with R26's settings, failed sign-off's slack check
+alone (the row of commit ``ed1fbf0``, its TNS in ps); the router's settings
+of commit ``c775b49`` closed it. The release run from a fresh clone of
+commit ``361ae4e``, with ``--release`` at both levels, passes the partition;
+the top passes every check but the die goal, which stands on
+``signoff/pending``. Its hold column is the hold check in both modes at FF,
+which is now below the removal check (+35.8 ps).
