@@ -332,7 +332,7 @@ south row's middle, at 53.403 um (VSS) and 53.787 um (VDD), which stands
 from a strap of each net. Release 1.0's middle rows lay 0.67 and 0.40 um
 from a VDD strap, which is part of why it read 2.00% on the same grid. The
 setting is off for releases 1.0 and 1.1, whose layouts come out byte for
-byte as before (runs R24 and R26). The script stops when such a pair would
+byte as before at commit ``c0dc7df`` (runs R24 and R26). The script stops when such a pair would
 stand closer than its own width and a micron to a regular pair.
 
 That was the grid of run R24, with the spine band of 19.44 um. With the

@@ -516,8 +516,8 @@ that drives ``scan_in`` later than its budget takes that margin first.
 ========
 
 ``make handoff`` writes the views of each level into
-``build/handoff/classifier`` and ``build/handoff/bloom_bank`` from the
-final files, without starting the flow. The files are listed in the
+``build/compact/handoff/classifier`` and ``build/compact/handoff/bloom_bank``
+from the final files, without starting the flow. The files are listed in the
 following table. The corners are those of the kit, SS being 0.63 V and
 100 C.
 
@@ -611,8 +611,8 @@ Release 1.1 adds the three filter statistics counters at 0x20 to 0x28 of
 the register map (Header-rule stage: interface description, section 3.1;
 Header-rule stage: specification, section 10). It was made as a functional
 ECO on the routed layout of release 1.0, and the partition is unchanged.
-``make handoff`` hands off release 1.1, and ``make handoff
-HO_TOP=build/classifier`` release 1.0. The figures of this section are those
+At commit ``c0dc7df``, ``make handoff_release_1_1`` hands off release
+1.1, and ``make handoff_release_1_1 HO_TOP=build/classifier`` release 1.0. The figures of this section are those
 of the release run R20 (commit ``97f7076``); the sections above keep
 those of release 1.0, and the following table lists what release 1.1
 changes in them.

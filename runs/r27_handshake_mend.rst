@@ -178,7 +178,9 @@ wrong, no unknown output after reset, probe latency 8 cycles at all eight
 banks, SLVT 0%, flat timing in both modes at SS and FF, the floorplan
 checks (0 faults, channels 11.718 um, partition 52.2%), 0 of 13,056 budget
 bounds missed and the counter proof. ``make handoff`` wrote and checked the
-23 views (320 and 448 clock arcs).
+23 views (320 and 448 clock arcs). ``.ci/run`` passed 14 of 14 in 14 min
+41 s on a fresh clone of commit ``3f8eff1`` with an empty ``HOME``, the
+model steps included.
 
 The routed top is shown below at one pixel a micron.
 
