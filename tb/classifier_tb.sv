@@ -1543,6 +1543,30 @@ module classifier_tb;
     apb_write(REG_DATA0 + 12, 32'h0);
   endtask
 
+  // CMD write cut by an APB reset 20 pclk edges after it starts, held low
+  // for the given number of edges; the access must end aborted
+  task automatic command_under_apb_reset(input logic [31:0] command, input int edges, input string name);
+    logic [31:0] rdata;
+    int          status;
+    fork
+      begin
+        apb_access(1'b1, REG_CMD, command, rdata, status);
+      end
+      begin
+        repeat (20) @(posedge pclk);
+        #2.0;
+        presetn   = 1'b0;
+        apb_abort = 1'b1;
+        repeat (edges) @(posedge pclk);
+        #1.0;
+        presetn   = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
+    if (status != APB_ABORTED)
+      fail($sformatf("%0s under an APB reset ended with status %0d", name, status));
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] rdata;
     int          status;
@@ -1601,23 +1625,7 @@ module classifier_tb;
     expect_registers_after_reset();
     apb_write(REG_ADDR, 32'h0000_5007);
     apb_write(REG_DATA0, 32'h1111_2222);
-    fork
-      begin
-        apb_access(1'b1, REG_CMD, {25'd0, 3'd1, CMD_BANK_WRITE}, rdata, status);
-      end
-      begin
-        repeat (20) @(posedge pclk);
-        #2.0;
-        presetn   = 1'b0;
-        apb_abort = 1'b1;
-        repeat (3) @(posedge pclk);
-        #1.0;
-        presetn   = 1'b1;
-      end
-    join
-    apb_abort = 1'b0;
-    if (status != APB_ABORTED)
-      fail($sformatf("command under an APB reset ended with status %0d", status));
+    command_under_apb_reset({25'd0, 3'd1, CMD_BANK_WRITE}, 3, "command");
     apb_write(REG_DATA0 + 4, 32'h7e57_0001);
     apb_read_check(REG_DATA0 + 4);
     apb_read_check(REG_DATA0);
@@ -1813,23 +1821,7 @@ module classifier_tb;
     apb_write(REG_DATA0, 32'h8d3e_17a2);
     apb_write(REG_DATA0 + 4, 32'h0000_0041);
     expect_status(CLEAR_BUSY | CORE_RESET);
-    fork
-      begin
-        apb_access(1'b1, REG_CMD, {28'd0, CMD_TRIE_WRITE}, rdata, status);
-      end
-      begin
-        repeat (20) @(posedge pclk);
-        #2.0;
-        presetn   = 1'b0;
-        apb_abort = 1'b1;
-        repeat (2) @(posedge pclk);
-        #1.0;
-        presetn   = 1'b1;
-      end
-    join
-    apb_abort = 1'b0;
-    if (status != APB_ABORTED)
-      fail($sformatf("TRIE_WRITE under an APB reset ended with status %0d", status));
+    command_under_apb_reset({28'd0, CMD_TRIE_WRITE}, 2, "TRIE_WRITE");
     apb_write(REG_DATA0 + 8, 32'h19c4_5b70);
     apb_read_check(REG_DATA0 + 8);
     apb_read_check(REG_DATA0);
