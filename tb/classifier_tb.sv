@@ -1543,6 +1543,17 @@ module classifier_tb;
     apb_write(REG_DATA0 + 12, 32'h0);
   endtask
 
+  // presetn low after the delay, with the access in progress aborted, and
+  // high again 1 ns after the given number of pclk edges
+  task automatic abort_by_apb_reset(input real delay, input int edges);
+    #(delay);
+    presetn   = 1'b0;
+    apb_abort = 1'b1;
+    repeat (edges) @(posedge pclk);
+    #1.0;
+    presetn   = 1'b1;
+  endtask
+
   // CMD write cut by an APB reset 20 pclk edges after it starts, held low
   // for the given number of edges; the access must end aborted
   task automatic command_under_apb_reset(input logic [31:0] command, input int edges, input string name);
@@ -1554,12 +1565,7 @@ module classifier_tb;
       end
       begin
         repeat (20) @(posedge pclk);
-        #2.0;
-        presetn   = 1'b0;
-        apb_abort = 1'b1;
-        repeat (edges) @(posedge pclk);
-        #1.0;
-        presetn   = 1'b1;
+        abort_by_apb_reset(2.0, edges);
       end
     join
     apb_abort = 1'b0;
@@ -1590,12 +1596,7 @@ module classifier_tb;
         begin
           @(posedge apb_penable);
           repeat (round + 1) @(posedge pclk);
-          #3.1;
-          presetn   = 1'b0;
-          apb_abort = 1'b1;
-          repeat (4) @(posedge pclk);
-          #1.0;
-          presetn   = 1'b1;
+          abort_by_apb_reset(3.1, 4);
         end
       join
       apb_abort = 1'b0;

@@ -578,7 +578,7 @@
    endtask
  
    // A presetn pulse between two pclk edges resets apb_port at one edge only.
-@@ -1577,6 +1906,8 @@
+@@ -1583,6 +1912,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -587,7 +587,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1606,7 +1937,8 @@
+@@ -1607,7 +1938,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -597,7 +597,7 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1686,6 +2018,92 @@
+@@ -1687,6 +2019,92 @@
      scan_mode_resets();
    endtask
  
@@ -690,7 +690,7 @@
    // --------------------------------------------------------------------------
    // Request and acknowledge handshake
    // --------------------------------------------------------------------------
-@@ -1866,12 +2284,15 @@
+@@ -1867,12 +2285,15 @@
        void'($urandom(seed));
      $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
@@ -707,7 +707,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1888,7 +2309,7 @@
+@@ -1889,7 +2310,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -716,7 +716,7 @@
        ->run_done;
      end
    end
-@@ -1896,7 +2317,7 @@
+@@ -1897,7 +2318,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -725,7 +725,7 @@
        ->run_done;
      end
    end
-@@ -1956,6 +2377,14 @@
+@@ -1957,6 +2378,14 @@
        ->run_done;
      end
    end
