@@ -64,6 +64,7 @@ module control_engine
   logic                abandoned;
   logic                port_running;
   logic                port_saw_reset;
+  logic                request_dropped;
 
   logic                ctrl_enable;
   logic                status_core_reset;
@@ -88,9 +89,8 @@ module control_engine
   // --------------------------------------------------------------------------
   // Request synchronizer
   // --------------------------------------------------------------------------
-  // It resets to a high request, so that only a low sampled from apb_port
-  // releases the core after a reset. After a short core reset the old
-  // request may still be high for a pclk cycle.
+  // It resets to a high request, so that nothing in the engine counts a low
+  // of req that it has not sampled.
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (
@@ -101,11 +101,17 @@ module control_engine
   );
 
   // APB port's view of the core reset
-  // After a core reset the engine takes no request until the APB port has
-  // seen that reset and run again. A short reset ends here within eight clk
-  // cycles, while the port sees it two or three pclk edges after rst_n
-  // falls, and could raise a request in between for an access that then
-  // completes with apb_pslverr.
+  // After a core reset the engine takes no request until it has seen the
+  // APB port's copy of its reset catcher low and then high again. A short
+  // reset ends here within eight clk cycles, while the port sees it two or
+  // three pclk edges after rst_n falls, and could raise a request in between
+  // for an access that it then ends with apb_pslverr. The port holds req low
+  // in every pclk cycle in which the copy is low, so such a request has
+  // fallen before the copy rises again, and a request seen after that was
+  // raised once the port had left the reset. The port may raise it at the
+  // edge at which the copy rises, and the two synchronizers carry the two
+  // levels independently, so the engine never needs one level to hold at the
+  // edge at which it sees the other.
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_port_sync (
@@ -239,6 +245,7 @@ module control_engine
     if (!rst_n) begin
       state              <= STATE_RELEASE;
       abandoned          <= 1'b0;
+      request_dropped    <= 1'b1;
       core_ack           <= 1'b0;
       ctrl_enable        <= 1'b0;
       status_core_reset  <= 1'b1;
@@ -293,11 +300,17 @@ module control_engine
       end
 
       case (state)
+        // The engine leaves once it has seen the synchronized request low at
+        // this edge or at any edge since STATE_IDLE last saw it high, and
+        // has seen the APB port's copy low since the reset and high at this
+        // edge. After a core reset no request of the engine's is left to
+        // wait for, so request_dropped resets to 1.
         STATE_RELEASE: begin
           if (!request) begin
-            core_ack <= 1'b0;
+            core_ack        <= 1'b0;
+            request_dropped <= 1'b1;
           end
-          if (!request && port_saw_reset && port_running) begin
+          if ((request_dropped || !request) && port_saw_reset && port_running) begin
             state <= STATE_IDLE;
           end
         end
@@ -305,6 +318,7 @@ module control_engine
         STATE_IDLE: begin
           abandoned <= 1'b0;
           if (request) begin
+            request_dropped <= 1'b0;
             core_ack_rdata <= '0;
             core_ack_error <= 1'b0;
             if (!offset_mapped) begin
