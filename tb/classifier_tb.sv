@@ -40,10 +40,15 @@ module classifier_tb;
     end
   end
 
-  // pclk runs at an offset that drifts against clk
+  // pclk runs at an offset that drifts against clk. While pclk_run is low
+  // it stops low, and it rises half a period after pclk_run rises.
+  logic pclk_run = 1'b1;
+
   initial begin
     #3.3;
     forever begin
+      if (!pclk_run)
+        wait (pclk_run);
       #(PCLK_PERIOD / 2.0) pclk = 1'b1;
       #(PCLK_PERIOD / 2.0) pclk = 1'b0;
     end
@@ -1776,6 +1781,104 @@ module classifier_tb;
     repeat (4) @(posedge pclk);
   endtask
 
+  // Access begun at edge R+start_edge, where R is the last pclk edge before
+  // rst_n rises at rise_offset ns after it, at the end of a core reset of
+  // length ns. With stopped set, pclk stops after R for the whole reset and
+  // runs again rise_offset + 20 ns after rst_n rises, so that apb_port
+  // catches the reset only then, and R+1 is the first edge after that. The
+  // access is driven after R+start_edge, sampled in setup at the next edge
+  // and in its access phase at the one after. It must complete, served with
+  // four wait states once apb_port has left the reset or with apb_pslverr
+  // after one wait state and no effect. apb_port sees the reset until R+3 or
+  // R+4 when pclk runs, and until R+3 when it was stopped, so the access
+  // must be served from R+3 on, or from R+2 on when pclk was stopped.
+  task automatic access_after_core_reset(input bit write, input int start_edge, input real length,
+                                         input real rise_offset, input bit stopped, output int status);
+    logic [31:0] rdata;
+    logic [31:0] word;
+    logic [31:0] value;
+    int          read_status_code;
+    int          waited;
+    string       name;
+    int          first_served;
+    name = $sformatf("%0s begun at R+%0d after a %0.1f ns core reset (rst_n rises %0.1f ns after R%0s)",
+                     write ? "DATA3 write" : "STATUS read", start_edge, length, rise_offset,
+                     stopped ? ", pclk stopped" : "");
+    word = 32'h4d2c_9e00 | (start_edge << 4) | (length > 10.0 ? 32'h8 : 32'h0) | (stopped ? 32'h4 : 32'h0);
+    first_served = stopped ? 2 : 3;
+
+    // R is the edge after which rst_n rises, R+1 the first edge after it
+    @(posedge pclk);
+    if (stopped) begin
+      #1.0 pclk_run = 1'b0;
+      #(PCLK_PERIOD + rise_offset);
+    end else if (length > rise_offset) begin
+      #(rise_offset + PCLK_PERIOD * $ceil((length - rise_offset) / PCLK_PERIOD) - length);
+    end else begin
+      #(rise_offset - length);
+    end
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    if (stopped)
+      #(rise_offset + 20.0) pclk_run = 1'b1;
+    repeat (start_edge) @(posedge pclk);
+    direct_setup(write, write ? REG_DATA0 + 12 : REG_STATUS, word);
+    direct_complete(rdata, status, waited);
+    clear_model();
+
+    if (status == APB_TIMEOUT) begin
+      fail($sformatf("%0s did not complete in 40 pclk cycles", name));
+    end else if (status == APB_ERROR) begin
+      if (waited != 1)
+        fail($sformatf("%0s ended with apb_pslverr after %0d wait states, expected 1", name, waited));
+      if (start_edge >= first_served)
+        fail($sformatf("%0s ended with apb_pslverr, although apb_port had left the reset", name));
+    end else begin
+      if (start_edge >= 3 && waited != 4)
+        fail($sformatf("%0s was served with %0d wait states, expected 4", name, waited));
+      if (!write && rdata !== (CLEAR_BUSY | CORE_RESET))
+        fail($sformatf("%0s read %08h, expected %08h", name, rdata, CLEAR_BUSY | CORE_RESET));
+    end
+
+    // no effect unless served
+    if (write && status != APB_TIMEOUT) begin
+      apb_read(REG_DATA0 + 12, value, read_status_code);
+      if (read_status_code != APB_OK || value !== (status == APB_OK ? word : 32'd0))
+        fail($sformatf("DATA3 reads %08h (status %0d) after the %0s ended with status %0d", value,
+                       read_status_code, name, status));
+    end
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Accesses at each of the first eight pclk edges after short and long
+  // core resets, with rst_n rising at several phases against pclk, and
+  // after the same resets while pclk is stopped
+  task automatic accesses_after_core_reset();
+    int status;
+    for (int round = 0; round < 4; round++) begin
+      real   length;
+      bit    stopped;
+      string outcome;
+      length  = (round % 2 == 0) ? 2.3 : 61.7;
+      stopped = (round >= 2);
+      outcome = "";
+      for (int start_edge = 1; start_edge <= 8; start_edge++) begin
+        for (int write = 0; write < 2; write++) begin
+          access_after_core_reset(1'(write), start_edge, length,
+                                  0.4 + 2.3 * ((start_edge * 2 + write + round) % 4) + 0.17 * start_edge,
+                                  stopped, status);
+          outcome = {outcome, status == APB_OK ? "S" : status == APB_ERROR ? "E" : "T"};
+        end
+        outcome = {outcome, " "};
+      end
+      $display("accesses after a %0.1f ns core reset%0s, R+1 to R+8 (read, write; S served, E error, T none): %0s",
+               length, stopped ? " with pclk stopped" : "", outcome);
+    end
+    apb_write(REG_DATA0 + 12, 32'd0);
+    apb_read_check(REG_DATA0 + 12);
+  endtask
+
   task automatic run_handshake();
     logic [31:0] rdata;
     logic [31:0] word;
@@ -1852,6 +1955,9 @@ module classifier_tb;
     apb_read(REG_DATA0 + 4, word, status);
     if (!({word, rdata} inside {64'd0, 64'h41_8d3e_17a2}))
       fail($sformatf("trie row of the abandoned TRIE_WRITE reads %02h_%08h", word[6:0], rdata));
+
+    // accesses at each of the first eight pclk edges after a core reset
+    accesses_after_core_reset();
   endtask
 
   // ==========================================================================

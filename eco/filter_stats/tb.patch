@@ -1,6 +1,6 @@
 --- a/tb/classifier_tb.sv
 +++ b/tb/classifier_tb.sv
-@@ -135,6 +135,11 @@
+@@ -140,6 +140,11 @@
    localparam logic [15:0] REG_CMD    = 16'h0c;
    localparam logic [15:0] REG_DATA0  = 16'h10;
  
@@ -12,7 +12,7 @@
    localparam logic [31:0] ADDR_MASK  = 32'h0000_f7ff;
    localparam logic [31:0] CLEAR_BUSY = 32'h1;
    localparam logic [31:0] CORE_RESET = 32'h2;
-@@ -166,6 +171,12 @@
+@@ -171,6 +176,12 @@
    bit           has_new       = 1'b0;
    bit           has_matchset  = 1'b0;
  
@@ -25,7 +25,7 @@
    function automatic bit file_exists(input string path);
      int fd;
      fd = $fopen(path, "r");
-@@ -177,7 +188,7 @@
+@@ -182,7 +193,7 @@
  
    task automatic load_case(input string name);
      string directory;
@@ -34,7 +34,7 @@
      case_name = name;
  
      // a header still offered belongs to the old case
-@@ -199,14 +210,29 @@
+@@ -204,14 +215,29 @@
      $readmemh({directory, "apb.hex"}, case_apb, 0, write_count - 1);
      $readmemh({directory, "packets.hex"}, case_packets, 0, packet_count - 1);
      $readmemh({directory, "expected.hex"}, case_expected, 0, packet_count - 1);
@@ -65,7 +65,7 @@
      $display("case %s: %0d writes, %0d packets, %0d update writes from packet %0d",
               name, write_count, packet_count, update_count, update_start);
    endtask
-@@ -320,10 +346,13 @@
+@@ -325,10 +351,13 @@
                                         output logic [31:0] rdata, output bit error);
      rdata = '0;
      error = 1'b0;
@@ -80,7 +80,7 @@
      case (address)
        REG_CTRL:   if (write) ctrl_model = wdata & 32'h1; else rdata = ctrl_model;
        REG_ADDR:   if (write) addr_model = wdata & ADDR_MASK; else rdata = addr_model;
-@@ -399,6 +428,7 @@
+@@ -404,6 +433,7 @@
          apb_pwdata  = request.write ? request.wdata : $urandom;
          @(negedge pclk);
          apb_penable = 1'b1;
@@ -88,7 +88,7 @@
          settled     = pclk_settled;
          waited      = 0;
          apb_status  = APB_TIMEOUT;
-@@ -420,7 +450,11 @@
+@@ -425,7 +455,11 @@
            end
            @(negedge pclk);
            waited++;
@@ -100,7 +100,7 @@
          if (apb_status == APB_TIMEOUT)
            fail($sformatf("APB %s of %04h did not complete", request.write ? "write" : "read", request.address));
  
-@@ -533,11 +567,236 @@
+@@ -538,11 +572,236 @@
    endtask
  
    // ==========================================================================
@@ -339,7 +339,7 @@
    } sent_t;
  
    sent_t   in_flight [$];
-@@ -630,6 +889,7 @@
+@@ -635,6 +894,7 @@
      res_waiting     = 1'b0;
      headers_blocked = 1'b1;
      results_blocked = 1'b1;
@@ -347,7 +347,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -695,23 +955,28 @@
+@@ -700,23 +960,28 @@
      sent_t sent;
      bit    old_fits;
      bit    new_fits;
@@ -377,7 +377,7 @@
      void'(in_flight.pop_front());
      popped_now = 1'b1;
      completed++;
-@@ -884,7 +1149,9 @@
+@@ -889,7 +1154,9 @@
      if (header_pending && hdr_ready === 1'b1) begin
        if (in_flight.size() + int'(popped_now) >= 32)
          fail($sformatf("header taken with %0d packets in flight", in_flight.size() + int'(popped_now)));
@@ -388,7 +388,7 @@
        header_pending    = 1'b0;
        last_accept_cycle = cycle;
        send_next++;
-@@ -983,6 +1250,7 @@
+@@ -988,6 +1255,7 @@
      read_status(value);
      if (value !== (CLEAR_BUSY | CORE_RESET))
        fail($sformatf("STATUS %08h after a core reset, expected %08h", value, CLEAR_BUSY | CORE_RESET));
@@ -396,7 +396,7 @@
      foreach (register_list[i]) begin
        apb_read(register_list[i], value, status);
        if (status != APB_OK || value !== 32'd0)
-@@ -1189,8 +1457,20 @@
+@@ -1194,8 +1462,20 @@
      end
      apb_read_check(REG_CMD);
  
@@ -418,7 +418,7 @@
      apb_checked(1'b1, 16'h0011, 32'hdead_beef);
      apb_checked(1'b1, 16'h0002, 32'h1);
      apb_checked(1'b1, 16'h8000, 32'h1);
-@@ -1200,6 +1480,7 @@
+@@ -1205,6 +1485,7 @@
      apb_read_check(REG_CTRL);
      apb_read_check(REG_DATA0);
      expect_status(32'h0);
@@ -426,7 +426,7 @@
  
      // bad ops and targets
      foreach (bad_commands[i]) begin
-@@ -1257,12 +1538,18 @@
+@@ -1262,12 +1543,18 @@
      valid_percent = 60;
      ready_percent = 70;
      send(packet_count, 0);
@@ -446,7 +446,7 @@
      wait_cycles(60);
      apb_write(REG_CTRL, 32'h0);
      headers_blocked = 1'b1;
-@@ -1274,20 +1561,47 @@
+@@ -1279,20 +1566,47 @@
      read_back(2);
      expect_status(32'h0);
      wait_done(200000);
@@ -495,7 +495,7 @@
    task automatic run_matches();
      run_rate("matches", "matches_cycles_per_packet", 0.0);
      send_hold     = 1'b0;
-@@ -1295,6 +1609,7 @@
+@@ -1300,6 +1614,7 @@
      ready_percent = 40;
      send(packet_count, 0);
      wait_done(100000);
@@ -503,7 +503,7 @@
    endtask
  
    // Table update while traffic runs
-@@ -1304,9 +1619,11 @@
+@@ -1309,9 +1624,11 @@
      load_case("update");
      power_on();
      load_tables();
@@ -517,7 +517,7 @@
      while (send_next < update_start)
        @(negedge clk);
      for (int i = 0; i < update_count; i++) begin
-@@ -1320,7 +1637,9 @@
+@@ -1325,7 +1642,9 @@
      end
      update_end = $realtime;
      $display("update applied between %0t and %0t, %0d headers sent", update_begin, update_end, send_next);
@@ -527,7 +527,7 @@
      $display("update: %0d packets checked against expected, %0d against expected_new, %0d in the window (%0d old, %0d new only)",
               checked_old, checked_new, completed - checked_old - checked_new, window_old, window_new);
      if (checked_old < update_start / 2 || checked_new < 100)
-@@ -1393,6 +1712,7 @@
+@@ -1398,6 +1717,7 @@
        for (int i = 0; i < packet_count; i++) begin
          case_packets[i]  = {4'hb, 4'(bank), 8'(i), 104'd0};
          case_expected[i] = {4'hb, 4'(bank), 8'(i), 176'd0};
@@ -535,7 +535,7 @@
        end
        first = completion_cycle.size();
        send(packet_count, 0);
-@@ -1415,10 +1735,11 @@
+@@ -1420,10 +1740,11 @@
      int          status;
      @(posedge pclk);
      #1.0 rst_n = 1'b1;
@@ -548,7 +548,7 @@
      wait_core_reset_seen();
    endtask
  
-@@ -1442,6 +1763,11 @@
+@@ -1447,6 +1768,11 @@
      send(packet_count, 0);
      wait_cycles(900);
  
@@ -560,7 +560,7 @@
      // reset in mid-traffic, with accesses during it
      while (!(hdr_valid === 1'b1 && hdr_ready === 1'b1 && res_valid === 1'b1))
        @(negedge clk);
-@@ -1509,11 +1835,14 @@
+@@ -1514,11 +1840,14 @@
        apb_read_check(REG_DATA0 + 4);
      end
  
@@ -578,7 +578,7 @@
    endtask
  
    // A presetn pulse between two pclk edges resets apb_port at one edge only.
-@@ -1583,6 +1912,8 @@
+@@ -1588,6 +1917,8 @@
      ready_percent = 70;
      send(packet_count, 0);
      wait_cycles(400);
@@ -587,7 +587,7 @@
  
      // APB reset during a register read and during a BANK_READ
      for (int round = 0; round < 2; round++) begin
-@@ -1607,7 +1938,8 @@
+@@ -1612,7 +1943,8 @@
        if (round == 1)
          void'(model_command({25'd0, 3'd6, CMD_BANK_READ}));
  
@@ -597,7 +597,7 @@
        apb_write(REG_DATA0 + 8, 32'hc3c3_0000 | round);
        apb_read_check(REG_DATA0 + 8);
        apb_read_check(REG_DATA0);
-@@ -1687,6 +2019,92 @@
+@@ -1692,6 +2024,92 @@
      scan_mode_resets();
    endtask
  
@@ -690,7 +690,7 @@
    // --------------------------------------------------------------------------
    // Request and acknowledge handshake
    // --------------------------------------------------------------------------
-@@ -1867,12 +2285,15 @@
+@@ -1973,12 +2391,15 @@
        void'($urandom(seed));
      $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
@@ -707,7 +707,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1889,7 +2310,7 @@
+@@ -1995,7 +2416,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -716,7 +716,7 @@
        ->run_done;
      end
    end
-@@ -1897,7 +2318,7 @@
+@@ -2003,7 +2424,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -725,7 +725,7 @@
        ->run_done;
      end
    end
-@@ -1957,6 +2378,14 @@
+@@ -2063,6 +2484,14 @@
        ->run_done;
      end
    end
