@@ -45,3 +45,13 @@ set pull_cells_to_spine  1
 # south row's middle lies 0.81 um from a regular pair, too close for a pair
 # of its own, so each row gets one and the regular pairs stand between.
 set grid_m6_bank_middles 2
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# On the first layout of the top after the second handshake mend, the core
+# reset's first flop missed its shift-mode removal check at FF by 3.9 ps
+# with two delay cells, because its leaf clock came 49 ps after the clock
+# pin that the port budget's input delays refer to. A third cell in series
+# gives each clear pin about 30 ps more.
+set removal_delay_stages 3
