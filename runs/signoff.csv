@@ -45,19 +45,19 @@ classifier_compact,bench_cycles_per_packet,3.524
 classifier_compact,bench_false_positive_permille,10.35
 classifier_compact,bench_matches_cycles_per_packet,20.654
 classifier_compact,bench_peak_cycles_per_packet,2
-classifier_compact,cell_area_um2,6888.1
+classifier_compact,cell_area_um2,7087.02
 classifier_compact,core_area_um2,208472
 classifier_compact,die_area_um2,208472
 classifier_compact,excepted_endpoints,1288
 classifier_compact,exceptions,10
-classifier_compact,hold_slack_ns,0.014809
+classifier_compact,hold_slack_ns,0.0059
 classifier_compact,max_delays_ns,32.823
 classifier_compact,period_ns,0.941
 classifier_compact,power_mw,594.391
-classifier_compact,setup_slack_ns,0.031562
-classifier_compact,synth_cells,26715
-classifier_compact,timed_endpoints,41557
-classifier_compact,wire_length_um,946568
+classifier_compact,setup_slack_ns,0.043125
+classifier_compact,synth_cells,26705
+classifier_compact,timed_endpoints,41561
+classifier_compact,wire_length_um,996945
 classifier_stats,bench_cycles_per_packet,3.524
 classifier_stats,bench_false_positive_permille,10.35
 classifier_stats,bench_matches_cycles_per_packet,20.654
