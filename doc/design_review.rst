@@ -182,13 +182,19 @@ column names the check that covers each.
        reset also ends in the core before ``apb_port`` sees it, so the core
        can execute an access that ``apb_port`` then ends with
        ``apb_pslverr``, or clear the read data that ``apb_port`` is about to
-       return.
+       return. A core that waits for ``req`` low and for ``apb_port``'s view
+       of the reset high at the same edge never completes an access whose
+       ``req`` rises at the edge at which that view rises.
      - high
-     - The core takes no request until it has seen ``req`` low and has seen
-       ``apb_port`` catch the reset. ``apb_port`` catches even a short core
-       reset and ends the access with ``apb_pslverr``. The core reset leaves
-       the read data and error in place.
-     - ``classifier_tb +test=core_reset`` and ``+test=handshake`` in R27
+     - After a core reset the core takes no request until it has seen a
+       copy of ``apb_port``'s reset catcher low and then high again, and
+       after an access until it has seen ``req`` low at any edge since it
+       took the access, so no rule needs two synchronized levels at one
+       edge. ``apb_port`` catches even a short core reset and ends the
+       access with ``apb_pslverr``. The core reset leaves the read data and
+       error in place.
+     - ``classifier_tb +test=core_reset`` in R27, ``+test=handshake`` in
+       R28
    * - S4
      - After an APB reset, the core's acknowledge of the abandoned command
        can complete the next access with the old result, also before

@@ -328,9 +328,12 @@ statistics      release 1.1, ``PROBE_COUNT``, ``PASS_COUNT`` and ``FALSE_POSITIV
 
 A core reset during a command ends the command's APB access with
 ``apb_pslverr``. After the reset the core takes no request until it has seen
-``req`` low and has seen that ``apb_port`` caught the reset (specification,
-section 7.3). So it does not execute that command again, and no access that
-ends with ``apb_pslverr`` is executed after the reset.
+that ``apb_port`` caught the reset and left it again (specification, section
+7.3), and it takes every request raised after that, also one raised at the
+first ``pclk`` edge at which ``apb_port`` may raise it. So it does not
+execute that command again, no access that ends with ``apb_pslverr`` is
+executed after the reset, and every access begun after the reset completes,
+also while ``pclk`` was stopped through the reset.
 
 6.2 APB reset alone
 -------------------

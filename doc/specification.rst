@@ -872,16 +872,23 @@ Four rules keep the handshake correct when one side is reset.
   ``apb_pslverr`` after one wait state. An access that completes before the
   chain has seen the reset is served with the core's answer, which the reset
   left in place.
-* After a core reset, the core takes no request until it has seen its
-  synchronized ``req`` low and has seen a registered copy of that chain's
-  output, passed through a synchronizer, low and then high again. A short
-  core reset ends in the core within eight ``clk`` cycles, while the chain
-  sees it only at the second or third ``pclk`` edge, and ``apb_port`` can
-  raise ``req`` in between for an access that it then ends with
-  ``apb_pslverr``. The copy stays low until the fourth or fifth ``pclk``
-  edge after ``rst_n`` rises, which the core sees because the ``pclk`` period
-  is more than three ``clk`` periods. The request synchronizer resets to 1,
-  so only a real low of ``req`` after the reset counts.
+* After a core reset, the core takes no request until it has seen a
+  registered copy of that chain's output, passed through a synchronizer,
+  low and then high again. After an access, it takes no new request until
+  it has seen its synchronized ``req`` low, at any edge since it took the
+  access. Neither rule needs two synchronized levels at the same ``clk``
+  edge: the synchronizers of ``req`` and of the copy resolve independently,
+  and ``apb_port`` may raise ``req`` at the ``pclk`` edge at which the copy
+  rises. A short core reset ends in the core within eight ``clk`` cycles,
+  while the chain sees it only at the second or third ``pclk`` edge, and
+  ``apb_port`` can raise ``req`` in between for an access that it then ends
+  with ``apb_pslverr``. ``apb_port`` holds ``req`` low in every ``pclk``
+  cycle in which the copy is low, so such a request has fallen before the
+  copy rises again, and any request that the core sees after that was
+  raised once ``apb_port`` had left the reset. The copy stays low until the
+  fourth or fifth ``pclk`` edge after ``rst_n`` rises, which the core sees.
+  If ``pclk`` is stopped through the reset, the chain catches the reset
+  only once ``pclk`` runs again, and the core waits until then.
 * ``apb_port`` completes an access only in its access phase. A master that
   presetn resets ends the access phase without completion two or three
   ``pclk`` edges before ``apb_port`` enters its own reset, and ``apb_port``
@@ -890,6 +897,16 @@ Four rules keep the handshake correct when one side is reset.
 * If the synchronized ``req`` falls while the core is executing a command,
   as it does after an APB reset, the core finishes the command without
   raising ``ack`` and returns to idle.
+
+The rules rely on a ``pclk`` period of more than four ``clk`` periods, and
+the rated periods give 10.6. The copy's low after a short core reset begins
+at the third or fourth ``pclk`` edge after ``rst_n`` falls and lasts at
+least one ``pclk`` cycle, and the core sees it because the ``pclk`` period
+is more than three ``clk`` periods. An APB reset clears the synchronizer of ``ack`` in ``apb_port``,
+which samples ``ack`` again one ``pclk`` period after its reset has dropped
+``req``. The core drops ``ack`` at most four ``clk`` edges after ``req``
+falls, so with more than four ``clk`` periods that sample can't catch the
+acknowledge of the abandoned access.
 
 A core reset discards everything in flight, clears every table, clears
 ``CTRL.ENABLE`` and sets ``STATUS.CORE_RESET``. A result packet may end
@@ -1174,8 +1191,12 @@ Run              Behaviour covered
 ``handshake``    the APB handshake across a reset of one domain: writes and
                  reads cut by short and long core resets, which must end with
                  ``apb_pslverr`` and no effect or with the answer read before
-                 the reset, and accesses begun in the first ``pclk`` edge
-                 after a short APB reset, which must be served in full
+                 the reset, accesses begun in the first ``pclk`` edge after a
+                 short APB reset, which must be served in full, and reads and
+                 writes begun at each of the first eight ``pclk`` edges after
+                 short and long core resets, with ``pclk`` running or stopped
+                 through the reset, which must complete, served with four
+                 wait states or with ``apb_pslverr`` and no effect
 ================ =================================================================
 
 The partition testbench ``bloom_bank_tb`` drives one bank at its ports. In
