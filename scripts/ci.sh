@@ -50,6 +50,9 @@ step top_function signoff run signoff/classifier_compact.toml --only lock,design
 # design on the release 2.0 RTL
 step crossing make check_crossing
 
+# the same with synchronizers and reset catchers that resolve one edge late
+step crossing_skew make check_crossing_skew
+
 # compact partition flow through global placement, equivalence, floorplan targets
 step bank_flow make compact_bloom_bank_ci
 

@@ -40,3 +40,41 @@ $(addprefix check_crossing_,$(CROSSING_RUNS)): check_crossing_%: $(CHECKS)/cells
 	  || { grep -h "^ERROR\|^BENCH" $(CROSSING)/$*/simulation.log | head -20; \
 	       echo "check_crossing $*: FAIL (the bench did not pass)"; exit 1; }
 	@echo "check_crossing $*: PASS"
+
+# ----------------------------------------------------------------------------
+# Synchronizers that resolve one edge late
+# ----------------------------------------------------------------------------
+# The same runs with tb/sync_skew.sv bound in as well, which holds back half
+# of the changes that a synchronizer's first flop or a reset catcher takes
+# just after its input changed, each synchronizer on its own. The bench's
+# checks and the held-data assertions stay as they are.
+SKEW_PERCENT ?= 50
+SKEW         := $(CHECKS)/crossing_skew
+
+.PHONY: check_crossing_skew
+check_crossing_skew:
+	@failed=""; \
+	for run in $(CROSSING_RUNS); do \
+	  $(MAKE) --no-print-directory check_crossing_skew_$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_crossing_skew: FAIL (failed:$$failed)"; exit 1; fi; \
+	echo "check_crossing_skew: PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN), $(SKEW_PERCENT)% held back)"
+
+.PHONY: $(addprefix check_crossing_skew_,$(CROSSING_RUNS))
+$(addprefix check_crossing_skew_,$(CROSSING_RUNS)): check_crossing_skew_%: $(CHECKS)/cells/models.f $(CS_SRC)/patched
+	@$(call check_inputs,check_crossing_skew $*,$(CROSSING_RTL) $(CROSSING_BENCH))
+	@rm -rf $(SKEW)/$* && mkdir -p $(SKEW)/$*
+	$(call check_file_list,$(SKEW)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) \
+	  tb/crossing_checks.sv tb/sync_skew.sv +test=$* +sync_skew=$(SKEW_PERCENT))
+	@( $(call simulate,$(SKEW)/$*/files.f,$(CROSSING_TOP),1,$(SKEW)/$*/simulation.log) ) \
+	  || { grep -h "^ERROR\|^BENCH" $(SKEW)/$*/simulation.log | head -20; \
+	       echo "check_crossing_skew $*: FAIL (see $(SKEW)/$*/simulation.log)"; exit 1; }
+	@grep -q "^sync_skew: held back" $(SKEW)/$*/simulation.log \
+	  || { echo "check_crossing_skew $*: FAIL (no count of held-back changes)"; exit 1; }
+	@! grep -q "^sync_skew: held back request 0, port copy 0," $(SKEW)/$*/simulation.log \
+	  || { echo "check_crossing_skew $*: FAIL (the core side's synchronizers were never held back)"; exit 1; }
+	@grep -q "^BENCH PASS" $(SKEW)/$*/simulation.log \
+	  || { grep -h "^ERROR\|^BENCH" $(SKEW)/$*/simulation.log | head -20; \
+	       echo "check_crossing_skew $*: FAIL (the bench did not pass)"; exit 1; }
+	@grep -h "^sync_skew: held back" $(SKEW)/$*/simulation.log
+	@echo "check_crossing_skew $*: PASS"

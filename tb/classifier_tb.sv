@@ -1866,7 +1866,7 @@ module classifier_tb;
       for (int start_edge = 1; start_edge <= 8; start_edge++) begin
         for (int write = 0; write < 2; write++) begin
           access_after_core_reset(1'(write), start_edge, length,
-                                  0.4 + 2.3 * ((start_edge * 2 + write + round) % 4) + 0.17 * start_edge,
+                                  0.3 + 3.0 * ((start_edge * 2 + write + round) % 4) + 0.08 * start_edge,
                                   stopped, status);
           outcome = {outcome, status == APB_OK ? "S" : status == APB_ERROR ? "E" : "T"};
         end
