@@ -17,28 +17,40 @@ CROSSING_RTL   = $(call crossing_field,d["files"])
 CROSSING_BENCH = $(call crossing_field,d["bench"]["files"])
 CROSSING_TOP   = $(call crossing_field,[d["bench"]["top"]])
 
-# Every run and then the verdict, so that one failed run does not hide the
-# others.
-.PHONY: check_crossing
-check_crossing:
+# $(call crossing_runs,CHECK,WHAT): every run of CHECK and then the
+# verdict, so that one failed run does not hide the others
+define crossing_runs
 	@failed=""; \
 	for run in $(CROSSING_RUNS); do \
-	  $(MAKE) --no-print-directory check_crossing_$$run || failed="$$failed $$run"; \
+	  $(MAKE) --no-print-directory $(1)_$$run || failed="$$failed $$run"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "check_crossing: FAIL (failed:$$failed)"; exit 1; fi; \
-	echo "check_crossing: PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN))"
+	if [ -n "$$failed" ]; then echo "$(1): FAIL (failed:$$failed)"; exit 1; fi; \
+	echo "$(1): PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN)$(2))"
+endef
+
+# $(call crossing_simulation,CHECK,FOLDER,MORE): run $* with the bound
+# assertions and the files and plusarguments MORE, in FOLDER/$*; the bench
+# must pass
+define crossing_simulation
+	@$(call check_inputs,$(1) $*,$(CROSSING_RTL) $(CROSSING_BENCH))
+	@rm -rf $(2)/$* && mkdir -p $(2)/$*
+	$(call check_file_list,$(2)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) \
+	  tb/crossing_checks.sv $(3) +test=$*)
+	@( $(call simulate,$(2)/$*/files.f,$(CROSSING_TOP),1,$(2)/$*/simulation.log) ) \
+	  || { grep -h "^ERROR\|^BENCH" $(2)/$*/simulation.log | head -20; \
+	       echo "$(1) $*: FAIL (see $(2)/$*/simulation.log)"; exit 1; }
+	@grep -q "^BENCH PASS" $(2)/$*/simulation.log \
+	  || { grep -h "^ERROR\|^BENCH" $(2)/$*/simulation.log | head -20; \
+	       echo "$(1) $*: FAIL (the bench did not pass)"; exit 1; }
+endef
+
+.PHONY: check_crossing
+check_crossing:
+	$(call crossing_runs,check_crossing,)
 
 .PHONY: $(addprefix check_crossing_,$(CROSSING_RUNS))
 $(addprefix check_crossing_,$(CROSSING_RUNS)): check_crossing_%: $(CHECKS)/cells/models.f $(CS_SRC)/patched
-	@$(call check_inputs,check_crossing $*,$(CROSSING_RTL) $(CROSSING_BENCH))
-	@rm -rf $(CROSSING)/$* && mkdir -p $(CROSSING)/$*
-	$(call check_file_list,$(CROSSING)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) tb/crossing_checks.sv +test=$*)
-	@( $(call simulate,$(CROSSING)/$*/files.f,$(CROSSING_TOP),1,$(CROSSING)/$*/simulation.log) ) \
-	  || { grep -h "^ERROR\|^BENCH" $(CROSSING)/$*/simulation.log | head -20; \
-	       echo "check_crossing $*: FAIL (see $(CROSSING)/$*/simulation.log)"; exit 1; }
-	@grep -q "^BENCH PASS" $(CROSSING)/$*/simulation.log \
-	  || { grep -h "^ERROR\|^BENCH" $(CROSSING)/$*/simulation.log | head -20; \
-	       echo "check_crossing $*: FAIL (the bench did not pass)"; exit 1; }
+	$(call crossing_simulation,check_crossing,$(CROSSING),)
 	@echo "check_crossing $*: PASS"
 
 # ----------------------------------------------------------------------------
@@ -53,28 +65,14 @@ SKEW         := $(CHECKS)/crossing_skew
 
 .PHONY: check_crossing_skew
 check_crossing_skew:
-	@failed=""; \
-	for run in $(CROSSING_RUNS); do \
-	  $(MAKE) --no-print-directory check_crossing_skew_$$run || failed="$$failed $$run"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "check_crossing_skew: FAIL (failed:$$failed)"; exit 1; fi; \
-	echo "check_crossing_skew: PASS ($(words $(CROSSING_RUNS)) runs on $(CROSSING_DESIGN), $(SKEW_PERCENT)% held back)"
+	$(call crossing_runs,check_crossing_skew,$(comma) $(SKEW_PERCENT)% held back)
 
 .PHONY: $(addprefix check_crossing_skew_,$(CROSSING_RUNS))
 $(addprefix check_crossing_skew_,$(CROSSING_RUNS)): check_crossing_skew_%: $(CHECKS)/cells/models.f $(CS_SRC)/patched
-	@$(call check_inputs,check_crossing_skew $*,$(CROSSING_RTL) $(CROSSING_BENCH))
-	@rm -rf $(SKEW)/$* && mkdir -p $(SKEW)/$*
-	$(call check_file_list,$(SKEW)/$*/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) \
-	  tb/crossing_checks.sv tb/sync_skew.sv +test=$* +sync_skew=$(SKEW_PERCENT))
-	@( $(call simulate,$(SKEW)/$*/files.f,$(CROSSING_TOP),1,$(SKEW)/$*/simulation.log) ) \
-	  || { grep -h "^ERROR\|^BENCH" $(SKEW)/$*/simulation.log | head -20; \
-	       echo "check_crossing_skew $*: FAIL (see $(SKEW)/$*/simulation.log)"; exit 1; }
+	$(call crossing_simulation,check_crossing_skew,$(SKEW),tb/sync_skew.sv +sync_skew=$(SKEW_PERCENT))
 	@grep -q "^sync_skew: held back" $(SKEW)/$*/simulation.log \
 	  || { echo "check_crossing_skew $*: FAIL (no count of held-back changes)"; exit 1; }
 	@! grep -q "^sync_skew: held back request 0, port copy 0," $(SKEW)/$*/simulation.log \
 	  || { echo "check_crossing_skew $*: FAIL (the core side's synchronizers were never held back)"; exit 1; }
-	@grep -q "^BENCH PASS" $(SKEW)/$*/simulation.log \
-	  || { grep -h "^ERROR\|^BENCH" $(SKEW)/$*/simulation.log | head -20; \
-	       echo "check_crossing_skew $*: FAIL (the bench did not pass)"; exit 1; }
 	@grep -h "^sync_skew: held back" $(SKEW)/$*/simulation.log
 	@echo "check_crossing_skew $*: PASS"
