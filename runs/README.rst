@@ -52,6 +52,9 @@ R26  classifier     9ad5fc6    release (FAIL)      +37.4      0        +8.7     
 R27  classifier     ed1fbf0    slack alone (FAIL)  -4.9       -12.0    --       --        --     --          ``r27_handshake_mend.rst``
 R27  bloom_bank     361ae4e    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r27_handshake_mend.rst``
 R27  classifier     361ae4e    release (FAIL)      +31.6      0        +14.8    0         0      6,888       ``r27_handshake_mend.rst``
+R28  classifier     6c71198    slack alone (FAIL)  +32.3      0        -3.9     --        --     --          ``r28_release_rule_mend.rst``
+R28  bloom_bank     f69a26b    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r28_release_rule_mend.rst``
+R28  classifier     f69a26b    release (FAIL)      +43.1      0        +5.9     0         0      7,087       ``r28_release_rule_mend.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -124,3 +127,15 @@ commit ``361ae4e``, with ``--release`` at both levels, passes the partition;
 the top passes every check but the die goal, which stands on
 ``signoff/pending``. Its hold column is the hold check in both modes at FF,
 which is now below the removal check (+35.8 ps).
+
+R28 lays out the release 2.0 top again on the RTL whose control engine
+leaves its release state without needing two synchronized levels at one
+edge. Its first layout, with R27's settings, failed sign-off's slack check
+alone on the shift mode's removal check at the core reset synchronizer (the
+row of commit ``6c71198``, whose hold column is that check); a third delay
+cell at each synchronizer's clear pin (commit ``29ca96a``) closed it. The
+release run from a fresh clone of commit ``f69a26b``, with ``--release`` at
+both levels, passes the partition; the top passes every check but the die
+goal, which stands on ``signoff/pending``. Its hold column is sign-off's
+hold figure, the removal check in ``shift`` at FF; hold in ``func`` at FF is
++13.8 ps.
