@@ -384,3 +384,10 @@ with the APB handshake mended and with the router's repair allowed more
 area for period. The top met its static drop, 1.50% on VDD and 1.33% on VSS,
 and its timing (setup +31.6 ps at SS, hold +14.8 ps at FF), and again
 failed only ``goals``.
+
+Run R28 laid the top out again on the same outline and grid, from the RTL
+whose control engine leaves its release state without needing two
+synchronized levels at one edge, with a third delay cell at each reset
+synchronizer's clear pin. The top met its static drop, 1.50% on VDD and
+1.33% on VSS, and its timing (setup +43.1 ps at SS, hold +13.8 ps and
+removal +5.9 ps at FF), and again failed only ``goals``.

@@ -137,7 +137,9 @@ Clock     Pin                      Functional Shift  Uncertainty   Domain
 ``clk`` must be the clock of the header source and of the result sink,
 since their budgets are counted against it, and ``pclk`` that of the APB
 master. The only data between the two domains is the APB handshake, which
-is synchronized inside the block. Cells and nets carry 5% of on-chip
+is synchronized inside the block and needs a ``pclk`` period of more than
+four ``clk`` periods (Header-rule stage: specification, section 7.3); the
+rated periods give 10.6. Cells and nets carry 5% of on-chip
 variation, and the typical-only SRAM arcs 10%.
 
 The port budgets of section 9 count from the mean clock arrival at the
@@ -658,8 +660,8 @@ keeps its arrangement of mirrored pairs on a shorter and lower strip. Ports,
 clocks, resets, scan order, supply layers and port budgets are those of the
 sections above. ``make handoff`` writes its views into
 ``build/compact/handoff/``, with the same files and checks as section 10.
-The figures of this section are those of the release run R27 (commit
-``361ae4e``), and the following table lists what release 2.0 changes.
+The figures of this section are those of the release run R28 (commit
+``f69a26b``), and the following table lists what release 2.0 changes.
 
 ======================== ====================================================================
 Item                     Release 2.0
@@ -681,21 +683,21 @@ M9 supply pins           139 VDD straps centred at x = 4.240 + 6.48 k um and 140
 bumps                    32 columns and 8 rows, 128 of each supply, at x = 14.127 +
                          28.254 i um (i = 0 to 31) and y = 14.411 + 28.823 j um (j = 0 to
                          7), 16 um wide, VDD where column plus row is even
-scan chains              chains 4 to 7 of 2,356, 2,357, 2,357 and 2,357 flops, chain 8 of 91,
+scan chains              chains 4 to 7 of 2,357 flops each, chain 8 of 91,
                          chains 0 to 3 as in release 1.0
-margins                  setup +31.6 ps at SS, hold +14.8 ps at FF, removal of ``presetn``
-                         +35.8 ps in shift at FF; flat timing of both levels +31.7 ps of
-                         setup at SS and +14.3 ps of hold at FF in both modes, with 10% of
-                         derate on every typical-only SRAM; partition setup +5.5 ps, hold
-                         +14.3 ps
-power and drop           593.6 mW on the workload at TT; static drop 1.50% on VDD and 1.33%
+margins                  setup +43.1 ps at SS, hold +13.8 ps at FF, removal of ``rst_n``
+                         +5.9 ps in shift at FF; flat timing of both levels +49.6 ps of
+                         setup at SS, and at FF +13.7 ps of hold in func and +2.2 ps of
+                         removal of ``rst_n`` in shift, with 10% of derate on every
+                         typical-only SRAM; partition setup +5.5 ps, hold +14.3 ps
+power and drop           593.3 mW on the workload at TT; static drop 1.50% on VDD and 1.33%
                          on VSS at the top, within its share of 2.4%, and 0.24% in the
                          partition;
                          the top's M6 pairs straddle each partition row's middle (VSS and VDD
                          at 53.403 and 53.787 um in the south row, 176.793 and 177.177 um in
                          the north row)
-port budgets             all 13,056 bounds met, worst margin +7.2 ps at ``u_bank3/probe_data[51]``,
-                         early, FF
+port budgets             all 13,056 bounds met, worst margin +9.9 ps at ``u_bank4/ctl_rdata[18]``,
+                         early, SS
 ======================== ====================================================================
 
 The partition's LEF (``bloom_bank.lef`` of the hand-off) gives its pins and
