@@ -220,7 +220,9 @@ banks, SLVT 0%, flat timing in both modes at SS and FF, the floorplan
 checks (0 faults, channels 11.718 um, partition 52.2%), 0 of 13,056 budget
 bounds missed and the counter proof. ``make handoff`` wrote and checked the
 23 views (320 and 448 clock arcs). ``make ci`` passed its 15 steps in the
-release run, ``crossing`` and ``crossing_skew`` among them.
+release run, ``crossing`` and ``crossing_skew`` among them, and
+``.ci/run`` passed 15 of 15 in 14 min 45 s on a fresh clone of commit
+``22e7dc9`` with an empty ``HOME``.
 
 The routed top is shown below at one pixel a micron.
 
