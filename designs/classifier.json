@@ -74,7 +74,8 @@
    "+test=core_reset",
    "+test=apb_reset",
    "+test=reset_edges",
-   "+test=handshake"
+   "+test=handshake",
+   "+test=reset_spacing"
   ]
  },
  "spec": "doc/specification.rst",

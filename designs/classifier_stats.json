@@ -76,6 +76,7 @@
    "+test=apb_reset",
    "+test=reset_edges",
    "+test=handshake",
+   "+test=reset_spacing",
    "+test=stats"
   ]
  },

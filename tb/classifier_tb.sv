@@ -1781,17 +1781,37 @@ module classifier_tb;
     repeat (4) @(posedge pclk);
   endtask
 
-  // Access begun at edge R+start_edge, where R is the last pclk edge before
-  // rst_n rises at rise_offset ns after it, at the end of a core reset of
-  // length ns. With stopped set, pclk stops after R for the whole reset and
-  // runs again rise_offset + 20 ns after rst_n rises, so that apb_port
-  // catches the reset only then, and R+1 is the first edge after that. The
-  // access is driven after R+start_edge, sampled in setup at the next edge
-  // and in its access phase at the one after. It must complete, served with
-  // four wait states once apb_port has left the reset or with apb_pslverr
-  // after one wait state and no effect. apb_port sees the reset until R+3 or
-  // R+4 when pclk runs, and until R+3 when it was stopped, so the access
-  // must be served from R+3 on, or from R+2 on when pclk was stopped.
+  // Core reset of length ns whose rst_n rises rise_offset ns after a pclk
+  // edge R, the last before it. With stopped set, pclk stops after R for the
+  // whole reset and runs again rise_offset + 20 ns after rst_n rises, so
+  // that apb_port catches the reset only then, and R+1 is the first edge
+  // after that.
+  task automatic core_reset_rising(input real length, input real rise_offset, input bit stopped);
+    @(posedge pclk);
+    if (stopped) begin
+      #1.0 pclk_run = 1'b0;
+      #(PCLK_PERIOD + rise_offset);
+    end else if (length > rise_offset) begin
+      #(rise_offset + PCLK_PERIOD * $ceil((length - rise_offset) / PCLK_PERIOD) - length);
+    end else begin
+      #(rise_offset - length);
+    end
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    if (stopped)
+      #(rise_offset + 20.0) pclk_run = 1'b1;
+  endtask
+
+  // Access begun at edge R+start_edge after a core reset of length ns whose
+  // rst_n rises rise_offset ns after R, with pclk stopped through it or not
+  // (core_reset_rising). The access is driven after R+start_edge, sampled
+  // in setup at the next edge and in its access phase at the one after. It
+  // must complete, served with four wait states once apb_port has left the
+  // reset or with apb_pslverr after one wait state and no effect. apb_port
+  // sees the reset until R+3 or R+4 when pclk runs, and until R+3 when it
+  // was stopped, so the access must be served from R+3 on, or from R+2 on
+  // when pclk was stopped.
   task automatic access_after_core_reset(input bit write, input int start_edge, input real length,
                                          input real rise_offset, input bit stopped, output int status);
     logic [31:0] rdata;
@@ -1807,21 +1827,7 @@ module classifier_tb;
     word = 32'h4d2c_9e00 | (start_edge << 4) | (length > 10.0 ? 32'h8 : 32'h0) | (stopped ? 32'h4 : 32'h0);
     first_served = stopped ? 2 : 3;
 
-    // R is the edge after which rst_n rises, R+1 the first edge after it
-    @(posedge pclk);
-    if (stopped) begin
-      #1.0 pclk_run = 1'b0;
-      #(PCLK_PERIOD + rise_offset);
-    end else if (length > rise_offset) begin
-      #(rise_offset + PCLK_PERIOD * $ceil((length - rise_offset) / PCLK_PERIOD) - length);
-    end else begin
-      #(rise_offset - length);
-    end
-    rst_n = 1'b0;
-    #(length);
-    rst_n = 1'b1;
-    if (stopped)
-      #(rise_offset + 20.0) pclk_run = 1'b1;
+    core_reset_rising(length, rise_offset, stopped);
     repeat (start_edge) @(posedge pclk);
     direct_setup(write, write ? REG_DATA0 + 12 : REG_STATUS, word);
     direct_complete(rdata, status, waited);
@@ -1960,6 +1966,139 @@ module classifier_tb;
     accesses_after_core_reset();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Two core resets close together
+  // --------------------------------------------------------------------------
+  // Between two core reset pulses rst_n stays high for at least five rising
+  // pclk edges (interface description, section 6.1). +reset_gap_edges=N lets
+  // the second pulse fall after the Nth edge instead, to show what the limit
+  // prevents.
+  localparam int STOP_NONE    = 0;   // pclk runs throughout
+  localparam int STOP_FIRST   = 1;   // pclk stopped through the first pulse
+  localparam int STOP_BETWEEN = 2;   // pclk stopped for 35 ns after R+2
+  localparam int STOP_SECOND  = 3;   // pclk stopped through the second pulse
+
+  int reset_gap_edges = 5;
+  int pclk_edges      = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  initial
+    void'($value$plusargs("reset_gap_edges=%d", reset_gap_edges));
+
+  // A DATA3 write begun at edge R+start_edge, where R is the last pclk edge
+  // before rst_n rises at the end of a first core reset of length1 ns,
+  // rise_offset ns after R. The second pulse, of length2 ns, falls
+  // fall_offset ns after R+gap. The write must complete. One that ends with
+  // apb_pslverr must have no effect, and one begun at the third edge after
+  // the last pclk edge before the second pulse ends (the second with pclk
+  // stopped through it) must be served with four wait states, since
+  // apb_port has left that reset by then.
+  task automatic write_between_core_resets(input int start_edge, input int gap, input real length1,
+                                           input real rise_offset, input real fall_offset,
+                                           input real length2, input int stop, output int status);
+    logic [31:0] rdata;
+    logic [31:0] word;
+    logic [31:0] value;
+    int          read_status_code;
+    int          waited;
+    int          first_rise;
+    int          second_edges;
+    string       name;
+    name = $sformatf({"DATA3 write begun at R+%0d, between a %0.1f ns core reset and a %0.2f ns one ",
+                      "%0.2f ns after R+%0d%0s"}, start_edge, length1, length2, fall_offset, gap,
+                     stop == STOP_FIRST ? ", pclk stopped through the first" :
+                     stop == STOP_BETWEEN ? ", pclk stopped after R+2" :
+                     stop == STOP_SECOND ? ", pclk stopped through the second" : "");
+    word = 32'he723_0000 | (start_edge << 8) | (gap << 4) | stop;
+
+    core_reset_rising(length1, rise_offset, stop == STOP_FIRST);
+    first_rise = pclk_edges;
+
+    fork
+      begin : second_pulse
+        if (stop == STOP_BETWEEN) begin
+          repeat (2) @(posedge pclk);
+          #1.0 pclk_run = 1'b0;
+          #35.0 pclk_run = 1'b1;
+          repeat (gap - 2) @(posedge pclk);
+        end else begin
+          repeat (gap) @(posedge pclk);
+        end
+        if (stop == STOP_SECOND)
+          #1.0 pclk_run = 1'b0;
+        #(fall_offset);
+        rst_n = 1'b0;
+        #(length2);
+        rst_n = 1'b1;
+        second_edges = pclk_edges - first_rise;
+        if (stop == STOP_SECOND)
+          #(20.0) pclk_run = 1'b1;
+      end
+      begin : write
+        repeat (start_edge) @(posedge pclk);
+        direct_setup(1'b1, REG_DATA0 + 12, word);
+        direct_complete(rdata, status, waited);
+      end
+    join
+
+    // read back once apb_port has left the second reset
+    repeat (5) @(posedge pclk);
+    clear_model();
+    if (status == APB_TIMEOUT) begin
+      fail($sformatf("%0s did not complete in 40 pclk cycles", name));
+    end else begin
+      apb_read(REG_DATA0 + 12, value, read_status_code);
+      if (read_status_code != APB_OK)
+        fail($sformatf("DATA3 read after the %0s ended with status %0d", name, read_status_code));
+      else if (status == APB_ERROR && value !== 32'd0)
+        fail($sformatf("DATA3 reads %08h after the %0s ended with apb_pslverr", value, name));
+      else if (status == APB_OK && value !== word && value !== 32'd0)
+        fail($sformatf("DATA3 reads %08h after the %0s was served", value, name));
+      if (start_edge >= second_edges + (stop == STOP_SECOND ? 2 : 3)) begin
+        if (status != APB_OK || waited != 4 || value !== word)
+          fail($sformatf("%0s ended with status %0d after %0d wait states and DATA3 reads %08h, expected 0, 4 and %08h",
+                         name, status, waited, value, word));
+      end
+    end
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Writes begun at each edge from the first after both pulses' rises back
+  // to R+1, in rounds that vary the first pulse, the second pulse's phase
+  // and length, and where pclk stops
+  task automatic run_reset_spacing();
+    int status;
+    power_on();
+    $display("second core reset pulse falls after R+%0d", reset_gap_edges);
+    for (int round = 0; round < 6; round++) begin
+      real   length1;
+      int    stop;
+      int    gap;
+      int    first_edge;
+      string outcome;
+      length1    = (round % 2 == 0) ? 2.3 : 61.7;
+      stop       = (round == 2) ? STOP_FIRST : (round == 3) ? STOP_BETWEEN : (round == 4) ? STOP_SECOND : STOP_NONE;
+      gap        = reset_gap_edges + (round == 5 ? 1 : 0);
+      first_edge = (stop == STOP_BETWEEN) ? 3 : (stop == STOP_SECOND) ? gap + 1 : 1;
+      outcome    = "";
+      for (int start_edge = first_edge; start_edge <= gap + 5; start_edge++) begin
+        real fall_offset;
+        real length2;
+        fall_offset = 0.3 + 2.9 * ((start_edge + round) % 4) + 0.05 * start_edge;
+        length2     = (round == 5) ? 23.35 : 0.35 + 1.0 * ((start_edge * 3 + round) % 4);
+        write_between_core_resets(start_edge, gap, length1, 0.3 + 3.0 * ((start_edge * 2 + round) % 4) +
+                                  0.05 * start_edge, fall_offset, length2, stop, status);
+        outcome = {outcome, status == APB_OK ? "S" : status == APB_ERROR ? "E" : "T"};
+      end
+      $display("writes from R+%0d to R+%0d, second pulse after R+%0d, round %0d (S served, E error, T none): %0s",
+               first_edge, gap + 5, gap, round, outcome);
+    end
+    apb_write(REG_DATA0 + 12, 32'd0);
+    apb_read_check(REG_DATA0 + 12);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1973,7 +2112,7 @@ module classifier_tb;
       void'($urandom(seed));
     $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
     if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
-                            "apb_reset", "reset_edges", "handshake"}))
+                            "apb_reset", "reset_edges", "handshake", "reset_spacing"}))
       fail($sformatf("unknown test %s", test_name));
     @(run_done);
     wait_cycles(20);
@@ -2064,6 +2203,14 @@ module classifier_tb;
     end
   end
 
+  initial begin
+    #0.01;
+    if (test_name == "reset_spacing") begin
+      run_reset_spacing();
+      ->run_done;
+    end
+  end
+
   // Watchdog, about twice the normal length of each run
   initial begin
     real limit_us;
@@ -2076,6 +2223,7 @@ module classifier_tb;
       "update":    limit_us = 60.0;
       "core_reset": limit_us = 250.0;
       "handshake":  limit_us = 40.0;
+      "reset_spacing": limit_us = 60.0;
       default:     limit_us = 150.0;
     endcase
     #(limit_us * 1000.0);

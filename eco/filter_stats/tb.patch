@@ -690,12 +690,12 @@
    // --------------------------------------------------------------------------
    // Request and acknowledge handshake
    // --------------------------------------------------------------------------
-@@ -1973,12 +2391,15 @@
+@@ -2112,12 +2530,15 @@
        void'($urandom(seed));
      $display("classifier_tb: test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"basic", "workload", "peak", "matches", "update", "backpressure", "core_reset",
--                            "apb_reset", "reset_edges", "handshake"}))
-+                            "apb_reset", "reset_edges", "handshake", "stats"}))
+-                            "apb_reset", "reset_edges", "handshake", "reset_spacing"}))
++                            "apb_reset", "reset_edges", "handshake", "reset_spacing", "stats"}))
        fail($sformatf("unknown test %s", test_name));
      @(run_done);
      wait_cycles(20);
@@ -707,7 +707,7 @@
      $display("%0s: %0d headers taken, %0d results, %0d lost to resets, %0d APB accesses, %0d cycles",
               test_name, accepted_total, completed, lost, apb_accesses, cycle);
      finish_run();
-@@ -1995,7 +2416,7 @@
+@@ -2134,7 +2555,7 @@
    initial begin
      #0.01;
      if (test_name == "workload") begin
@@ -716,7 +716,7 @@
        ->run_done;
      end
    end
-@@ -2003,7 +2424,7 @@
+@@ -2142,7 +2563,7 @@
    initial begin
      #0.01;
      if (test_name == "peak") begin
@@ -725,7 +725,7 @@
        ->run_done;
      end
    end
-@@ -2063,6 +2484,14 @@
+@@ -2210,6 +2631,14 @@
        ->run_done;
      end
    end
