@@ -53,6 +53,9 @@ step crossing make check_crossing
 # the same with synchronizers and reset catchers that resolve one edge late
 step crossing_skew make check_crossing_skew
 
+# the reset spacing run seen to fail with its second reset under the limit
+step reset_spacing_bad make check_reset_spacing_bad
+
 # compact partition flow through global placement, equivalence, floorplan targets
 step bank_flow make compact_bloom_bank_ci
 

@@ -8,7 +8,7 @@
 # CROSSING_DESIGN=designs/classifier.json for the frozen sources. Runs start
 # from the project's root, where the bench finds its cases.
 CROSSING_DESIGN ?= designs/classifier_stats.json
-CROSSING_RUNS   := handshake core_reset apb_reset
+CROSSING_RUNS   := handshake core_reset apb_reset reset_spacing
 CROSSING        := $(CHECKS)/crossing
 
 crossing_field = $(shell python3 -B -c 'import json; d = json.load(open("$(CROSSING_DESIGN)")); print(" ".join($(1)))')
@@ -76,3 +76,28 @@ $(addprefix check_crossing_skew_,$(CROSSING_RUNS)): check_crossing_skew_%: $(CHE
 	  || { echo "check_crossing_skew $*: FAIL (the core side's synchronizers were never held back)"; exit 1; }
 	@grep -h "^sync_skew: held back" $(SKEW)/$*/simulation.log
 	@echo "check_crossing_skew $*: PASS"
+
+# ----------------------------------------------------------------------------
+# Reset spacing seen to matter
+# ----------------------------------------------------------------------------
+# The reset_spacing run with its second core reset falling after the second
+# pclk edge since rst_n rose, in place of the fifth that the interface
+# description, section 6.1, requires. The bench must fail on a write that
+# ended with apb_pslverr and still took effect, so that the run is seen to
+# catch what the limit prevents.
+RESET_SPACING_BAD := $(CHECKS)/reset_spacing_bad
+
+.PHONY: check_reset_spacing_bad
+check_reset_spacing_bad: $(CHECKS)/cells/models.f $(CS_SRC)/patched
+	@$(call check_inputs,check_reset_spacing_bad,$(CROSSING_RTL) $(CROSSING_BENCH))
+	@rm -rf $(RESET_SPACING_BAD) && mkdir -p $(RESET_SPACING_BAD)
+	$(call check_file_list,$(RESET_SPACING_BAD)/files.f,$(CROSSING_RTL) $(CHECK_MACRO_MODELS) $(CROSSING_BENCH) \
+	  +test=reset_spacing +reset_gap_edges=2)
+	@( $(call simulate,$(RESET_SPACING_BAD)/files.f,$(CROSSING_TOP),1,$(RESET_SPACING_BAD)/simulation.log) ) \
+	  || { echo "check_reset_spacing_bad: FAIL (the simulation did not run to its end)"; exit 1; }
+	@grep -q "^BENCH FAIL" $(RESET_SPACING_BAD)/simulation.log \
+	  || { echo "check_reset_spacing_bad: FAIL (the bench did not fail with the second reset after R+2)"; exit 1; }
+	@grep -q "^ERROR .* after the DATA3 write .* ended with apb_pslverr$$" $(RESET_SPACING_BAD)/simulation.log \
+	  || { echo "check_reset_spacing_bad: FAIL (no write that ended with apb_pslverr was seen to take effect)"; exit 1; }
+	@grep -h "^ERROR\|^BENCH" $(RESET_SPACING_BAD)/simulation.log | head -5
+	@echo "check_reset_spacing_bad: PASS (the reset_spacing run fails with the second reset after R+2)"
