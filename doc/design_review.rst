@@ -184,7 +184,11 @@ column names the check that covers each.
        ``apb_pslverr``, or clear the read data that ``apb_port`` is about to
        return. A core that waits for ``req`` low and for ``apb_port``'s view
        of the reset high at the same edge never completes an access whose
-       ``req`` rises at the edge at which that view rises.
+       ``req`` rises at the edge at which that view rises. When a second
+       core reset falls within the first few ``pclk`` cycles after the
+       first ends, the core counts the low of the first, which ``apb_port``
+       is still leaving, as its own, and executes a write that ``apb_port``
+       raised between the two and then ends with ``apb_pslverr``.
      - high
      - After a core reset the core takes no request until it has seen a
        copy of ``apb_port``'s reset catcher low and then high again, and
@@ -192,9 +196,13 @@ column names the check that covers each.
        took the access, so no rule needs two synchronized levels at one
        edge. ``apb_port`` catches even a short core reset and ends the
        access with ``apb_pslverr``. The core reset leaves the read data and
-       error in place.
+       error in place. Between two core reset pulses ``rst_n`` stays high
+       for at least five rising ``pclk`` edges (interface description,
+       section 6.1), so the copy has risen after the first reset before the
+       second falls.
      - ``classifier_tb +test=core_reset`` in R27, ``+test=handshake`` in
-       R28
+       R28, ``+test=reset_spacing`` and ``make check_reset_spacing_bad`` in
+       R29
    * - S4
      - After an APB reset, the core's acknowledge of the abandoned command
        can complete the next access with the old result, also before

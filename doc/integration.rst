@@ -181,7 +181,11 @@ synchronizer is a pair of kept kit cells (an ``AO22x2`` with an ``INVx1`` on
 pins therefore reach these clear pins and nothing else (Header-rule stage:
 top floorplan and flow, section 8.3). Assertion and release both act on
 clock edges, and the chip need not align either reset to a clock. A short
-pulse still gives at least one cycle of reset.
+pulse still gives at least one cycle of reset. Two ``rst_n`` pulses must be
+at least five rising ``pclk`` edges apart. After ``rst_n`` rises it stays
+high until ``pclk`` has risen five times, which takes more than 50 ns at the
+rated period and can't complete while ``pclk`` is stopped (Header-rule
+stage: interface, section 6.1).
 
 =========== ========================= =========== ===================================== ===================
 Reset       Pin                       Domain      Acts and releases                     Clock that must run

@@ -295,7 +295,11 @@ while it is pending.
 edges only. It takes effect at the third ``clk`` edge after ``rst_n`` falls,
 or the fourth when ``rst_n`` falls close to an edge, and it is released in
 the same way after ``rst_n`` rises. A short pulse still gives at least one
-cycle of reset. ``clk`` must run through the reset. The following table gives what is seen at each port.
+cycle of reset. ``clk`` must run through the reset. Between two pulses
+``rst_n`` must stay high until ``pclk`` has risen at least five times since
+``rst_n`` rose, which takes more than 50 ns at the rated ``pclk`` period. While
+``pclk`` is stopped its edges are not counted, so a second pulse must wait
+until it runs again. The following table gives what is seen at each port.
 
 =============== ===========================================================================
 Port            Behaviour during and after a core reset
@@ -333,7 +337,11 @@ that ``apb_port`` caught the reset and left it again (specification, section
 first ``pclk`` edge at which ``apb_port`` may raise it. So it does not
 execute that command again, no access that ends with ``apb_pslverr`` is
 executed after the reset, and every access begun after the reset completes,
-also while ``pclk`` was stopped through the reset.
+also while ``pclk`` was stopped through the reset. These rules need the
+spacing of pulses given above. With a second pulse before the fifth edge,
+the core can take an access that ``apb_port`` raised between the pulses and
+then ends with ``apb_pslverr``, so a write that ends with ``apb_pslverr`` can
+take effect.
 
 6.2 APB reset alone
 -------------------

@@ -908,6 +908,21 @@ which samples ``ack`` again one ``pclk`` period after its reset has dropped
 falls, so with more than four ``clk`` periods that sample can't catch the
 acknowledge of the abandoned access.
 
+The second rule also relies on ``rst_n`` staying high for at least five
+rising ``pclk`` edges between two pulses (interface description, section
+6.1). The chain's output rises at the third or fourth ``pclk`` edge after
+``rst_n`` rises, and the copy at the fourth or fifth. A later pulse ends in
+the core within a few ``clk`` cycles, and if the copy still shows the
+earlier reset then, the core counts that low as its own. ``apb_port`` may
+have left the earlier reset before it sees the later one, and a request
+that it raises in that gap is taken by the core and then ended with
+``apb_pslverr``, so a write that ends with ``apb_pslverr`` takes effect.
+After five edges the copy has risen before the later pulse falls. The core
+leaves that reset at least three ``clk`` cycles after the fall, so it
+samples the copy high first, and the low that it sees next is the later
+reset's. The limit allows for the chain resolving an edge late, and because
+it counts edges, a stopped ``pclk`` only delays the second pulse.
+
 A core reset discards everything in flight, clears every table, clears
 ``CTRL.ENABLE`` and sets ``STATUS.CORE_RESET``. A result packet may end
 without ``res_last``. An APB reset returns the slave to idle, and the core
@@ -1147,57 +1162,66 @@ beat until it is taken, that the APB outputs are 0 during an APB reset, and
 that every access other than a ``CMD`` write has exactly four wait states.
 Its runs are selected by ``+test=NAME`` and listed below.
 
-================ =================================================================
-Run              Behaviour covered
-================ =================================================================
-``basic``        register map, command errors, unmapped and unaligned
-                 addresses, writes under ``scan_mode`` that must not reach the
-                 SRAMs, a small rule set with hidden prefixes (/0 under /8 and
-                 /24 under /25 in both fields), port ranges, protocol
-                 wildcard, packets with no label or no match, table read-back,
-                 ``CTRL.ENABLE`` cleared in mid-traffic
-``workload``     sustained traffic of 1,280 packets from many flows, 16 probes a
-                 packet, about 1% false positives, one pair matched by every
-                 packet at a 3-row bucket. It prints ``FIGURE
-                 cycles_per_packet``, fails above 4.0 and gives the activity
-                 for power
-``peak``         2,048 packets whose label numbering sends each half packet to
-                 8 distinct banks. It prints ``FIGURE peak_cycles_per_packet``
-                 and fails above 2.0 or with a rate window of fewer than 1,500
-                 results
-``matches``      packets with 6 to 16 matches, five two-ID records for one
-                 packet, overflow packets checked against ``matchset.hex``,
-                 the rate with many matches, then the same packets with random
-                 gaps and back-pressure
-``update``       counter, index and rule updates on entries in use while
-                 traffic runs, checked against both expected files
-``backpressure`` result back-pressure until 32 packets are in flight, with
-                 ``hdr_ready`` low while they are, then six lanes loading one
-                 bank at a time, where round robin must complete a packet
-                 every 11 to 13 cycles
-``core_reset``   core reset alone in mid-traffic and between result beats with
-                 ``res_ready`` low, reset asserted between clock edges and during
-                 APB accesses, an access in the first ``pclk`` cycle after it
-                 ends, a command cut by a 5 ns pulse that must not run after
-                 the reset, registers and tables after the reset
-``apb_reset``    APB reset alone during a register read, a ``BANK_READ`` and a
-                 ``BANK_WRITE`` that waits for the table clear, in mid-traffic,
-                 an access in the first ``pclk`` cycle after it ends, and a
-                 2 ns reset at one edge just after the core acknowledged a
-                 read
-``reset_edges``  core resets asserted between ``clk`` edges as a header is
-                 taken, no output unknown after them, and the first run's
-                 traffic replayed after each and compared cycle by cycle
-``handshake``    the APB handshake across a reset of one domain: writes and
-                 reads cut by short and long core resets, which must end with
-                 ``apb_pslverr`` and no effect or with the answer read before
-                 the reset, accesses begun in the first ``pclk`` edge after a
-                 short APB reset, which must be served in full, and reads and
-                 writes begun at each of the first eight ``pclk`` edges after
-                 short and long core resets, with ``pclk`` running or stopped
-                 through the reset, which must complete, served with four
-                 wait states or with ``apb_pslverr`` and no effect
-================ =================================================================
+================== =================================================================
+Run                Behaviour covered
+================== =================================================================
+``basic``          register map, command errors, unmapped and unaligned
+                   addresses, writes under ``scan_mode`` that must not reach the
+                   SRAMs, a small rule set with hidden prefixes (/0 under /8 and
+                   /24 under /25 in both fields), port ranges, protocol
+                   wildcard, packets with no label or no match, table read-back,
+                   ``CTRL.ENABLE`` cleared in mid-traffic
+``workload``       sustained traffic of 1,280 packets from many flows, 16 probes a
+                   packet, about 1% false positives, one pair matched by every
+                   packet at a 3-row bucket. It prints ``FIGURE
+                   cycles_per_packet``, fails above 4.0 and gives the activity
+                   for power
+``peak``           2,048 packets whose label numbering sends each half packet to
+                   8 distinct banks. It prints ``FIGURE peak_cycles_per_packet``
+                   and fails above 2.0 or with a rate window of fewer than 1,500
+                   results
+``matches``        packets with 6 to 16 matches, five two-ID records for one
+                   packet, overflow packets checked against ``matchset.hex``,
+                   the rate with many matches, then the same packets with random
+                   gaps and back-pressure
+``update``         counter, index and rule updates on entries in use while
+                   traffic runs, checked against both expected files
+``backpressure``   result back-pressure until 32 packets are in flight, with
+                   ``hdr_ready`` low while they are, then six lanes loading one
+                   bank at a time, where round robin must complete a packet
+                   every 11 to 13 cycles
+``core_reset``     core reset alone in mid-traffic and between result beats with
+                   ``res_ready`` low, reset asserted between clock edges and during
+                   APB accesses, an access in the first ``pclk`` cycle after it
+                   ends, a command cut by a 5 ns pulse that must not run after
+                   the reset, registers and tables after the reset
+``apb_reset``      APB reset alone during a register read, a ``BANK_READ`` and a
+                   ``BANK_WRITE`` that waits for the table clear, in mid-traffic,
+                   an access in the first ``pclk`` cycle after it ends, and a
+                   2 ns reset at one edge just after the core acknowledged a
+                   read
+``reset_edges``    core resets asserted between ``clk`` edges as a header is
+                   taken, no output unknown after them, and the first run's
+                   traffic replayed after each and compared cycle by cycle
+``handshake``      the APB handshake across a reset of one domain: writes and
+                   reads cut by short and long core resets, which must end with
+                   ``apb_pslverr`` and no effect or with the answer read before
+                   the reset, accesses begun in the first ``pclk`` edge after a
+                   short APB reset, which must be served in full, and reads and
+                   writes begun at each of the first eight ``pclk`` edges after
+                   short and long core resets, with ``pclk`` running or stopped
+                   through the reset, which must complete, served with four
+                   wait states or with ``apb_pslverr`` and no effect
+``reset_spacing``  two core resets, the second falling after the fifth
+                   ``pclk`` edge since the first ended (or the edge that
+                   ``+reset_gap_edges`` gives), with ``DATA3`` writes begun at
+                   each edge from the first after the first reset until both
+                   are over, and ``pclk`` running, stopped through either pulse
+                   or stopped between them. Every write must complete, one that
+                   ends with ``apb_pslverr`` must have no effect, and one begun
+                   after ``apb_port`` has left the second reset must be served
+                   with four wait states
+================== =================================================================
 
 The partition testbench ``bloom_bank_tb`` drives one bank at its ports. In
 every run it checks each filter result exactly 3 cycles after the input port
