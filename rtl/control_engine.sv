@@ -111,7 +111,10 @@ module control_engine
   // raised once the port had left the reset. The port may raise it at the
   // edge at which the copy rises, and the two synchronizers carry the two
   // levels independently, so the engine never needs one level to hold at the
-  // edge at which it sees the other.
+  // edge at which it sees the other. The low that the engine sees belongs to
+  // its own reset because rst_n stays high for five pclk edges between two
+  // pulses (interface description, section 6.1): the copy has risen after
+  // one reset before the engine leaves the next.
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_port_sync (

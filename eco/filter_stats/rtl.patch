@@ -1,6 +1,6 @@
 diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
---- a/rtl/classifier.sv	2026-12-24 20:59:06.201137111 +0000
-+++ b/rtl/classifier.sv	2026-12-24 20:59:06.209610551 +0000
+--- a/rtl/classifier.sv	2026-12-25 00:14:29.122721720 +0000
++++ b/rtl/classifier.sv	2026-12-25 00:14:29.131639642 +0000
 @@ -88,6 +88,10 @@
  
    logic                  stage_enable;
@@ -48,8 +48,8 @@ diff -ruN a/rtl/classifier.sv b/rtl/classifier.sv
    // --------------------------------------------------------------------------
    logic [BANKS-1:0]              bank_probe_valid;
 diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
---- a/rtl/control_engine.sv	2026-12-24 20:59:06.201311908 +0000
-+++ b/rtl/control_engine.sv	2026-12-24 20:59:06.209896817 +0000
+--- a/rtl/control_engine.sv	2026-12-25 00:14:29.122856812 +0000
++++ b/rtl/control_engine.sv	2026-12-25 00:14:29.132055741 +0000
 @@ -37,7 +37,12 @@
    input  logic [BANKS-1:0][31:0] ctl_rdata,
  
@@ -73,7 +73,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    localparam int TRIE_ROWS = 2048;
  
    typedef enum logic [2:0] {
-@@ -133,6 +140,7 @@
+@@ -136,6 +143,7 @@
    // Request decode
    // --------------------------------------------------------------------------
    logic        offset_mapped;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    logic [2:0]  offset_index;
    logic        data_select;
    logic [1:0]  data_word;
-@@ -144,6 +152,8 @@
+@@ -147,6 +155,8 @@
    logic [31:0] read_value;
  
    assign offset_mapped      = (apb_req_addr[15:5] == '0) && (apb_req_addr[1:0] == 2'b00);
@@ -90,7 +90,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
    assign offset_index       = apb_req_addr[4:2];
    assign data_select        = offset_index[2];
    assign data_word          = offset_index[1:0];
-@@ -321,14 +331,17 @@
+@@ -324,14 +334,17 @@
              request_dropped <= 1'b0;
              core_ack_rdata <= '0;
              core_ack_error <= 1'b0;
@@ -110,7 +110,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
              end else if (!request_is_command) begin
                if (data_select) begin
                  data[data_word] <= apb_req_wdata;
-@@ -447,4 +460,8 @@
+@@ -450,4 +463,8 @@
  
    assign stage_enable = ctrl_enable & ~clear_busy;
  
@@ -121,7 +121,7 @@ diff -ruN a/rtl/control_engine.sv b/rtl/control_engine.sv
  endmodule
 diff -ruN a/rtl/filter_stats.sv b/rtl/filter_stats.sv
 --- a/rtl/filter_stats.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/filter_stats.sv	2026-12-24 20:59:06.210118833 +0000
++++ b/rtl/filter_stats.sv	2026-12-25 00:14:29.132376802 +0000
 @@ -0,0 +1,179 @@
 +// ============================================================================
 +// filter_stats.sv -- filter result and false-positive counters
