@@ -917,11 +917,12 @@ earlier reset then, the core counts that low as its own. ``apb_port`` may
 have left the earlier reset before it sees the later one, and a request
 that it raises in that gap is taken by the core and then ended with
 ``apb_pslverr``, so a write that ends with ``apb_pslverr`` takes effect.
-After five edges the copy has risen before the later pulse falls. The core
-leaves that reset at least three ``clk`` cycles after the fall, so it
-samples the copy high first, and the low that it sees next is the later
-reset's. The limit allows for the chain resolving an edge late, and because
-it counts edges, a stopped ``pclk`` only delays the second pulse.
+After five edges the copy has risen, at the latest at the edge after which
+the later pulse falls. The core leaves that reset at least three ``clk``
+cycles after the pulse ends, so it samples the copy high first, and the low
+that it sees next is the later reset's. With a chain that resolves late this
+margin is about three ``clk`` cycles, and four edges are not enough. Because
+the limit counts edges, a stopped ``pclk`` only delays the second pulse.
 
 A core reset discards everything in flight, clears every table, clears
 ``CTRL.ENABLE`` and sets ``STATUS.CORE_RESET``. A result packet may end
