@@ -55,6 +55,9 @@ R27  classifier     361ae4e    release (FAIL)      +31.6      0        +14.8    
 R28  classifier     6c71198    slack alone (FAIL)  +32.3      0        -3.9     --        --     --          ``r28_release_rule_mend.rst``
 R28  bloom_bank     f69a26b    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r28_release_rule_mend.rst``
 R28  classifier     f69a26b    release (FAIL)      +43.1      0        +5.9     0         0      7,087       ``r28_release_rule_mend.rst``
+R29  classifier     38a116a    bench, gap 2 (FAIL) --         --       --       --        --     --          ``r29_reset_spacing.rst``
+R29  bloom_bank     77f2f38    release (PASS)      +5.5       0        +14.3    0         0      2,206       ``r29_reset_spacing.rst``
+R29  classifier     77f2f38    release (FAIL)      +43.1      0        +5.9     0         0      7,087       ``r29_reset_spacing.rst``
 ===  =============  =========  ==================  =========  =======  =======  ========  =====  ==========  ==========================================
 
 Hold is not judged before the clock tree (--). Overflow is the global
@@ -139,3 +142,10 @@ both levels, passes the partition; the top passes every check but the die
 goal, which stands on ``signoff/pending``. Its hold column is sign-off's
 hold figure, the removal check in ``shift`` at FF; hold in ``func`` at FF is
 +13.8 ps.
+
+R29 judges the top bench's ``reset_spacing`` run with its second core reset
+after the second ``pclk`` edge (the row of commit ``38a116a``), where a
+write that ended with ``apb_pslverr`` took effect, and states the spacing
+of core resets instead of changing the RTL. The release run from a fresh
+clone of commit ``77f2f38``, with ``--release`` at both levels, gives R28's
+layouts byte for byte and R28's figures, with the bench's new run passed.
