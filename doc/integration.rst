@@ -664,8 +664,9 @@ keeps its arrangement of mirrored pairs on a shorter and lower strip. Ports,
 clocks, resets, scan order, supply layers and port budgets are those of the
 sections above. ``make handoff`` writes its views into
 ``build/compact/handoff/``, with the same files and checks as section 10.
-The figures of this section are those of the release run R28 (commit
-``f69a26b``), and the following table lists what release 2.0 changes.
+The figures of this section are those of the release run R29 (commit
+``77f2f38``), whose layouts are R28's, and the following table lists what
+release 2.0 changes.
 
 ======================== ====================================================================
 Item                     Release 2.0
