@@ -126,7 +126,9 @@ R28's figures: flat setup +49.6 ps at SS, hold +13.7 ps in ``func`` and
 +2.2 ps in ``shift`` (the removal of ``rst_n``) at FF, 0 of 13,056 budget
 bounds missed (worst +9.9 ps at ``u_bank4/ctl_rdata[18]``), chains 4 to 7
 of 2,357 flops with 0 bits wrong, latency 8 at all banks, SLVT 0%.
-``make ci`` passed its 16 steps, ``reset_spacing_bad`` among them.
+``make ci`` passed its 16 steps, ``reset_spacing_bad`` among them, and
+``.ci/run`` passed 16 of 16 in 14 min 50 s on a fresh clone of commit
+``439f0c3`` with an empty ``HOME``.
 
 The routed top, the same as R28's, is shown below at one pixel a micron.
 
