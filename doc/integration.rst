@@ -182,10 +182,11 @@ pins therefore reach these clear pins and nothing else (Header-rule stage:
 top floorplan and flow, section 8.3). Assertion and release both act on
 clock edges, and the chip need not align either reset to a clock. A short
 pulse still gives at least one cycle of reset. Two ``rst_n`` pulses must be
-at least five rising ``pclk`` edges apart. After ``rst_n`` rises it stays
-high until ``pclk`` has risen five times, which takes more than 50 ns at the
-rated period and can't complete while ``pclk`` is stopped (Header-rule
-stage: interface, section 6.1).
+at least five rising ``pclk`` edges apart, so after ``rst_n`` rises it must
+stay high until ``pclk`` has risen five times (Header-rule stage:
+interface, section 6.1). With ``pclk`` running at its rated period, a high
+time of more than 50 ns ensures this, and while ``pclk`` is stopped no time
+does.
 
 =========== ========================= =========== ===================================== ===================
 Reset       Pin                       Domain      Acts and releases                     Clock that must run

@@ -297,9 +297,10 @@ or the fourth when ``rst_n`` falls close to an edge, and it is released in
 the same way after ``rst_n`` rises. A short pulse still gives at least one
 cycle of reset. ``clk`` must run through the reset. Between two pulses
 ``rst_n`` must stay high until ``pclk`` has risen at least five times since
-``rst_n`` rose, which takes more than 50 ns at the rated ``pclk`` period. While
-``pclk`` is stopped its edges are not counted, so a second pulse must wait
-until it runs again. The following table gives what is seen at each port.
+``rst_n`` rose. With ``pclk`` running at its rated period, a high time of
+more than 50 ns ensures this. While ``pclk`` is stopped no edges are
+counted, so a second pulse must wait until it runs again. The following
+table gives what is seen at each port.
 
 =============== ===========================================================================
 Port            Behaviour during and after a core reset
